@@ -121,8 +121,9 @@ The block has the scan chains given in the Bathindar-FRM interface, section
 The chip's test controller must drive ``scan_mode`` and ``scan_en`` high in
 mode ``shift`` and tie both low in mode ``func``, drive every clock port at
 10 ns, and meet 4.0 ns at each ``scan_in`` and ``scan_out`` pin. Scan ports
-are on the left edge. Every ``scan_out`` is held low by ``scan_mode``, so
-the scan outputs are constant in mode ``func``. The first stages of the
+are on the left edge. Every ``scan_out`` is held low by ``scan_en``, so
+the scan outputs are constant whenever the chains do not shift, in mode
+``func`` among others. The first stages of the
 synchronizers and the reset synchronizers are not in any chain, so their
 state is not observed through scan.
 
@@ -165,8 +166,10 @@ their GDS come from ``make final``, in each level's folder
 (``build/bfrm_lane_pair/`` and ``build/bfrm_top/``). The partition's
 abstract comes from ``make abstract``, in ``build/bfrm_lane_pair/abstract/``.
 Each of its Liberty corners is written in its own tool session from the
-view constraints, with the scan controls left free so that the top times
-the chained core scan paths. The table lists the views by file name in
+view constraints, in mode ``func`` with ``scan_mode`` held low and
+``scan_en`` left free, so that the views keep the scan arcs with which the
+top times the chained core scan paths, and the reset arcs leave out the
+reset synchronizers' scan bypass. The table lists the views by file name in
 those folders.
 
 .. table:: Hand-off views

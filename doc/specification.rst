@@ -983,9 +983,10 @@ a clock domain. The table gives the chains as stitched.
    ===========  ==========  ===================================================  ==================
 
 Scan ports stand in the RTL of both levels, tied low until the layout
-stitches the chains. The layout adds an AND with ``scan_mode`` after every
+stitches the chains. The layout adds an AND with ``scan_en`` after every
 scan output at both levels once the chains are stitched, so every scan
-output is held low and constant in mode ``func``. In mode ``shift``
+output is held low and constant whenever the chains do not shift, in mode
+``func`` among others. In mode ``shift``
 ``scan_mode`` bypasses every reset synchronizer, so the reset ports control
 the resets directly, and ``scan_en`` drives the test enable (``SE``) of
 every clock gate, so every column slice and other gated register shifts.

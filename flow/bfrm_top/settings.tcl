@@ -141,7 +141,6 @@ set scan_chains {
 set scan_enable_port        scan_en
 set scan_in_port            scan_in
 set scan_out_port           scan_out
-set scan_mode_port          scan_mode
 set scan_out_gate           AND2x2_ASAP7_75t_R
 
 # Synchronizer first stages and reset synchronizers keep plain flops

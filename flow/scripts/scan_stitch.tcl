@@ -170,13 +170,15 @@ if {[llength $loose] > 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Scan outputs held low outside scan mode
+# Scan outputs held low outside the shift
 # ----------------------------------------------------------------------------
 
-# A chain's last flop toggles in mode func too. An AND with scan_mode ahead
+# A chain's last flop toggles in mode func too. An AND with scan_en ahead
 # of every scan output, chains that only pass through included, keeps the
-# ports constant in that mode, so they carry no functional path.
-set mode_net    [port_net $block $scan_mode_port]
+# ports constant whenever the chains don't shift, mode func among them, so
+# they carry no functional path. scan_en rather than scan_mode gates them,
+# so that a timing view written in mode func (scan_mode held low) keeps its
+# scan output arcs for the level above.
 set gate_master [[ord::get_db] findMaster $scan_out_gate]
 if {$gate_master eq "NULL"} {
   error "no cell $scan_out_gate"
@@ -197,7 +199,7 @@ foreach bterm [$block getBTerms] {
   $bterm disconnect
   $bterm connect $gated
   [$gate findITerm A] connect $chain_net
-  [$gate findITerm B] connect $mode_net
+  [$gate findITerm B] connect $enable_net
   [$gate findITerm Y] connect $gated
 
   # Beside the port; detailed placement makes it legal
@@ -209,6 +211,6 @@ foreach bterm [$block getBTerms] {
   incr gates
 }
 global_connect
-puts "scan outputs gated by $scan_mode_port: $gates"
+puts "scan outputs gated by $scan_enable_port: $gates"
 
 write_db $::env(STAGE_OUT)
