@@ -30,6 +30,24 @@ def undriven_output(text, args):
     return text
 
 
+def invert_scan_enable(text, args):
+    """Feeds the SE pin of one chain flop through an added inverter."""
+    members = [line.split('\t')[3] for line in Path(args.chains).read_text().splitlines()
+               if line and not line.startswith('#') and line.split('\t')[0] == str(args.chain)]
+    instance = members[args.position]
+    pattern = re.compile(r'(\\' + re.escape(instance) + r' \s*\([^;]*?\.SE\()([^)]*)(\))', re.S)
+    match = pattern.search(text)
+    assert match, f'no SE pin on {instance}'
+    enable = match.group(2).strip()
+    text = text[:match.start()] + match.group(1) + 'fault_inverted_enable' + match.group(3) + text[match.end():]
+    text = text.replace('\n wire ', '\n wire fault_inverted_enable;\n wire ', 1)
+    endmodule = text.rindex('endmodule')
+    text = (text[:endmodule] + f' INVx1_ASAP7_75t_R fault_inverter (.A({enable}),\n'
+            f'    .Y(fault_inverted_enable));\n' + text[endmodule:])
+    print(f'SE of {instance} (chain {args.chain}, position {args.position}) fed through an inverter')
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest='command', required=True)
@@ -39,6 +57,12 @@ def main():
     command.add_argument('--chain', type=int, required=True)
     command.add_argument('--position', type=int, required=True)
     command.set_defaults(run=cut_scan_in)
+
+    command = commands.add_parser('invert-scan-enable')
+    command.add_argument('--chains', required=True)
+    command.add_argument('--chain', type=int, required=True)
+    command.add_argument('--position', type=int, required=True)
+    command.set_defaults(run=invert_scan_enable)
 
     command = commands.add_parser('undriven-output')
     command.add_argument('--port', required=True)

@@ -99,6 +99,11 @@ check-netlist-faults: FORCE
 	@$(call expect_fail,undriven_output,check-four-state-bfrm_lane_pair \
 	  NETLIST_bfrm_lane_pair=$(FAULTS)/undriven_output/final.v NETLIST_CHECKS=$(FAULTS),\
 	  check-four-state bfrm_lane_pair,lw_valid_0 is unknown)
+	@python3 scripts/netlist/break_netlist.py invert-scan-enable --chains $(BUILD)/bfrm_lane_pair/scan_chains.tsv \
+	  --chain 2 --position 100 $(BUILD)/bfrm_lane_pair/final.v $(FAULTS)/scan_enable_inverted/final.v
+	@$(call expect_fail,scan_enable_inverted,check-scan-shift-bfrm_lane_pair \
+	  NETLIST_bfrm_lane_pair=$(FAULTS)/scan_enable_inverted/final.v NETLIST_CHECKS=$(FAULTS),\
+	  check-scan-shift bfrm_lane_pair,is driven by scan_en inverted)
 	@$(call expect_fail,slvt_limit_0,check-slvt-bfrm_lane_pair SLVT_LIMIT=0,\
 	  check-slvt bfrm_lane_pair,limit 0%)
 	@echo "check-netlist-faults: PASS"

@@ -109,10 +109,17 @@ def left_out(netlist, chains, prefix=''):
 
 def scan_enable_faults(netlist, port='scan_en'):
     """SE pins of scan flops and clock gates, and scan_en pins of partitions,
-    that do not reach the scan enable port through buffers alone."""
+    that do not reach the scan enable port through buffers and inverters, or
+    that reach it inverted. Timing repair may rebuffer the enable tree with
+    pairs of inverters."""
     cells = instances(netlist)
-    buffered = {pins['Y']: pins['A'] for cell, name, pins in cells
-                if cell.startswith('BUF') and 'Y' in pins and 'A' in pins}
+    driver = {}
+    for cell, name, pins in cells:
+        if 'Y' in pins and 'A' in pins and len(pins) == 2:
+            if cell.startswith('BUF'):
+                driver[pins['Y']] = (pins['A'], 0)
+            elif cell.startswith('INV'):
+                driver[pins['Y']] = (pins['A'], 1)
     faults = []
     checked = 0
     for cell, name, pins in cells:
@@ -121,13 +128,18 @@ def scan_enable_faults(netlist, port='scan_en'):
             continue
         checked += 1
         net = pins.get(pin, '')
+        inverted = 0
         for _ in range(64):
-            if net == port or net not in buffered:
+            if net == port or net not in driver:
                 break
-            net = buffered[net]
+            net, flip = driver[net]
+            inverted ^= flip
         if net != port:
-            faults.append(f'{name}.{pin} is not driven by {port} through buffers')
-    print(f'scan enable: {checked - len(faults)} of {checked} SE pins reach {port} through buffers')
+            faults.append(f'{name}.{pin} is not driven by {port} through buffers and inverters')
+        elif inverted:
+            faults.append(f'{name}.{pin} is driven by {port} inverted')
+    print(f'scan enable: {checked - len(faults)} of {checked} SE pins reach {port} '
+          f'through buffers and inverter pairs')
     return faults
 
 
