@@ -87,14 +87,37 @@ test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pa
 	grep -q "FAIL  M7 bands clear" $(CHECKS)/broken_top.rpt
 	grep -q "FAIL  channel width" $(CHECKS)/broken_top.rpt
 	@echo "top floorplan check fails on a mirrored SRAM, a wide channel and a strap in an M7 band, as it must"
+	python3 tests/cases/ir/make_reports.py $(CHECKS)/ir
+	for top in top_over top_garbled top_one_rail; do \
+	  if python3 scripts/check_ir_sum.py --partition $(CHECKS)/ir/partition.json \
+	      --top $(CHECKS)/ir/$$top.json > $(CHECKS)/ir/$$top.rpt 2>&1; then \
+	    echo "IR sum check passed $$top"; exit 1; \
+	  fi; \
+	done
+	grep -q "VDD .*OVER" $(CHECKS)/ir/top_over.rpt
+	grep -q "cannot read 'drop not computed'" $(CHECKS)/ir/top_garbled.rpt
+	grep -q "VSS    measured at one level only" $(CHECKS)/ir/top_one_rail.rpt
+	@echo "IR sum check fails on a sum over 3%, an unreadable drop and a missing rail, as it must"
 
 # ----------------------------------------------------------------------------
-# The README's picture of the placed top
+# The README's pictures: the placed top, and both routed levels
 # ----------------------------------------------------------------------------
+
+.PHONY: pictures
+pictures: doc/images/bfrm_top_placed.png doc/images/bfrm_top_final.png \
+  doc/images/bfrm_lane_pair_final.png
 
 doc/images/bfrm_top_placed.png: $(BUILD)/bfrm_top/placed.png
 	@mkdir -p $(@D)
 	convert $< -resize 1200x $@
+
+doc/images/bfrm_top_final.png: $(BUILD)/bfrm_top/final.png
+	@mkdir -p $(@D)
+	convert $< -resize 1200x $@
+
+doc/images/bfrm_lane_pair_final.png: $(BUILD)/bfrm_lane_pair/final.png
+	@mkdir -p $(@D)
+	convert $< -resize x900 $@
 
 # ----------------------------------------------------------------------------
 # Whole sign-off of every level, partition first
@@ -102,11 +125,21 @@ doc/images/bfrm_top_placed.png: $(BUILD)/bfrm_top/placed.png
 
 # The top's level check reads the partition's run under build/signoff, so
 # the top runs even when the partition's verdict is not a pass.
-.PHONY: signoff
+# Then the project's own checks of what the command does not measure: the
+# netlist checks, flat timing, Gray buses and clock trees, and the static
+# drop of both levels added per rail. Every step runs; any failure fails.
+.PHONY: signoff check-ir
 signoff: final
 	status=0; \
 	$(SIGNOFF) run signoff/bfrm_lane_pair.toml -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/bfrm_lane_pair || status=1; \
 	$(SIGNOFF) run signoff/bfrm_top.toml -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/bfrm_top || status=1; \
+	$(MAKE) check-netlist || status=1; \
+	$(MAKE) check-timing || status=1; \
+	$(MAKE) check-ir || status=1; \
 	exit $$status
+
+check-ir:
+	python3 scripts/check_ir_sum.py --partition $(BUILD)/signoff/bfrm_lane_pair/report.json \
+	  --top $(BUILD)/signoff/bfrm_top/report.json
