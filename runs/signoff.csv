@@ -1,16 +1,16 @@
 name,figure,value
 bfrm_lane_pair,bench_cycles,35741
 bfrm_lane_pair,bench_out_bits_per_cycle,32
-bfrm_lane_pair,cell_area_um2,1884.67
+bfrm_lane_pair,cell_area_um2,1886.49
 bfrm_lane_pair,core_area_um2,3056.9
 bfrm_lane_pair,die_area_um2,3245.39
 bfrm_lane_pair,excepted_endpoints,668
 bfrm_lane_pair,exceptions,25
-bfrm_lane_pair,hold_slack_ns,0.008659
+bfrm_lane_pair,hold_slack_ns,0.009631
 bfrm_lane_pair,max_delays_ns,0.6
 bfrm_lane_pair,period_ns,0.80376
-bfrm_lane_pair,power_mw,1.02975
-bfrm_lane_pair,setup_slack_ns,0.047196
+bfrm_lane_pair,power_mw,1.02828
+bfrm_lane_pair,setup_slack_ns,0.048741
 bfrm_lane_pair,synth_cells,10956
 bfrm_lane_pair,timed_endpoints,11663
-bfrm_lane_pair,wire_length_um,50299.4
+bfrm_lane_pair,wire_length_um,50251
