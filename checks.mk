@@ -2,9 +2,10 @@
 # checks.mk : tests and sign-off checks run by CI
 # ============================================================================
 
-SIGNOFF      ?= signoff
-SIGNOFF_JOBS ?= 8
-CHECKS       := $(BUILD)/checks
+SIGNOFF       ?= signoff
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+CHECKS        := $(BUILD)/checks
 
 .PHONY: test test-model test-function test-flow test-top test-early test-check-faults
 
@@ -128,12 +129,13 @@ doc/images/bfrm_lane_pair_final.png: $(BUILD)/bfrm_lane_pair/final.png
 # Then the project's own checks of what the command does not measure: the
 # netlist checks, flat timing, Gray buses and clock trees, and the static
 # drop of both levels added per rail. Every step runs; any failure fails.
+# SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
 .PHONY: signoff check-ir
 signoff: final
 	status=0; \
-	$(SIGNOFF) run signoff/bfrm_lane_pair.toml -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/bfrm_lane_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff/bfrm_lane_pair || status=1; \
-	$(SIGNOFF) run signoff/bfrm_top.toml -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/bfrm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff/bfrm_top || status=1; \
 	$(MAKE) check-netlist || status=1; \
 	$(MAKE) check-timing || status=1; \
