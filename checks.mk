@@ -128,7 +128,8 @@ doc/images/bfrm_lane_pair_final.png: $(BUILD)/bfrm_lane_pair/final.png
 # the top runs even when the partition's verdict is not a pass.
 # Then the project's own checks of what the command does not measure: the
 # netlist checks, flat timing, Gray buses and clock trees, and the static
-# drop of both levels added per rail. Every step runs; any failure fails.
+# drop of both levels added per rail, and each of those checks seen failing
+# on a broken input. Every step runs; any failure fails.
 # SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
 .PHONY: signoff check-ir
 signoff: final
@@ -140,6 +141,7 @@ signoff: final
 	$(MAKE) check-netlist || status=1; \
 	$(MAKE) check-timing || status=1; \
 	$(MAKE) check-ir || status=1; \
+	$(MAKE) check-netlist-faults check-timing-faults || status=1; \
 	exit $$status
 
 check-ir:

@@ -199,4 +199,6 @@ clocks would hide those bounds, so it must not group them.
 4 Status
 ========
 
-The block is not yet signed off. The README lists the open items.
+Both levels are signed off: each whole run of the sign-off command gave
+SIGNOFF PASS. The README lists the figures, and what sign-off leaves out
+or only estimates.

@@ -9,8 +9,8 @@ Runs
 The table lists the runs that decided something, in order. Slack is the
 worst of ``core_clk`` at SS with 5% derates and the setup uncertainty,
 placed runs with ideal clocks, and hold is the worst at FF. Area is the die
-area. ``runs/signoff.csv`` holds the figures of the partition's recorded
-sign-off run and is written by ``signoff run --record``.
+area. ``runs/signoff.csv`` holds the figures of both levels' recorded sign-off
+runs and is written by ``signoff run --record``.
 
 .. table:: Runs
 
@@ -27,7 +27,10 @@ sign-off run and is written by ``signoff run --record``.
    e7d3c08  partition  sign-off       +47.2     0         +8.7       0         0    3,245       2026-12-20_lane_pair_signoff.rst
    8b081ed  partition  sign-off       +47.2     0         +8.7       0         0    3,245       2026-12-20_lane_pair_signoff.rst
    5a731f9  top        sign-off       -257.1    n/a       +6.4       0         0    52,259      2026-12-20_top_signoff.rst
+   e309311  partition  sign-off       +48.7     0         +9.6       0         0    3,245       2026-12-20_first_pass.rst
+   9148458  top        sign-off       +85.0     0         +9.5       0         0    52,259      2026-12-20_first_pass.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The run marked "(none)" was a trial of the layout constraints that was not
-committed. The top's area is its die of 420.768 x 119.88 um.
+committed. The top's area is its die, 420.768 x 119.88 um until commit
+5a731f9 and 420.768 x 124.2 um from then on.

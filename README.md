@@ -9,51 +9,109 @@ deskewed, descrambled 32-bit stream with start-of-frame and J0 markers, the
 section defects and a B1 error count. It is built as eight copies of the
 hardened lane-pair partition `bfrm_lane_pair` under the top `bfrm_top`.
 
-![Placed top: eight partitions in a row, one SRAM above each, the M7 bands shaded](doc/images/bfrm_top_placed.png)
+![Routed top: eight partitions in a row along the bottom, one SRAM above each, the M7 bands shaded](doc/images/bfrm_top_final.png)
 
-The picture is the placed top (`make doc/images/bfrm_top_placed.png`).
+The picture is the routed top, from `make pictures`, which also draws the
+routed partition ([doc/images/bfrm_lane_pair_final.png](doc/images/bfrm_lane_pair_final.png))
+and the placed top ([doc/images/bfrm_top_placed.png](doc/images/bfrm_top_placed.png)).
 
 ## Status
 
-The block is **not signed off**, because the top is not. The partition
-`bfrm_lane_pair` is signed off: its whole run of the sign-off command gave
-SIGNOFF PASS with 27 checks passed (commit 8b081ed, record
-[runs/2026-12-20_lane_pair_signoff.rst](runs/2026-12-20_lane_pair_signoff.rst)).
-The top `bfrm_top` is routed to GDS by make and has had one whole
-sign-off run (commit 5a731f9, record
-[runs/2026-12-20_top_signoff.rst](runs/2026-12-20_top_signoff.rst)): 26
-checks passed and four are open in `signoff/pending`. They are setup of
--257 ps on 24 reset paths into the partitions (the partition's timing views
-and the shift-mode reset constraints), unread AHB inputs without an allow
-entry, the shift-mode budgets of the lane ports, and the top's first
-recorded run. The project's own checks (scan shift, four-state, SLVT share,
-flat timing, Gray buses, clock insertion) pass on the partition; on the top
-the flat timing, Gray-bus and clock checks ran only on an earlier trial
-route. RTL freeze is not declared yet.
+Both levels are signed off. The partition `bfrm_lane_pair` and the top
+`bfrm_top` are routed to GDS by make, and each whole run of the sign-off
+command gave SIGNOFF PASS: the partition with 26 checks passed (run at
+commit e309311's layout, flow of commit b80a6b1) and the top with 29
+checks passed, its levels check reading the partition's run (commit
+9148458). Both runs wrote their figures to
+[runs/signoff.csv](runs/signoff.csv), and the record
+[runs/2026-12-20_first_pass.rst](runs/2026-12-20_first_pass.rst) has
+excerpts of their reports. The project's own checks (scan shift, four-state,
+SLVT share, flat timing in both modes, Gray buses, clock trees, and the
+static drop of both levels added per rail) pass on both final netlists.
+`signoff/pending` is empty.
+
+**RTL freeze** is declared at commit a7460c6: the RTL and its simulation
+models (`rtl/`, `sim/`) are as they stand there. From now on an RTL change
+cites the report, design review row or failing test that needs it.
+
+What sign-off leaves out, or only estimates, is listed here as the command
+reports it:
+
+- DRC ran the deck on 112 of the top's 559 windows and 36 of the
+  partition's 40, and does not judge the markers of rules that stock ASAP7
+  blocks also break (64,161 at the top, 12,385 in the partition).
+- ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and
+  extracts no device. At the top the partitions are traced to their pins.
+- The top is timed through the partition's Liberty views. Flat timing of
+  both netlists with each instance's SPEF is the project's own check
+  (`make check-flat-timing`), and passes in both modes at SS and FF.
+- The SRAM has a typical view only, so every path, power and drop figure
+  that touches it is an estimate, with each SRAM taken at 3 mW.
+- Static drop is computed with ideal supplies at the level's top pins (M7
+  at the top, M5 in the partition). Power leaves out glitches.
+- The lane and core resets into the partitions are crossings listed with a
+  reason, which the crossing check does not verify.
+- Mutants: the bars are met at both levels, but survivors remain (top 4 of
+  30 drawn and 4 of 20 control, partition 3 of 30 and 4 of 20). They are
+  listed in the record with the runs that answer them.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured, with the run and the commit that gave it.
+measured, with the run and the commit that gave it. The sign-off figures
+are from the whole runs of the record
+[runs/2026-12-20_first_pass.rst](runs/2026-12-20_first_pass.rst).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | at least 32 bits per core cycle | 32.000 | bench run workload, `FIGURE out_bits_per_cycle` | e7d3c08 |
-| Testbench | 12 runs pass, under 40 s | 12 pass, 27.0 s of Verilator time | `signoff run --only bench` at the top | e7d3c08 |
-| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | `signoff run --only mutants` | e7d3c08 |
-| Mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | `signoff run --only mutants` | e7d3c08 |
-| Coverage, top | 90% lines and branches | 99.6% lines, 97.8% branches | `signoff run --only coverage` | e7d3c08 |
-| Coverage, partition | 90% lines and branches | 100% lines, 95.1% branches | `signoff run --only coverage` | e7d3c08 |
-| Partition size | 20,000 cells planned, at most 60,000 synthesized | 10,956 at synthesis (`EB_DEPTH` 32, the nearest allowed depth) | partition sign-off, size | e7d3c08 |
-| Top size | 14,000 cells planned, at most 42,000 synthesized | 8,219 at synthesis | `make bfrm_top-synth` | 69a6991 |
-| Placed `core_clk` WNS, SS | no worse than -40 ps | partition +95.5 ps, top +61.0 ps | `make bfrm_*-timing` | 20a2573, 69a6991 |
-| Placed hclk and lane clocks, SS | met | top hclk +392.3 ps, lanes +4,062 ps or more | `make bfrm_top-timing` | 69a6991 |
-| Partition setup and hold, SS and FF, both modes | not negative | setup +47.2 ps, hold +8.7 ps | partition sign-off, slack | e7d3c08 |
-| Lane clock insertion and skew | at most 350 ps, 80 ps | 123.9 ps, 4.2 ps at SS | `make check-clocks` (partition) | d6a5976 |
-| `core_clk` insertion and skew | at most 595 ps, 100 ps | top 268.6 ps, 59.5 ps at SS over partitions, top, slices and SRAMs | routed top's clock report | 5a731f9 |
-| Gray buses, delay and spread | at most 600 ps, 250 ps | 128.5 ps, 53.5 ps at SS (partition) | `make check-gray` | d6a5976 |
-| SLVT share | at most 25% | partition 0.44% | `make check-slvt` | 226d499 |
-| Static IR drop | 1% in a partition, 2% at the top | partition 0.18%, top 1.52% | sign-off ir | 8b081ed, 5a731f9 |
-| Port registers from the mean clock | at most 40 ps | top 16.0 ps | top sign-off, clocks | 5a731f9 |
-| DRC, LVS, routing | clean | both levels clean, 0 router violations, M7 bands clear | sign-off of each level, `check_top_floorplan.py` | 8b081ed, 5a731f9 |
-| Top setup and hold, SS and FF, both modes | not negative | setup -257.1 ps on 24 reset paths (open), hold +6.4 ps | top sign-off, slack | 5a731f9 |
+| Throughput | at least 32 bits per core cycle | 32.000 | bench run workload, top sign-off goals | 9148458 |
+| Testbench | 12 runs pass, under 40 s | 12 pass, 25.2 s of simulation time | top sign-off, bench | 9148458 |
+| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | top sign-off, mutants | 9148458 |
+| Mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | partition sign-off, mutants | e309311 |
+| Coverage, top | 90% lines and branches | 99.6% lines, 97.8% branches | top sign-off, coverage | 9148458 |
+| Coverage, partition | 90% lines and branches | 100% lines, 95.1% branches | partition sign-off, coverage | e309311 |
+| Partition size | 20,000 cells planned, at most 60,000 synthesized | 10,956 at synthesis, 11,898 placed (`EB_DEPTH` 32, the nearest allowed depth) | partition sign-off, size | e309311 |
+| Top size | 14,000 cells planned, at most 28,000 synthesized | 8,168 at synthesis, 17,917 placed | top sign-off, size | 9148458 |
+| Partition setup and hold, SS and FF, both modes | not negative | setup +48.7 ps, hold +9.6 ps | partition sign-off, slack | e309311 |
+| Top setup and hold, SS and FF, both modes | not negative | setup +85.0 ps, hold +9.5 ps | top sign-off, slack | 9148458 |
+| Flat setup and hold across the hierarchy | not negative | the top with both netlists: setup +62.6 ps at SS, hold +9.6 ps at FF, in both modes | `make check-flat-timing` | b5ce55b |
+| Lane clock insertion and skew | at most 350 ps, 80 ps | 124.7 ps, 4.3 ps at SS from the partition pin | `make check-clocks` | b5ce55b |
+| `core_clk` insertion and skew | at most 595 ps, 100 ps | 275.6 ps, 74.8 ps at SS over partitions, top and SRAMs | `make check-clocks` | b5ce55b |
+| Port registers from the mean clock | at most 40 ps | top 13.4 ps, partition 2.7 ps | sign-off, clocks | 9148458, e309311 |
+| Gray buses, delay and spread | at most 600 ps, 250 ps | 125.2 ps, 62.2 ps at SS (all 32 buses, flat) | `make check-gray` | b5ce55b |
+| SLVT share | at most 25% | partition 0.10%, top 7.73% | `make check-slvt` | b5ce55b |
+| Static IR drop | 1% in a partition, 2% at the top, 3% added | partition 0.14%, top 1.52%, added 1.65% (VSS) | sign-off, ir; `make check-ir` | 9148458 |
+| DRC, LVS, routing | clean | both levels clean within the windows run, 0 router violations, M7 bands clear | sign-off of each level; the top's floorplan check | 9148458 |
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [doc/specification.rst](doc/specification.rst) | structure, clocking, crossings, floorplan and budgets |
+| [doc/interface.rst](doc/interface.rst) | ports, registers, reset behaviour and the outcome of requests that meet |
+| [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the runs that cover them |
+| [doc/integration.rst](doc/integration.rst) | what the chip must provide, and the hand-off views |
+| [runs/](runs/) | the table of runs and a record of each run that decided something |
+| [tools/README.rst](tools/README.rst) | the implementation tools, their versions and which runs each step |
+
+## Using it
+
+The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
+OpenROAD, KLayout, ImageMagick, Verilator, Python 3 with pytest, and the
+`signoff` command, which is the project's sign-off. The synthesis, layout,
+simulation and equivalence tools are listed in
+[tools/README.rst](tools/README.rst).
+
+| Command | Does |
+|---|---|
+| `make test` | the test command, which CI runs: reference model tests, lock, design description, testbench and mutants at both levels, the partition through global placement with its placement checks and equivalence proof, the top placed on the partition's views with its floorplan check, early sign-off of both levels, and the floorplan, netlist and drop checks seen failing on broken inputs |
+| `make place` | both levels through detailed placement |
+| `make final` | both levels routed, with GDS, and the partition's views |
+| `make signoff` | `make final`, the whole sign-off of the partition and then the top, then `make check-netlist check-timing check-ir` and the netlist and timing checks seen failing on broken netlists; `SIGNOFF_FLAGS=--record` records the figures |
+| `make check-netlist` | scan shift through every chain, the four-state run and the SLVT share, on both final netlists |
+| `make check-timing` | flat timing in both modes at SS and FF, the Gray buses and the clock trees, on both levels |
+| `make pictures` | the pictures above |
+
+Build results go to `build/`, which may be a link to a cache folder. The
+thread count is pinned by `THREADS` (6 by default); results were seen to be
+the same at 6 and 8.
