@@ -991,3 +991,102 @@ output is held low and constant whenever the chains do not shift, in mode
 the resets directly, and ``scan_en`` drives the test enable (``SE``) of
 every clock gate, so every column slice and other gated register shifts.
 Clock gates are ``ICGx*`` cells behind the wrapper ``bfrm_clk_gate``.
+
+14 Verification
+===============
+
+14.1 Testbench runs
+-------------------
+
+The top-level testbench checks both levels, with the partition simulated
+in place as the eight lane pairs of the top. It sends frames of its own on
+all 16 lanes and, while ``pp_valid`` is high, compares every word,
+``pp_sof`` and ``pp_j0`` with them. Monitors judge the defect outputs in
+every cycle. A run is selected by the plusarg ``+test=NAME``, and
+together the runs must take less than 40 s of simulator time. The table gives what each run adds to
+the output comparison.
+
+.. table:: Testbench runs
+
+   ==========  ============================================  ============================================
+   Run         Stimulus                                      Checks beyond the output comparison
+   ==========  ============================================  ============================================
+   workload    Every lane at its own bit offset, clock       B1 count, status registers, 32 bits per core
+               phase and frequency, row length 40            cycle
+   inservice   Row length 1,080 from reset, two line errors  B1 count of 2, status registers
+   skew        1,280 UI of skew with lanes 7 and 3 reset     Lock with no deskew alarm, then the alarm
+               during acquisition, then 1,600 UI             with the line held down
+   rowlen      37 words of skew, row lengths 40 and 41,      No lane in frame before two good patterns
+               every lane reset, the pattern of one frame
+               spoilt on every lane
+   los_lof     All-zeros runs at LOS_WORDS 12 and 0, four    LOS raised and cleared, lanes out of frame
+               errored patterns, LOF_TIME 2,000              at the fourth error, LOF set and cleared
+                                                             after 2,000 cycles
+   clock_stop  Every lane clock stopped for 300 ns, lane 9   Clock loss timing, lanes out of frame until
+               reset while its clock is stopped              they reframe
+   b1_bypass   Line and B1 errors, B1_CLEAR, DESCR_BYPASS,   B1 count, data as received in bypass, the
+               three CTRL writes in one round                last CTRL write in effect
+   reset_lane  Lane 11 reset with inverted data while in     No word taken in reset is delivered, frame
+               reset                                         found in the first judged window
+   reset_core  Three core resets, with accesses in reset     Reset values, WR_IN_RESET, no lane in frame
+               and across the fall of CORE_IN_RESET. The     within 16 lane words of the release, no lock
+               third is released 27 lane words before a      on the frame whose marks left the other
+               frame, and lane 4 then runs at half rate      buffers before lane 4's had refilled
+               while the buffers refill.
+   reset_ahb   hresetn during a write, first transfer after  Reset values, line dropped when ROW_LEN
+               hresetn, ERROR responses, then hresetn with   returns to 1,080, every LANE_OOF read after
+               lane 2 reset inside it                        the second hresetn shows lane 2 out of frame
+   wander      1,280 UI of skew, ROW_LEN 39, two words of    No drop while the buffers absorb the wander,
+               wander either way, then 10 words early and    lock after lane 15 reframes alone
+               14 late on every lane
+   slip        Lanes 1, 0 and 14 run 10% fast and lanes 0,   Flush from 11 to 13 words early or from 15
+               1 and 13 10% slow until their buffers flush,  to 17 words late, dfct_lof one cycle behind
+               LOF_TIME 0                                    line OOF
+   ==========  ============================================  ============================================
+
+Clock loss must rise no sooner than 67 core cycles after the last lane
+clock edge and no later than 90. The 67 are the 64 quiet cycles of the
+Bathindar-FRM interface, section 5.3, and three cycles for the two-flop
+synchronizer and the output register.
+
+14.2 Mutants not caught
+-----------------------
+
+The table gives the mutants of the sign-off command's draw that no run
+catches, by their numbers in that draw, with the reason that no check at
+the top's ports can tell them from the design in a short run.
+
+.. table:: Mutants that no run catches
+
+   =========  =======  ==============================  ==================================================
+   Level      Mutant   Change                          Why no run sees it
+   =========  =======  ==============================  ==================================================
+   Top        9        Status capture taken while the  The snapshot follows the core until the request
+                       acknowledge is high             falls, so a read shows a newer state, never an
+                                                       older one. Only a snapshot torn while hclk copies
+                                                       it would be wrong, and zero-delay simulation
+                                                       cannot show that.
+   Top        28       Clock of column slice 5's       The slice loads half a cycle early. Its bytes are
+                       clock gate inverted             picked for output words 2, 6, 10 and 14 only,
+                                                       never in the cycle in which the early column
+                                                       differs.
+   Top        102      Write enable of lane 12's       The read side flushes at a fill of 28, before the
+                       elastic buffer stuck at 1       lane's copy of the read pointer can show a full
+                                                       buffer. Entries written in reset are written again
+                                                       before the read side reaches them.
+   Top        105      Lane 15's flush request held    lw_flush stays high while the lane reset or clock
+                       for the whole hold              loss lasts. The lane is out of frame in that time,
+                                                       and the hunting deskew ignores flushes.
+   Partition  19       Reset value of lane 1's         It shapes only words aligned before the first find
+                       shifter 8, not 0                loads the shifter. These carry in-frame low, and
+                                                       the core holds the lane flushed until it is in
+                                                       frame.
+   Partition  97       Full term of lane 1's write     As for mutant 102 of the top, no buffer is full
+                       enable stuck at 1               while its read side runs.
+   Partition  99, 102  Lane 0's configuration capture  The lane takes the core's holding register in
+                       inverted                        every cycle but one. The register changes only
+                                                       between rounds, so a value takes effect a few lane
+                                                       cycles sooner, which the interface allows.
+   Partition  108      First stage of lane 0's clock   The toggle is watched only for edges, and the
+                       toggle synchronizer inverted    inverted copy has the same edges.
+   =========  =======  ==============================  ==================================================

@@ -1005,11 +1005,14 @@ module bfrm_top_tb;
         oof_fall_pattern[k] = lane_pattern_frame[k];
       end
 
-      // Clock loss only after 64 core cycles with no edge
+      // Clock loss only after 64 core cycles with no edge. The last edge
+      // reaches the count through a two-flop synchronizer and dfct_loc is a
+      // register, so the flag cannot rise sooner than 67 cycles after it.
       if (dfct_loc[k] === 1'b1 && prev_loc[k] !== 1'b1) begin
         loc_rise_time[k] = now;
-        if (now - lane_last_edge[k] < LocCycles * core_period)
-          fail($sformatf("dfct_loc[%0d] rose %0.1f ns after a lane clock edge", k, now - lane_last_edge[k]));
+        if (now - lane_last_edge[k] < (LocCycles + 3) * core_period)
+          fail($sformatf("dfct_loc[%0d] rose %0.1f core cycles after a lane clock edge", k,
+                         (now - lane_last_edge[k]) / core_period));
       end
       if (dfct_loc[k] === 1'b0 && prev_loc[k] === 1'b1) begin
         if (lane_last_edge[k] < loc_rise_time[k] && lane_rst_n[k] === 1'b1 && lane_release_time[k] < loc_rise_time[k]
@@ -1971,6 +1974,10 @@ module bfrm_top_tb;
     bit [31:0] lof_time;
     int        group;
     int        after_fall;
+    int        first;
+    int        frame;
+    realtime   release_time;
+    bit        seen_early;
     set_lanes_random(320);
     bring_up(40, 2);
     wait_lock(6);
@@ -2063,6 +2070,47 @@ module bfrm_top_tb;
     ahb_expect(RegRowLen, 40, "ROW_LEN after core resets");
     ahb_expect(RegCtrl, 0, "CTRL after core resets");
     expect_b1_errors("after the second core reset");
+
+    // Third reset, released 27 lane words before the earliest lane's next
+    // frame. The buffers refill once every lane is in frame again, about 19
+    // words after the release, and lane 4 then runs at half rate, so the
+    // marks of that frame leave every other buffer while lane 4's is still
+    // filling. Marks are taken only after every buffer has refilled, so the
+    // line may lock on the following frame at the earliest.
+    first = 0;
+    for (int k = 1; k < Lanes; k++)
+      if (k != 4 && lane_delay[k] < lane_delay[first])
+        first = k;
+    chk_drop_ok = 1'b1;
+    wait_lane_frame_start(first);
+    frame = lane_frame[first] + 1;
+    wait_lane_words(9 * 40 - 27);
+    core_reset(1'b0);
+    note("core reset ahead of a frame start");
+    wait_cycles(20);
+    core_reset(1'b1);
+    release_time = $realtime;
+
+    // No lane is in frame to the core before its flushed buffer holds 16
+    // words again
+    seen_early = 1'b0;
+    while (dfct_oof !== 16'h0) begin
+      @(negedge core_clk);
+      if (!seen_early && dfct_oof !== 16'hFFFF && $realtime < release_time + 16 * lane_period_nominal) begin
+        fail($sformatf("dfct_oof %h %0.1f lane words after the core reset, before any buffer refilled", dfct_oof,
+                       ($realtime - release_time) / lane_period_nominal));
+        seen_early = 1'b1;
+      end
+    end
+    lane_period[4] = 2.0 * lane_period_base[4];
+    wait_lane_words(34);
+    lane_period[4] = lane_period_base[4];
+    wait_lock(4);
+    chk_drop_ok = 1'b0;
+    if (chk_lock_frame <= frame)
+      fail($sformatf("the line locked on frame %0d, whose marks came before lane 4's buffer had refilled",
+                     chk_lock_frame));
+    check_frames(1);
   endtask
 
   task automatic test_reset_ahb();
@@ -2234,6 +2282,29 @@ module bfrm_top_tb;
     if (list[6].rdata !== 32'h0030_0001)
       fail($sformatf("an idle transfer wrote LOF_TIME: %08h", list[6].rdata));
     note("ERROR responses and back-to-back transfers checked");
+
+    // Fabric reset of about 75 hclk, with lane 2 reset 4 hclk after the
+    // fall, when no snapshot round can still be under way. Reads after the
+    // release show either the reset value or a core state at most 40 hclk
+    // old, and lane 2 is out of frame in both.
+    chk_drop_ok = 1'b1;
+    @(posedge hclk);
+    #0.4;
+    hresetn = 1'b0;
+    wait_hclk(4);
+    lane_reset(2, 1'b0);
+    wait_lane_words(2);
+    lane_reset(2, 1'b1);
+    wait_hclk(60);
+    #0.3;
+    hresetn = 1'b1;
+    list.delete();
+    for (int i = 0; i < 4; i++)
+      list.push_back(xfer(1'b0, RegLaneOof));
+    ahb_do(list);
+    foreach (list[i])
+      if (list[i].rdata[2] !== 1'b1)
+        fail($sformatf("read %0d of LANE_OOF after hresetn gave %08h, with lane 2 out of frame", i, list[i].rdata));
   endtask
 
   // Some lanes give `late` words fewer than nominal over `words` nominal
@@ -2293,11 +2364,12 @@ module bfrm_top_tb;
   endtask
 
   // One lane runs 10% off its clock until its elastic buffer flushes
-  task automatic slip_lane(int k, real factor, real words_to_flush, string what);
+  task automatic slip_lane(int k, real factor, real words_kept, real words_to_flush, string what);
     realtime start;
     realtime limit;
     real     period;
     real     rate;
+    real     words_off;
     chk_drop_ok = 1'b1;
     line_oof_rise = 0;
     wait_lane_frame_start(k);
@@ -2309,12 +2381,16 @@ module bfrm_top_tb;
     while (chk_synced && $realtime < limit)
       wait_cycles(1);
     lane_period[k] = lane_period_base[k];
+    words_off = ($realtime - start) * rate;
     if (chk_synced)
       fail($sformatf("pp_valid still high %0.1f lane words after lane %0d ran %s", ($realtime - start) / period, k,
                      what));
+    else if (words_off < words_kept)
+      fail($sformatf("pp_valid fell when lane %0d ran %s only %0.1f words off, within the %0.0f that its buffer keeps",
+                     k, what, words_off, words_kept));
     else
       note($sformatf("pp_valid fell %0.1f lane words after lane %0d ran %s, %0.1f words off", ($realtime - start) / period,
-                     k, what, ($realtime - start) * rate));
+                     k, what, words_off));
     wait_cycles(6);
     if (line_oof_rise == 0)
       fail($sformatf("line OOF did not rise at the slip of lane %0d", k));
@@ -2336,14 +2412,16 @@ module bfrm_top_tb;
     wait_lock(6);
 
     // A 32-entry buffer flushes 12 words ahead of its half fill, or at
-    // underflow 16 words behind it. One word more is allowed for the fill's
-    // own ripple, and four lane periods for the flush to reach pp_valid.
-    slip_lane(1, 0.9, 13.0, "fast");
+    // underflow 16 words behind it. One word either way is allowed for the
+    // fill's own ripple, and four lane periods for the flush to reach
+    // pp_valid.
+    slip_lane(1, 0.9, 11.0, 13.0, "fast");
     expect_b1_errors("after the slip of lane 1");
-    slip_lane(0, 1.1, 17.0, "slow");
-    slip_lane(0, 0.9, 13.0, "fast");
-    slip_lane(1, 1.1, 17.0, "slow");
-    slip_lane(14, 0.9, 13.0, "fast");
+    slip_lane(0, 1.1, 15.0, 17.0, "slow");
+    slip_lane(0, 0.9, 11.0, 13.0, "fast");
+    slip_lane(1, 1.1, 15.0, 17.0, "slow");
+    slip_lane(14, 0.9, 11.0, 13.0, "fast");
+    slip_lane(13, 1.1, 15.0, 17.0, "slow");
     expect_b1_errors("after the slips");
   endtask
 
