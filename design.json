@@ -230,7 +230,7 @@
     "plusargs": [
       "+test=workload",
       "+test=inservice",
-      "+test=skew",
+      "+test=skew +seed=3",
       "+test=rowlen",
       "+test=los_lof",
       "+test=clock_stop",

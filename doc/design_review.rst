@@ -8,8 +8,8 @@ Bathindar-FRM design review
 
 The architecture was reviewed against the requirements by working concrete
 cases through it, and each finding below was shown by a failing case. SR-1
-to SR-4 come from a second review of the changed architecture, and TB-1
-was found by the top-level testbench. The table gives each finding with
+to SR-4 come from a second review of the changed architecture, and TB-1 and
+TB-2 were found by the top-level testbench. The table gives each finding with
 its severity, its fix and the test or run that covers it.
 
 .. table:: Design review findings
@@ -86,4 +86,8 @@ its severity, its fix and the test or run that covers it.
    TB-1   A change of the row length in effect stretched   medium    The deskew drops the line at once when the row   bench run reset_ahb, where ``hresetn``
           the output frame in progress with ``pp_valid``              length in effect changes (commit d4fe240).       restores a row length of 1,080 while the line
           high.                                                                                                        carries short frames
+   TB-2   A refill that ended while some lanes' marks      medium    A missed window is tried once more, and only a   bench run skew with seed 3, which raised the
+          were passing made those lanes mark a frame                  second miss in a row raises the alarm. The      alarm at 1,280 UI before the fix
+          late, so a legal skew of 1,280 UI raised the                alarm at 1,600 UI comes a frame later.
+          deskew alarm before the retry locked.
    =====  ===============================================  ========  ===============================================  ==============================================

@@ -292,8 +292,11 @@ refills all sixteen elastic buffers to half (``cfg_refill``), then waits for
 a start-of-frame mark. From the first mark, every lane must give its own
 mark within 42 lane words. Each lane's words are then written from row 0 of
 its SRAM, and each later mark must come exactly a lane frame after the last.
-If a lane's mark is late beyond 42 words the deskew alarm is raised and the
-deskew tries again. The alarm stays high until an acquisition succeeds.
+If a lane's mark is late beyond 42 words the deskew tries again. A refill
+can end while the marks of some lanes are passing, and those lanes then
+mark a frame late, so the alarm is raised only when two windows in a row
+are missed, within three lane frames of the start of the acquisition. The
+alarm stays high until an acquisition succeeds.
 
 The deskew drops the line, and starts again, when a lane goes out of frame
 or into clock loss, when a read side flushes, when a mark is out of place,

@@ -50,6 +50,7 @@ module bfrm_dsk_ctrl (
   logic        window_end;
   logic        reader_started;
   logic        row_len_change;
+  logic        missed_once;
   logic [10:0] row_len_less_one;
 
   // ---------------------------------------------------------------------------
@@ -137,16 +138,26 @@ module bfrm_dsk_ctrl (
       refill         <= 1'b0;
       reader_start   <= 1'b0;
       reader_started <= 1'b0;
+      missed_once    <= 1'b0;
       alarm          <= 1'b0;
     end else begin
       arm            <= (state_next == ARM) || (state_next == LOCKED);
       refill         <= (state_next == REFILL);
       reader_start   <= (state == LOCKED) && (state_next == LOCKED) && all_row4_written && !reader_started;
       reader_started <= (state == LOCKED) && (state_next == LOCKED) && (all_row4_written || reader_started);
-      if (state == ARM && state_next == LOCKED)
-        alarm <= 1'b0;
-      else if (state == ARM && state_next == HUNT && window_end && !any_bad && !any_fault && !row_len_change)
-        alarm <= 1'b1;
+
+      // A refill can end while some lanes' marks are passing, and those
+      // lanes then mark a frame late. A missed window is therefore tried
+      // once more, and only a second miss in a row raises the alarm.
+      if (state == ARM && state_next == LOCKED) begin
+        missed_once <= 1'b0;
+        alarm       <= 1'b0;
+      end else if (state == ARM && state_next == HUNT && window_end && !any_bad && !any_fault && !row_len_change) begin
+        missed_once <= 1'b1;
+        alarm       <= alarm | missed_once;
+      end else if (state != HUNT && state_next == HUNT) begin
+        missed_once <= 1'b0;
+      end
     end
   end
 

@@ -1504,7 +1504,8 @@ module bfrm_top_tb;
       wait_cycles(16);
     if (dfct_oof !== 16'h0)
       fail($sformatf("dfct_oof %h, not every lane reframed with lane 15 at 1,600 UI of skew", dfct_oof));
-    limit = $realtime + 1.5 * 9 * 40 * lane_period_nominal;
+    // The alarm waits for a second missed window, a frame after the first
+    limit = $realtime + 2.5 * 9 * 40 * lane_period_nominal;
     status = '0;
     while (status[2] !== 1'b1 && $realtime < limit) begin
       wait_hclk(64);
