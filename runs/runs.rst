@@ -29,6 +29,8 @@ runs and is written by ``signoff run --record``.
    5a731f9  top        sign-off       -257.1    n/a       +6.4       0         0    52,259      2026-12-20_top_signoff.rst
    e309311  partition  sign-off       +48.7     0         +9.6       0         0    3,245       2026-12-20_first_pass.rst
    9148458  top        sign-off       +85.0     0         +9.5       0         0    52,259      2026-12-20_first_pass.rst
+   8be2544  partition  sign-off       +48.7     0         +9.6       0         0    3,245       2026-12-21_deskew_alarm.rst
+   8be2544  top        sign-off       +42.5     0         +8.7       0         0    52,259      2026-12-21_deskew_alarm.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The run marked "(none)" was a trial of the layout constraints that was not

@@ -18,70 +18,79 @@ and the placed top ([doc/images/bfrm_top_placed.png](doc/images/bfrm_top_placed.
 ## Status
 
 Both levels are signed off. The partition `bfrm_lane_pair` and the top
-`bfrm_top` are routed to GDS by make, and each whole run of the sign-off
-command gave SIGNOFF PASS: the partition with 26 checks passed (run at
-commit e309311's layout, flow of commit b80a6b1) and the top with 29
-checks passed, its levels check reading the partition's run (commit
-9148458). Both runs wrote their figures to
-[runs/signoff.csv](runs/signoff.csv), and the record
-[runs/2026-12-20_first_pass.rst](runs/2026-12-20_first_pass.rst) has
+`bfrm_top` are routed to GDS by make, and the last whole run of the
+sign-off command on each gave SIGNOFF PASS: the partition with 26 checks
+passed and the top with 29, its levels check reading the partition's run.
+Both runs were made at commit 8be2544 and wrote their figures to
+[runs/signoff.csv](runs/signoff.csv). The records
+[runs/2026-12-20_first_pass.rst](runs/2026-12-20_first_pass.rst) and
+[runs/2026-12-21_deskew_alarm.rst](runs/2026-12-21_deskew_alarm.rst) have
 excerpts of their reports. The project's own checks (scan shift, four-state,
 SLVT share, flat timing in both modes, Gray buses, clock trees, and the
 static drop of both levels added per rail) pass on both final netlists.
 `signoff/pending` is empty.
 
 **RTL freeze** is declared at commit a7460c6: the RTL and its simulation
-models (`rtl/`, `sim/`) are as they stand there. From now on an RTL change
-cites the report, design review row or failing test that needs it.
+models (`rtl/`, `sim/`) are as they stand there. From then on an RTL change
+cites the report, design review row or failing test that needs it. One has
+been made since: commit 8be2544 raises the deskew alarm only at the second
+missed window in a row (design review TB-2), because bench run skew with
+seed 3 raised the alarm at a legal 1,280 UI of skew.
 
 What sign-off leaves out, or only estimates, is listed here as the command
-reports it:
+reports it, with the weaknesses that are known:
 
 - DRC ran the deck on 112 of the top's 559 windows and 36 of the
   partition's 40, and does not judge the markers of rules that stock ASAP7
-  blocks also break (64,161 at the top, 12,385 in the partition).
+  blocks also break (62,863 at the top, 12,385 in the partition).
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and
   extracts no device. At the top the partitions are traced to their pins.
 - The top is timed through the partition's Liberty views. Flat timing of
   both netlists with each instance's SPEF is the project's own check
-  (`make check-flat-timing`), and passes in both modes at SS and FF.
+  (`make check-flat-timing`). It passes in both modes at SS and FF, but
+  with less margin than the views give: setup +9.9 ps at SS (to the
+  output `dfct_oof[0]`) and hold +1.1 ps at FF (from `scan_in[18]`).
 - The SRAM has a typical view only, so every path, power and drop figure
   that touches it is an estimate, with each SRAM taken at 3 mW.
 - Static drop is computed with ideal supplies at the level's top pins (M7
   at the top, M5 in the partition). Power leaves out glitches.
 - The lane and core resets into the partitions are crossings listed with a
   reason, which the crossing check does not verify.
-- Mutants: the bars are met at both levels, but survivors remain (top 4 of
-  30 drawn and 4 of 20 control, partition 3 of 30 and 4 of 20). They are
-  listed in the record with the runs that answer them.
+- Mutants: the bars are met at both levels. Survivors remain (top 2 of 30
+  drawn and 2 of 20 control, partition 1 and 4); the specification,
+  section 14.2, gives each with the reason that no port shows it.
+- The bench runs each case with one draw of lane phases and frequencies.
+  The draw of seed 3 found TB-2; other draws have not been run as a sweep.
+- In one CI run the sign-off command's mutant check of the top stopped
+  with a missing-file error inside the command; the next run passed.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
 measured, with the run and the commit that gave it. The sign-off figures
-are from the whole runs of the record
-[runs/2026-12-20_first_pass.rst](runs/2026-12-20_first_pass.rst).
+are from the whole runs at commit 8be2544 (record
+[runs/2026-12-21_deskew_alarm.rst](runs/2026-12-21_deskew_alarm.rst)).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | at least 32 bits per core cycle | 32.000 | bench run workload, top sign-off goals | 9148458 |
-| Testbench | 12 runs pass, under 40 s | 12 pass, 25.2 s of simulation time | top sign-off, bench | 9148458 |
-| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 | top sign-off, mutants | 9148458 |
-| Mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | partition sign-off, mutants | e309311 |
-| Coverage, top | 90% lines and branches | 99.6% lines, 97.8% branches | top sign-off, coverage | 9148458 |
-| Coverage, partition | 90% lines and branches | 100% lines, 95.1% branches | partition sign-off, coverage | e309311 |
-| Partition size | 20,000 cells planned, at most 60,000 synthesized | 10,956 at synthesis, 11,898 placed (`EB_DEPTH` 32, the nearest allowed depth) | partition sign-off, size | e309311 |
-| Top size | 14,000 cells planned, at most 28,000 synthesized | 8,168 at synthesis, 17,917 placed | top sign-off, size | 9148458 |
-| Partition setup and hold, SS and FF, both modes | not negative | setup +48.7 ps, hold +9.6 ps | partition sign-off, slack | e309311 |
-| Top setup and hold, SS and FF, both modes | not negative | setup +85.0 ps, hold +9.5 ps | top sign-off, slack | 9148458 |
-| Flat setup and hold across the hierarchy | not negative | the top with both netlists: setup +62.6 ps at SS, hold +9.6 ps at FF, in both modes | `make check-flat-timing` | b5ce55b |
-| Lane clock insertion and skew | at most 350 ps, 80 ps | 124.7 ps, 4.3 ps at SS from the partition pin | `make check-clocks` | b5ce55b |
-| `core_clk` insertion and skew | at most 595 ps, 100 ps | 275.6 ps, 74.8 ps at SS over partitions, top and SRAMs | `make check-clocks` | b5ce55b |
-| Port registers from the mean clock | at most 40 ps | top 13.4 ps, partition 2.7 ps | sign-off, clocks | 9148458, e309311 |
-| Gray buses, delay and spread | at most 600 ps, 250 ps | 125.2 ps, 62.2 ps at SS (all 32 buses, flat) | `make check-gray` | b5ce55b |
-| SLVT share | at most 25% | partition 0.10%, top 7.73% | `make check-slvt` | b5ce55b |
-| Static IR drop | 1% in a partition, 2% at the top, 3% added | partition 0.14%, top 1.52%, added 1.65% (VSS) | sign-off, ir; `make check-ir` | 9148458 |
-| DRC, LVS, routing | clean | both levels clean within the windows run, 0 router violations, M7 bands clear | sign-off of each level; the top's floorplan check | 9148458 |
+| Throughput | at least 32 bits per core cycle | 32.000 | bench run workload, top sign-off goals | 8be2544 |
+| Testbench | 12 runs pass, under 40 s | 12 pass, 25.4 s of simulation time | top sign-off, bench | 8be2544 |
+| Mutants, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | top sign-off, mutants | 8be2544 |
+| Mutants, partition | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | partition sign-off, mutants | 8be2544 |
+| Coverage, top | 90% lines and branches | 99.6% lines, 97.8% branches | top sign-off, coverage | 8be2544 |
+| Coverage, partition | 90% lines and branches | 100% lines, 95.1% branches | partition sign-off, coverage | 8be2544 |
+| Partition size | 20,000 cells planned, at most 60,000 synthesized | 10,956 at synthesis, 11,898 placed (`EB_DEPTH` 32, the nearest allowed depth) | partition sign-off, size | 8be2544 |
+| Top size | 14,000 cells planned, at most 28,000 synthesized | 8,169 at synthesis, 18,537 placed | top sign-off, size | 8be2544 |
+| Partition setup and hold, SS and FF, both modes | not negative | setup +48.7 ps, hold +9.6 ps | partition sign-off, slack | 8be2544 |
+| Top setup and hold, SS and FF, both modes | not negative | setup +42.5 ps, hold +8.7 ps | top sign-off, slack | 8be2544 |
+| Flat setup and hold across the hierarchy | not negative | setup +9.9 ps at SS, hold +1.1 ps at FF, both modes | `make check-flat-timing` | 8be2544 |
+| Lane clock insertion and skew | at most 350 ps, 80 ps | 124.7 ps, 4.3 ps at SS from the partition pin | `make check-clocks` | 8be2544 |
+| `core_clk` insertion and skew | at most 595 ps, 100 ps | 268.7 ps, 69.9 ps at SS over partitions, top and SRAMs | `make check-clocks` | 8be2544 |
+| Port registers from the mean clock | at most 40 ps | top 12.1 ps, partition 2.7 ps | sign-off, clocks | 8be2544 |
+| Gray buses, delay and spread | at most 600 ps, 250 ps | 125.2 ps, 62.3 ps at SS (all 32 buses, flat) | `make check-gray` | 8be2544 |
+| SLVT share | at most 25% | partition 0.10%, top 8.24% | `make check-slvt` | 8be2544 |
+| Static IR drop | 1% in a partition, 2% at the top, 3% added | partition 0.14%, top 1.52%, added 1.65% (VSS) | sign-off, ir; `make check-ir` | 8be2544 |
+| DRC, LVS, routing | clean | both levels clean within the windows run, 0 router violations, M7 bands clear | sign-off of each level; the top's floorplan check | 8be2544 |
 
 ## Documents
 
