@@ -1044,6 +1044,10 @@ the output comparison.
                LOF_TIME 0                                    line OOF
    ==========  ============================================  ============================================
 
+The plusarg ``+seed=N`` draws the lanes' bit delays and clock phases, and
+is 1 unless a run names it. Run skew uses seed 3, with which a refill
+ended while some lanes' marks were passing (design review TB-2).
+
 Clock loss must rise no sooner than 67 core cycles after the last lane
 clock edge and no later than 90. The 67 are the 64 quiet cycles of the
 Bathindar-FRM interface, section 5.3, and three cycles for the two-flop
