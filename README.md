@@ -22,7 +22,9 @@ Both levels are signed off. The partition `bfrm_lane_pair` and the top
 sign-off command on each gave SIGNOFF PASS: the partition with 26 checks
 passed and the top with 29, its levels check reading the partition's run.
 Both runs were made at commit 8be2544 and wrote their figures to
-[runs/signoff.csv](runs/signoff.csv). The records
+[runs/signoff.csv](runs/signoff.csv), and `make signoff` from a fresh clone
+of commit 3246e73 rebuilt both levels, passed again and recorded the same
+figures. The records
 [runs/2026-12-20_first_pass.rst](runs/2026-12-20_first_pass.rst) and
 [runs/2026-12-21_deskew_alarm.rst](runs/2026-12-21_deskew_alarm.rst) have
 excerpts of their reports. The project's own checks (scan shift, four-state,
