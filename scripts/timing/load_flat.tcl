@@ -64,7 +64,8 @@ if {$level ne $partition} {
 # ----------------------------------------------------------------------------
 
 # Port budgets in the constraints count from the mean clock arrival, which
-# the sign-off helper finds only once the clock tree is marked as built
+# the sign-off command's SDC procedures find only once the clock tree is
+# marked as built
 set ::clock_tree_built 1
 read_sdc [require $::env(DESIGN_HOME)/constraints/$mode/$level.sdc]
 
