@@ -34,6 +34,7 @@ endef
 
 include tools/tools.mk
 include scripts/netlist/netlist.mk
+include scripts/regress/regress.mk
 
 # ----------------------------------------------------------------------------
 # Layout steps

@@ -61,8 +61,13 @@ reports it, with the weaknesses that are known:
 - Mutants: the bars are met at both levels. Survivors remain (top 2 of 30
   drawn and 2 of 20 control, partition 1 and 4); the specification,
   section 14.2, gives each with the reason that no port shows it.
-- The bench runs each case with one draw of lane phases and frequencies.
-  The draw of seed 3 found TB-2; other draws have not been run as a sweep.
+- The bench check runs each case with one draw of lane bit delays and
+  clock phases. The draw of seed 3 found TB-2. `make regress` ran seeds 1
+  to 20 of all twelve runs in the simulator at commit 57a6bfd, and every
+  run passed (record
+  [runs/2026-12-21_seed_regression.rst](runs/2026-12-21_seed_regression.rst)).
+  The seed does not draw the lane frequencies, and the simulator draws
+  other values from a seed than the bench check's Verilator.
 - In one CI run the sign-off command's mutant check of the top stopped
   with a missing-file error inside the command; the next run passed.
 
@@ -121,6 +126,7 @@ simulation and equivalence tools are listed in
 | `make signoff` | `make final`, the whole sign-off of the partition and then the top, then `make check-netlist check-timing check-ir` and the netlist and timing checks seen failing on broken netlists; `SIGNOFF_FLAGS=--record` records the figures |
 | `make check-netlist` | scan shift through every chain, the four-state run and the SLVT share, on both final netlists |
 | `make check-timing` | flat timing in both modes at SS and FF, the Gray buses and the clock trees, on both levels |
+| `make regress` | the seed regression, not run by CI: every bench run with seeds 1 to `SEEDS` (20), `REGRESS_JOBS` (6) side by side, with its table in `build/regress/summary.txt`; `make regress-faults` sees it fail |
 | `make pictures` | the pictures above |
 
 Build results go to `build/`, which may be a link to a cache folder. The
