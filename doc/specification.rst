@@ -28,23 +28,29 @@ line-wide logic. The table gives both levels.
 .. table:: Levels of the design
 
    ================  ==================  ========  =================  ======================================
-   Level             Module              Copies    Size               Contents
+   Level             Module              Copies    Planned size       Contents
    ================  ==================  ========  =================  ======================================
-   Partition         ``bfrm_lane_pair``  8         11,109 cells,      two lanes, each with its bit aligner,
+   Partition         ``bfrm_lane_pair``  8         11,000 cells,      two lanes, each with its bit aligner,
                                                    2,898 registers    lane framer, elastic buffer and
                                                                       clock-loss detector
-   Top               ``bfrm_top``        1         14,000 cells       deskew writers and reader, column
-                                                   estimated,         register, serializer, frame position,
-                                                   8 SRAMs            descrambler, B1, line defects, AHB-Lite
+   Top               ``bfrm_top``        1         8,200 cells,       deskew writers and reader, column
+                                                   8 SRAMs            register, serializer, frame position,
+                                                                      descrambler, B1, line defects, AHB-Lite
                                                                       registers
    ================  ==================  ========  =================  ======================================
 
 The partitions are instances ``u_lane_pair_0`` to ``u_lane_pair_7``.
 Partition ``p`` serves lanes ``2p`` and ``2p + 1``, which it calls its lane
-0 (left half) and lane 1 (right half). The partition's size is that of the
-flow's synthesis with constraints at ``EB_DEPTH`` 32 (make
-bfrm_lane_pair-synth at commit 4d55938). The top's size is still the
-first estimate.
+0 (left half) and lane 1 (right half).
+
+The planned sizes are those of the first synthesis with constraints, 11,109
+cells for the partition at ``EB_DEPTH`` 32 (commit 4d55938) and 8,169 for
+the top (commit 8be2544), rounded. They replace the first estimates of
+20,000 cells per partition and 14,000 at the top, which came before the
+RTL. No allowed ``EB_DEPTH`` comes near the partition's estimate, as the
+table below shows, and no logic was added to reach either figure. The cell
+limits of sign-off are twice the planned sizes, 22,000 and 16,400 cells,
+and sign-off holds the synthesized netlist to at most 1.5 times the limit.
 
 The depth of the elastic buffer, ``EB_DEPTH``, is the partition's sizing
 parameter. It may be 8 to 32 and is 32 (commit 2aacb34). It is set in the
@@ -834,8 +840,7 @@ with the hold uncertainty. A launching flop and a short wire at FF give
 less than that, so each SRAM input needs about two to three hold cells.
 Each macro has 142 input pins (64 data, 64 mask, two addresses of 6 bits
 and two enables), 1,136 in all, so the top needs at most about 3,400 hold
-cells. They sit in the strip's spare room and stay well within the top's
-limit of 28,000 cells. The figure rests on the SRAM's typical view and is
+cells. They sit in the strip's spare room. The figure rests on the SRAM's typical view and is
 an estimate.
 
 11.5 Lane input hold

@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling of twice the planned 20,000 cells of one partition
-cells = 40000
+# Ceiling of twice the planned 11,000 cells of one partition, the size
+# that the first synthesis gave at the largest elastic-buffer depth
+cells = 22000
 
 [limits]
 # The partition's share of the 3% static-drop budget; the top holds 2%
@@ -38,3 +39,9 @@ name           = "lane_clk_*"
 modes          = ["func"]
 period_ns      = 12.8601
 uncertainty_ns = [0.008, 0.3858]
+
+# Outline at RTL freeze: 40.608 x 79.92 um, the core sized for 58%
+# starting utilization, about twice as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max    = 3250

@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling of twice the planned 14,000 cells of the top level
-cells = 28000
+# Ceiling of twice the planned 8,200 cells of the top level, the size
+# that the first synthesis gave
+cells = 16400
 
 [limits]
 # The top's share of the 3% static-drop budget; each partition holds 1%
@@ -100,3 +101,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_out_bits_per_cycle"
 min    = 32
+
+# Outline at RTL freeze: 420.768 x 124.2 um, eight partitions at 58% with
+# channels under 12 um and the SRAM strip above them
+[[goal]]
+figure = "die_area_um2"
+max    = 52300
