@@ -32,7 +32,7 @@ def level_inputs(netlists, level):
     return files
 
 
-def run_session(args, script, level, corner, mode, checks=""):
+def run_session(args, script, level, corner, mode, checks="", extra=None):
     name = f"{script}_{level}_{corner}_{mode}"
     output = args.out / f"{name}.tsv"
     log = args.out / f"{name}.log"
@@ -40,7 +40,8 @@ def run_session(args, script, level, corner, mode, checks=""):
     environment = dict(os.environ, TIMING_LEVEL=level, TIMING_CORNER=corner,
                        TIMING_MODE=mode, TIMING_CHECKS=checks,
                        TIMING_NETLISTS=str(args.netlists), TIMING_OUT=str(output),
-                       DESIGN_HOME=str(DESIGN_HOME), PLATFORM_DIR=str(args.platform))
+                       DESIGN_HOME=str(DESIGN_HOME), PLATFORM_DIR=str(args.platform),
+                       **(extra or {}))
     command = [args.tool, "-exit", "-no_splash", "-threads", "1",
                str(SCRIPT_DIR / f"{script}.tcl")]
     with open(log, "w") as handle:
@@ -267,12 +268,71 @@ def check_clocks(args, report):
 
 
 # ----------------------------------------------------------------------------
+# Flat paths against the partition views
+# ----------------------------------------------------------------------------
+
+VIEW_SESSIONS = [("ss", "func"), ("ss", "shift"), ("ff", "func"), ("ff", "shift")]
+
+
+def check_views(args, report):
+    level = "bfrm_top"
+    views = args.views.resolve()
+    for path in level_inputs(args.netlists, level) + [
+            views / f"{PARTITION}_{corner}.lib" for corner in ("ss", "ff")]:
+        if not path.is_file():
+            raise CheckError(f"missing input: {path}")
+    args.out.mkdir(parents=True, exist_ok=True)
+    count = str(args.path_count)
+    with ThreadPoolExecutor(max_workers=args.threads) as pool:
+        flat = dict(pool.map(lambda session: run_session(
+            args, "flat_paths", level, *session, extra={"TIMING_PATH_COUNT": count}),
+            VIEW_SESSIONS))
+        timed = dict(pool.map(lambda session: run_session(
+            args, "view_paths", level, *session, extra={
+                "TIMING_VIEWS": str(views),
+                "TIMING_PATHS": str(args.out / f"flat_paths_{level}_{session[0]}_{session[1]}.tsv")}),
+            VIEW_SESSIONS))
+
+    failed = False
+    report(f"Worst flat paths of {level} timed again on the partition views; a view may be "
+           f"kinder than flat timing by at most {args.view_tolerance:.1f} ps")
+    report(f"{'corner':<7}{'mode':<7}{'check':<7}{'set':<10}{'flat':>9}{'views':>9}{'kinder':>8}"
+           "  start -> end")
+    for corner, mode in VIEW_SESSIONS:
+        paths = records(flat[(level, corner, mode)], "path")
+        again = records(timed[(level, corner, mode)], "view")
+        if len(paths) != len(again) or not paths:
+            raise CheckError(f"{corner} {mode}: {len(paths)} flat paths, {len(again)} timed on views")
+        for (kinds, check, group, slack, start, end, crossings, where), \
+                (check_again, start_again, end_again, result, view_slack) in zip(paths, again):
+            if (check, start, end) != (check_again, start_again, end_again):
+                raise CheckError(f"{corner} {mode}: path order differs at {start} -> {end}")
+            label = "setup" if check == "max" else "hold"
+            if result == "inside":
+                report(f"{corner:<7}{mode:<7}{label:<7}{kinds:<10}{float(slack):>9.2f}"
+                       f"{'-':>9}{'-':>8}  {start} -> {end} (inside a partition)")
+                continue
+            if result != "matched":
+                failed = True
+                report(f"{corner:<7}{mode:<7}{label:<7}{kinds:<10}{float(slack):>9.2f}"
+                       f"{'?':>9}{'?':>8}  {start} -> {end} (no such path on the views)")
+                continue
+            kinder = float(view_slack) - float(slack)
+            bad = kinder > args.view_tolerance
+            failed |= bad
+            report(f"{corner:<7}{mode:<7}{label:<7}{kinds:<10}{float(slack):>9.2f}"
+                   f"{float(view_slack):>9.2f}{kinder:>8.2f}  {start} -> {end}"
+                   f"{'  VIEW KINDER' if bad else ''}")
+    return not failed
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["flat", "gray", "clocks"])
+    parser.add_argument("check", choices=["flat", "gray", "clocks", "views"])
     parser.add_argument("--levels", nargs="+", default=[PARTITION, "bfrm_top"])
     parser.add_argument("--netlists", type=Path, default=DESIGN_HOME / "build")
     parser.add_argument("--out", type=Path, default=DESIGN_HOME / "build" / "checks_timing")
@@ -288,6 +348,9 @@ def main():
     parser.add_argument("--skew-limit", type=float, default=100.0)
     parser.add_argument("--lane-insertion-limit", type=float, default=350.0)
     parser.add_argument("--lane-skew-limit", type=float, default=80.0)
+    parser.add_argument("--views", type=Path, default=DESIGN_HOME / "build" / PARTITION / "abstract")
+    parser.add_argument("--path-count", type=int, default=5)
+    parser.add_argument("--view-tolerance", type=float, default=1.0)
     args = parser.parse_args()
     args.netlists = args.netlists.resolve()
     args.out = args.out.resolve()
@@ -302,7 +365,8 @@ def main():
         print(line)
         lines.append(line)
 
-    check = {"flat": check_flat, "gray": check_gray, "clocks": check_clocks}[args.check]
+    check = {"flat": check_flat, "gray": check_gray, "clocks": check_clocks,
+             "views": check_views}[args.check]
     try:
         passed = check(args, report)
     except CheckError as error:

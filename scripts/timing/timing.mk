@@ -11,9 +11,9 @@ TIMING_OUT      := $(BUILD)/checks_timing
 timing_check = python3 scripts/timing/check_timing.py $(1) --tool $(LAYOUT) \
   --platform $(PLATFORM_DIR) --threads $(TIMING_THREADS) --netlists $(BUILD)
 
-.PHONY: check-flat-timing check-gray check-clocks check-timing check-timing-faults
+.PHONY: check-flat-timing check-gray check-clocks check-views check-timing check-timing-faults
 
-check-timing: check-flat-timing check-gray check-clocks
+check-timing: check-flat-timing check-gray check-clocks check-views
 
 check-flat-timing:
 	$(call timing_check,flat) --levels $(TIMING_LEVELS) --out $(TIMING_OUT)
@@ -24,13 +24,19 @@ check-gray:
 check-clocks:
 	$(call timing_check,clocks) --levels $(TIMING_LEVELS) --out $(TIMING_OUT)
 
+# The top's worst flat paths timed again on the partition's views, which
+# must not be kinder than flat timing
+check-views:
+	$(call timing_check,views) --out $(TIMING_OUT)
+
 # ----------------------------------------------------------------------------
 # Each check seen to fail
 # ----------------------------------------------------------------------------
 
 # On the partition, with one limit tightened below its measured figure, with
-# a netlist whose pointer bit drives a long buffer chain, and with no inputs.
-# Every run must fail for this target to pass.
+# a netlist whose pointer bit drives a long buffer chain, and with no inputs;
+# on the top, with the views allowed no path at all. Every run must fail for
+# this target to pass.
 TIMING_FAULTS := $(TIMING_OUT)/faults
 
 check-timing-faults:
@@ -46,4 +52,5 @@ check-timing-faults:
 	! $(call timing_check,clocks) --levels bfrm_lane_pair --out $(TIMING_FAULTS)/clocks --lane-skew-limit 2
 	! $(call timing_check,clocks) --levels bfrm_lane_pair --out $(TIMING_FAULTS)/missing \
 	  --netlists $(TIMING_FAULTS)/empty
+	! $(call timing_check,views) --out $(TIMING_FAULTS)/views --view-tolerance -1000
 	@echo "check-timing-faults: every check failed on its bad input"
