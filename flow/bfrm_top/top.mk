@@ -126,6 +126,11 @@ $(BUILD)/$(1)/reports/routed_%.rpt: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.
 	@mkdir -p $$(@D)
 	$$(call run_layout,$(1),flow/$(1)/report_routed.tcl,$$<,$$@,CORNER=$$*)
 
+# Cells added after synthesis, by class and by the path they sit on
+$(BUILD)/$(1)/reports/inserted.rpt: $(BUILD)/$(1)/final.odb flow/scripts/report_inserted.tcl
+	@mkdir -p $$(@D)
+	$$(call run_layout,$(1),flow/scripts/report_inserted.tcl,$$<,$$@)
+
 # GDS of the final DEF with the partition's layout and the kit's cells. The
 # SRAM ships no layout and stays an empty cell. The partition's GDS enters by
 # its content only, so that no run of the top remakes it.
@@ -170,7 +175,7 @@ $(eval $(call top_reports,$(T)))
 
 .PHONY: $(addprefix $(T)-,synth floorplan pins scan-swap taps pdn global-place \
   scan-stitch detail-place def timing image check early report cts global-route \
-  detail-route finish gds routed-timing routed-check final)
+  detail-route finish gds routed-timing routed-check inserted final)
 
 $(T)-synth:         $(BUILD)/$(T)/synth.v
 $(T)-floorplan:     $(BUILD)/$(T)/floorplan.odb
@@ -194,6 +199,7 @@ $(T)-finish:        $(BUILD)/$(T)/final.def $(BUILD)/$(T)/final.v $(BUILD)/$(T)/
 $(T)-gds:           $(BUILD)/$(T)/final.gds $(BUILD)/$(T)/final.png
 $(T)-routed-timing: $(foreach corner,ss tt ff,$(BUILD)/$(T)/reports/routed_$(corner).rpt)
 $(T)-routed-check:  $(BUILD)/$(T)/reports/floorplan_final.rpt
+$(T)-inserted:      $(BUILD)/$(T)/reports/inserted.rpt
 
 # Everything that sign-off takes from the top
-$(T)-final:         $(T)-finish $(T)-gds $(T)-routed-timing $(T)-routed-check
+$(T)-final:         $(T)-finish $(T)-gds $(T)-routed-timing $(T)-routed-check $(T)-inserted
