@@ -12,7 +12,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 source $constraints_dir/common/bfrm_top_drivers.sdc
 source $constraints_dir/common/bfrm_top_loads.sdc
-source $constraints_dir/func/bfrm_top_ports.sdc
 source $constraints_dir/common/bfrm_top_derates.sdc
+source $constraints_dir/common/bfrm_top_budgets.sdc
+source $constraints_dir/func/bfrm_top_ports.sdc
 source $constraints_dir/common/bfrm_top_crossings.sdc
 source $constraints_dir/func/bfrm_top_resets.sdc

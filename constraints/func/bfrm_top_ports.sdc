@@ -2,8 +2,6 @@
 # bfrm_top_ports.sdc : top port budgets in mode func
 # ============================================================================
 
-source /opt/signoff/sdc.tcl
-
 # ----------------------------------------------------------------------------
 # Lane inputs, bottom edge
 # ----------------------------------------------------------------------------
@@ -18,26 +16,18 @@ for {set lane 0} {$lane < 16} {incr lane} {
 # Pointer processor and defects, top edge
 # ----------------------------------------------------------------------------
 
-set core_edge [at_mean_arrival core_clk]
-
-set_output_delay {*}$core_edge -max 360.0 [get_ports pp_*]
-set_output_delay {*}$core_edge -min   0.0 [get_ports pp_*]
-
-set_output_delay {*}$core_edge -max 400.0 [get_ports dfct_*]
-set_output_delay {*}$core_edge -min   0.0 [get_ports dfct_*]
+budget_output core_clk 360.0 0.0 [get_ports pp_*]
+budget_output core_clk 400.0 0.0 [get_ports dfct_*]
 
 # ----------------------------------------------------------------------------
 # AHB-Lite slave, left edge
 # ----------------------------------------------------------------------------
 
-set host_edge    [at_mean_arrival hclk]
 set ahb_inputs   [get_ports {ahb_hsel ahb_haddr ahb_hwrite ahb_htrans ahb_hsize ahb_hready ahb_hwdata}]
 set ahb_outputs  [get_ports {ahb_hrdata ahb_hreadyout ahb_hresp}]
 
-set_input_delay  {*}$host_edge -max 1000.0 $ahb_inputs
-set_input_delay  {*}$host_edge -min    0.0 $ahb_inputs
-set_output_delay {*}$host_edge -max  900.0 $ahb_outputs
-set_output_delay {*}$host_edge -min    0.0 $ahb_outputs
+budget_input  hclk 1000.0 0.0 $ahb_inputs
+budget_output hclk  900.0 0.0 $ahb_outputs
 
 # ----------------------------------------------------------------------------
 # Scan ports
@@ -53,9 +43,6 @@ for {set chain 0} {$chain < 20} {incr chain} {
   } else {
     set chain_clock hclk
   }
-  set chain_edge [at_mean_arrival $chain_clock]
-  set_input_delay  {*}$chain_edge -max 400.0 [get_ports "scan_in\[$chain\]"]
-  set_input_delay  {*}$chain_edge -min   0.0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$chain_edge -max 400.0 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$chain_edge -min   0.0 [get_ports "scan_out\[$chain\]"]
+  budget_input  $chain_clock 400.0 0.0 [get_ports "scan_in\[$chain\]"]
+  budget_output $chain_clock 400.0 0.0 [get_ports "scan_out\[$chain\]"]
 }

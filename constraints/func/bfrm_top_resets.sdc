@@ -44,6 +44,13 @@ set core_reset_register  [get_cells core_rst_sync_n*]
 set partition_core_reset [get_pins u_lane_pair_*/core_rst_n]
 set lane_clocks          [get_clocks lane_clk_*]
 
+# A partition's view ends this path at its pin, with a setup arc from
+# which the lane tree's insertion (up to 124.7 ps at SS) has been taken,
+# while the bound ignores clock latency. Behind the views the bound is
+# therefore tightened by 130 ps, so that they are not kinder than the
+# joined netlists.
+set core_reset_bound [expr {$partition_registers_hidden ? 470.0 : 600.0}]
+
 # Core reset into the partitions' lane clocks, bounded, no hold relation
-set_max_delay 600.0 -ignore_clock_latency -from $core_reset_register -through $partition_core_reset -to $lane_clocks
+set_max_delay $core_reset_bound -ignore_clock_latency -from $core_reset_register -through $partition_core_reset -to $lane_clocks
 set_false_path -hold -from $core_reset_register -through $partition_core_reset -to $lane_clocks

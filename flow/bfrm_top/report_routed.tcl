@@ -10,6 +10,8 @@ source flow/bfrm_top/clock_report.tcl
 # mean clock arrival on the extracted wires
 read_spef [file rootname $stage_in].spef
 set ::clock_tree_built 1
+# One corner: budgets from the mean arrival as a number, as at sign-off
+set ::budget_reference_pin 0
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 

@@ -172,6 +172,9 @@ set setup_margin            0.0
 # ----------------------------------------------------------------------------
 
 set repair_corners          {ss ff}
+# Repair sessions hold both corners, which share each mode's port budgets,
+# so the budgets count from the register nearest the mean arrival
+set budget_reference_pin    1
 
 # Modes timed beside the layout's own constraints, with their files
 set extra_modes {

@@ -1,0 +1,73 @@
+# ============================================================================
+# bfrm_top_budgets.sdc : clock references of the top port budgets
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Partition registers
+# ----------------------------------------------------------------------------
+
+# Timed through the partitions' views, the top sees none of their
+# registers, only their clock pins. The mean arrival then leaves out the
+# partitions' core registers, which sit 13.6 ps (SS) and 8.5 ps (FF) below
+# the top's own, and every lane register.
+set partition_registers_hidden \
+  [expr {[llength [get_cells -quiet u_lane_pair_0/*]] == 0}]
+
+# Core port budgets lose this much on the sides that a late mean flatters:
+# output setup and input hold
+set core_view_allowance [expr {$partition_registers_hidden ? 15.0 : 0.0}]
+
+# Lane registers behind a view count at the partition's pin, as the
+# sign-off command counts them in mode func. Mode shift sets the earliest
+# and latest mean arrival that the partition's lane trees give.
+set lane_view_arrival_min 0.0
+set lane_view_arrival_max 0.0
+
+# ----------------------------------------------------------------------------
+# Clock reference of a budget
+# ----------------------------------------------------------------------------
+
+# Returns the options and the offset (ps) of a budget's clock edge. Timing
+# sessions take the mean arrival as a number on the ideal edge, so that no
+# port path shares clock buffers with a reference register and none earns
+# reconvergence credit. The layout's repair sessions, which hold several
+# corners, set budget_reference_pin and take the register nearest the mean.
+# The side (early or late) picks the hidden lane arrival that makes the
+# check harder.
+proc budget_edge {clock side} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list [list -clock $clock] 0.0]
+  }
+  if {[string match lane_clk_* $clock] && $::partition_registers_hidden} {
+    set arrival [expr {$side eq "early" ? $::lane_view_arrival_min : $::lane_view_arrival_max}]
+    return [list [list -clock $clock] $arrival]
+  }
+  if {[info exists ::budget_reference_pin] && $::budget_reference_pin} {
+    return [list [at_mean_arrival $clock] 0.0]
+  }
+  return [list [list -clock $clock] [mean_clock_arrival $clock]]
+}
+
+# ----------------------------------------------------------------------------
+# Budgets by direction
+# ----------------------------------------------------------------------------
+
+# Input valid from min_ps to max_ps after the clock's mean arrival
+proc budget_input {clock max_ps min_ps ports} {
+  lassign [budget_edge $clock late] late_options late_mean
+  lassign [budget_edge $clock early] early_options early_mean
+  set allowance [expr {$clock eq "core_clk" ? $::core_view_allowance : 0.0}]
+  set_input_delay {*}$late_options -max [expr {$late_mean + $max_ps}] $ports
+  set_input_delay {*}$early_options -min [expr {$early_mean + $min_ps - $allowance}] $ports
+}
+
+# Output needed from min_ps to max_ps before the clock's next mean arrival
+proc budget_output {clock max_ps min_ps ports} {
+  lassign [budget_edge $clock early] early_options early_mean
+  lassign [budget_edge $clock late] late_options late_mean
+  set allowance [expr {$clock eq "core_clk" ? $::core_view_allowance : 0.0}]
+  set_output_delay {*}$early_options -max [expr {$max_ps - $early_mean + $allowance}] $ports
+  set_output_delay {*}$late_options -min [expr {$min_ps - $late_mean}] $ports
+}
