@@ -199,3 +199,4 @@ ci:       $(foreach level,$(CI_LEVELS),$(level)-ci)
 # Tests and sign-off checks that CI runs
 include checks.mk
 include scripts/timing/timing.mk
+include scripts/handoff/handoff.mk

@@ -161,40 +161,107 @@ macro.
 3 Hand-off views
 ================
 
-The hand-off views are built by make. The routed partition and top and
-their GDS come from ``make final``, in each level's folder
-(``build/bfrm_lane_pair/`` and ``build/bfrm_top/``). The partition's
-abstract comes from ``make abstract``, in ``build/bfrm_lane_pair/abstract/``.
-Each of its Liberty corners is written in its own tool session from the
-view constraints, in mode ``func`` with ``scan_mode`` held low and
-``scan_en`` left free, so that the views keep the scan arcs with which the
-top times the chained core scan paths, and the reset arcs leave out the
-reset synchronizers' scan bypass. The table lists the views by file name in
-those folders.
+3.1 Folder
+----------
+
+The hand-off views are collected by ``make handoff`` in
+``build/handoff/``, from the routed results of both levels, which make
+builds first where they are missing. ``MANIFEST.tsv`` in that folder gives
+every file's size and sha256, the make target and the script that wrote
+it, and the commit, with a note where the tree differed from it. The table
+lists the views by file name in the folder.
 
 .. table:: Hand-off views
 
-   ==========  ==================================  ==================================  ========================================
-   View        ``bfrm_lane_pair``                  ``bfrm_top``                        Use
-   ==========  ==================================  ==================================  ========================================
-   GDS         ``final.gds``                       ``final.gds``, partitions merged    layout merge and chip DRC and LVS
-   DEF         ``final.def``                       ``final.def``                       chip floorplan and routing
-   Netlist     ``final.v``                         ``final.v``, partitions as          chip netlist, LVS, flat timing
-                                                   instances
-   SPEF        ``final.spef``                      ``final.spef``                      flat chip timing
-   LEF         ``abstract/bfrm_lane_pair.lef``     not written                         the top's floorplan and routing
-   Liberty     ``abstract/bfrm_lane_pair_ss.lib``  not written                         timing with the partition as a cell
-               and the same for ``tt`` and ``ff``
-   SDC         ``constraints/func/`` and           ``constraints/func/`` and           chip constraints and their check
-               ``constraints/shift/``              ``constraints/shift/``
-   ==========  ==================================  ==================================  ========================================
+   ==========  ========================================  ========================================  ========================================
+   View        ``bfrm_lane_pair/``                       ``bfrm_top/``                             Use
+   ==========  ========================================  ========================================  ========================================
+   Database    ``bfrm_lane_pair.odb``                    ``bfrm_top.odb``                          the routed design
+   GDS         ``bfrm_lane_pair.gds``                    ``bfrm_top.gds``, partitions merged       layout merge and chip DRC and LVS
+   DEF         ``bfrm_lane_pair.def``                    ``bfrm_top.def``                          chip floorplan and routing
+   Netlist     ``bfrm_lane_pair.v``                      ``bfrm_top.v``, partitions as instances   chip netlist, LVS, flat timing
+   SPEF        ``bfrm_lane_pair.spef``                   ``bfrm_top.spef``                         flat chip timing
+   LEF         ``bfrm_lane_pair.lef``                    ``bfrm_top.lef``, M7 bands open           floorplan and routing with the level
+                                                                                                   as a block
+   Liberty     ``bfrm_lane_pair_ss.lib`` and the same    ``bfrm_top_ss.lib`` and the same for      timing with the level as a cell
+               for ``tt`` and ``ff``                     ``tt`` and ``ff``
+   SDC         ``constraints/func/`` and                 ``constraints/func/`` and                 chip constraints and their check
+               ``constraints/shift/``                    ``constraints/shift/``
+   ==========  ========================================  ========================================  ========================================
 
-The constraints are kept in the repository and are not written by make.
-The SRAM has no layout in the kit and stays an empty cell in the top's GDS.
-Every timing figure that rests on the SRAM's typical view is an estimate.
-The block's SDC declares no clock groups and bounds every
-crossing with a maximum delay instead. A chip SDC that grouped the block's
-clocks would hide those bounds, so it must not group them.
+The SRAM has no layout in the kit and stays an empty cell in the top's GDS,
+which holds the eight partitions' layout merged. ASAP7 has one extraction
+rule set, so each level has one SPEF, which serves every corner. The
+constraints are copied with every file they source, and they also source
+``/opt/signoff/sdc.tcl``, the sign-off command's helper, which the chip
+must provide at that path. The block's SDC declares no clock groups and
+bounds every crossing with a maximum delay instead. A chip SDC that grouped
+the block's clocks would hide those bounds, so it must not group them.
+
+3.2 Partition views
+-------------------
+
+The partition's LEF and Liberty are those on which the top was built and
+timed. Each Liberty corner is written in its own tool session from the
+view constraints, in mode ``func`` with ``scan_mode`` held low and
+``scan_en`` left free, so that the views keep the scan arcs with which the
+top times the chained core scan paths, and the reset arcs leave out the
+reset synchronizers' scan bypass.
+
+3.3 Top abstract
+----------------
+
+The top's LEF is written from the routed database with every routing layer
+obstructed over the whole die, and the M7 obstruction is then cut around
+the 14 bands of section 2.6. ``make handoff`` checks the result against the
+routed DEF and netlist before it copies anything. Every port must have a
+pin, on the edge of the Bathindar-FRM specification, section 9.5, with
+``VDD`` and ``VSS`` on M7 outside every band. M1 to M6 must be obstructed
+over the whole die, and M7 everywhere but in the bands, with no M7
+obstruction entering a band.
+
+3.4 Top timing views
+--------------------
+
+Each corner of the top's Liberty (SS, TT and FF) is written in its own
+session with that corner alone loaded, in mode ``func`` with ``scan_mode``
+held low and ``scan_en`` left free. The views are written flat, from both
+levels' routed netlists and parasitics with propagated clock trees, so the
+partitions' inner paths enter them as routed, not through the partition's
+own views. The setup and hold arcs of the inputs include the block's 5%
+derates. The clock-to-output arcs include none, so a chip run must put
+the 5% cell delay derate on the block's cell, as on its own cells. Every
+figure that rests on the SRAM's typical view is an estimate, and a header
+comment in each Liberty file says so.
+
+``make check-handoff`` reads each view back as a cell in a wrapper
+netlist and times every clocked port against its own clock, with zero
+port delays and no clock uncertainty. It compares the inputs' setup and
+hold and the outputs' longest and shortest clock-to-output delay with the
+same figures from flat timing of both netlists. A port fails if the two
+differ by more than 5 ps or 2% of the flat figure, whichever is larger, or
+if either side has no figure for it. The 2% is needed because the view's
+delay tables have few points on their load axis. At the 10 fF load of
+section 2.3 the early falling delay of ``scan_out[16]`` lies between points
+at 5.76 and 46.08 fF, and the view reads it up to 1.5% short, which is on
+the safe side for hold. The table gives the largest difference of each
+corner.
+
+.. table:: Views against flat timing, largest difference, view less flat
+
+   ======  =======================================  ==================================  ===============
+   Corner  Port and figure                          Difference                          Every other
+   ======  =======================================  ==================================  ===============
+   SS      ``scan_out[16]``, shortest delay         -10.61 ps of 714.64 ps (1.5%)       within 3.3 ps
+   TT      ``scan_out[16]``, shortest delay         -6.57 ps of 490.90 ps (1.3%)        within 1.7 ps
+   FF      ``scan_out[16]``, shortest delay         -4.14 ps of 365.35 ps (1.1%)        within 0.8 ps
+   ======  =======================================  ==================================  ===============
+
+The reset ports and ``scan_en`` carry no clocked budget in mode ``func``
+and are not compared. ``make check-handoff-faults`` sees the check fail on
+an SS view with one output's arcs 10% slower and on one without a scan
+output, and the abstract check fail on a pin moved to the wrong edge and
+an M7 band obstructed.
 
 4 Status
 ========

@@ -107,6 +107,7 @@ are from the whole runs at commit 8be2544 (record
 | [doc/interface.rst](doc/interface.rst) | ports, registers, reset behaviour and the outcome of requests that meet |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the runs that cover them |
 | [doc/integration.rst](doc/integration.rst) | what the chip must provide, and the hand-off views |
+| [doc/gray_buses.rst](doc/gray_buses.rst) | delay of every Gray pointer bit and spread of every bus at SS and FF, from `make gray-report` |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the implementation tools, their versions and which runs each step |
 
@@ -128,6 +129,9 @@ simulation and equivalence tools are listed in
 | `make check-timing` | flat timing in both modes at SS and FF, the Gray buses and the clock trees, on both levels |
 | `make regress` | the seed regression, not run by CI: every bench run with seeds 1 to `SEEDS` (20), `REGRESS_JOBS` (6) side by side, with its table in `build/regress/summary.txt`; `make regress-faults` sees it fail |
 | `make pictures` | the pictures above |
+| `make handoff` | the hand-off folder `build/handoff/`: both levels' databases, GDS, DEF, netlists and SPEF, the top's LEF abstract with the M7 bands open and its Liberty at SS, TT and FF, the partition's views, the constraints, and a manifest with sizes, hashes and the commit |
+| `make check-handoff` | the top's Liberty views read back in a wrapper and timed port by port against flat timing of both netlists, at SS, TT and FF; `make check-handoff-faults` sees it and the abstract check fail on broken views |
+| `make gray-report` | [doc/gray_buses.rst](doc/gray_buses.rst) from the tables of the last `make check-gray`; `make gray-report-faults` sees it fail on a missing bus and a missing corner |
 
 Build results go to `build/`, which may be a link to a cache folder. The
 thread count is pinned by `THREADS` (6 by default); results were seen to be
