@@ -76,7 +76,7 @@ foreach parameter $parameters {
 read_rtl {*}$read_options {*}$rtl_files
 link_design
 # The constraints source their pieces from constraints/ and the sign-off
-# helper from its own folder, so both folders must be readable.
+# SDC procedures from their own folder, so both folders must be readable.
 set sdc_options [list -read_dir constraints]
 if {$sdc_dir ne ""} {
   lappend sdc_options -read_dir $sdc_dir

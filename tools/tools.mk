@@ -13,7 +13,7 @@ EQUIVALENCE_VERSION  := $(shell $(EQUIVALENCE) --version 2>/dev/null | head -n 1
 # Vt flavours given to synthesis; the first sets the units
 SYNTH_VT     ?= LVT RVT SLVT
 
-# Folder of the sign-off helper that the SDC files source
+# Folder of the sign-off SDC procedures that the constraints source
 SDC_HELPER_DIR := /opt/signoff
 
 EQUIVALENCE_BUDGET_S ?= 1800
