@@ -8,8 +8,9 @@ Bathindar-FRM design review
 
 The architecture was reviewed against the requirements by working concrete
 cases through it, and each finding below was shown by a failing case. SR-1
-to SR-4 come from a second review of the changed architecture, and TB-1 and
-TB-2 were found by the top-level testbench. The table gives each finding with
+to SR-4 come from a second review of the changed architecture, TB-1 and
+TB-2 were found by the top-level testbench, and R-1 to R-4 by a reading of
+the signed-off design. The table gives each finding with
 its severity, its fix and the test or run that covers it.
 
 .. table:: Design review findings
@@ -90,4 +91,26 @@ its severity, its fix and the test or run that covers it.
           were passing made those lanes mark a frame                  second miss in a row raises the alarm. The      alarm at 1,280 UI before the fix
           late, so a legal skew of 1,280 UI raised the                alarm at 1,600 UI comes a frame later.
           deskew alarm before the retry locked.
+   R-1    The top timed through the partition's views      medium    Port budgets count from the mean arrival as a    ``make check-views``, which times the top's
+          had 33.8 ps more setup at ``dfct_oof[0]`` and              number, with no reconvergence credit. Behind     worst flat paths again on the views, and the
+          8.7 ps more hold at ``scan_in[18]`` than flat              the views the core budgets give up 15 ps, the    run record of the views against flat timing
+          timing, and 102.6 ps more on the core reset                lane budgets in shift count from the lane
+          into the lane reset synchronizers. The views               registers' arrival, and the core reset's bound
+          hid the partitions' registers from the mean                into the lane clocks is 470 ps (commit
+          arrival, a reference register shared clock                 dc9a86d).
+          buffers with the port registers, and a view's
+          reset arc took off the lane tree's insertion
+          that the bound ignores.
+   R-2    Every bench run used one draw of lane bit        medium    ``make regress`` runs every bench run with 20    the run record of the seed regression, in which
+          delays and clock phases, and the one other                 draws on the RTL, outside CI. All 240 runs       the tree before the TB-2 fix failed 5 of 20
+          draw tried (seed 3) found TB-2.                            pass.                                            draws of run skew
+   R-3    The top placed 18,537 cells from 8,169           low       The shift budgets of the lane inputs count from  ``make bfrm_top-inserted`` and the run record of
+          synthesized. 2,333 hold cells delayed lane                 the lane registers' arrival (commit dc9a86d).    the top's inserted cells, 15,812 placed
+          inputs that mode shift never captures,                     The remaining classes are accounted for in the
+          because their budget counted from the lane                 run record.
+          clock's pin.
+   R-4    In one CI run the sign-off command's mutant      low       None in the project: the command is not edited   every CI run and whole sign-off run since, none
+          check stopped with a missing-file error                    or worked round. If it recurs, its log lines     of which saw it again
+          inside the command.                                        are kept and the check is listed as pending
+                                                                     with a reason that starts with ``tool:``.
    =====  ===============================================  ========  ===============================================  ==============================================

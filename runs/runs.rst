@@ -31,8 +31,16 @@ runs and is written by ``signoff run --record``.
    9148458  top        sign-off       +85.0     0         +9.5       0         0    52,259      2026-12-20_first_pass.rst
    8be2544  partition  sign-off       +48.7     0         +9.6       0         0    3,245       2026-12-21_deskew_alarm.rst
    8be2544  top        sign-off       +42.5     0         +8.7       0         0    52,259      2026-12-21_deskew_alarm.rst
+   dc9a86d  top        final, flat    +79.2     0         +10.2      0         0    52,259      2026-12-21_views_against_flat.rst
+   9e1f7f1  partition  sign-off       +48.7     0         +9.6       0         0    3,245       2026-12-21_closure.rst
+   9e1f7f1  top        sign-off       +77.4     0         +9.3       0         0    52,259      2026-12-21_closure.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The run marked "(none)" was a trial of the layout constraints that was not
 committed. The top's area is its die, 420.768 x 119.88 um until commit
 5a731f9 and 420.768 x 124.2 um from then on.
+
+Two records of the same day have no row, because they time no layout: the
+seed regression of every bench run over 20 draws (Run record: seed
+regression of the testbench) and the breakdown of the top's cells added
+after synthesis (Run record: cells added to the top after synthesis).

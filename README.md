@@ -17,20 +17,34 @@ and the placed top ([doc/images/bfrm_top_placed.png](doc/images/bfrm_top_placed.
 
 ## Status
 
-Both levels are signed off. The partition `bfrm_lane_pair` and the top
-`bfrm_top` are routed to GDS by make, and the last whole run of the
-sign-off command on each gave SIGNOFF PASS: the partition with 26 checks
-passed and the top with 29, its levels check reading the partition's run.
-Both runs were made at commit 8be2544 and wrote their figures to
-[runs/signoff.csv](runs/signoff.csv), and `make signoff` from a fresh clone
-of commit 3246e73 rebuilt both levels, passed again and recorded the same
-figures. The records
-[runs/2026-12-20_first_pass.rst](runs/2026-12-20_first_pass.rst) and
-[runs/2026-12-21_deskew_alarm.rst](runs/2026-12-21_deskew_alarm.rst) have
-excerpts of their reports. The project's own checks (scan shift, four-state,
-SLVT share, flat timing in both modes, Gray buses, clock trees, and the
-static drop of both levels added per rail) pass on both final netlists.
+Both levels are signed off against the limits that hold the outline fixed
+at RTL freeze and the corrected cell plans (22,000 cells for the partition,
+16,400 for the top). The partition `bfrm_lane_pair` and the top `bfrm_top`
+are routed to GDS by make, and the closure run of `make signoff` at commit
+9e1f7f1 gave SIGNOFF PASS on both, the partition with 27 checks passed and
+the top with 29, their goals judged. It wrote the figures to
+[runs/signoff.csv](runs/signoff.csv), and every own check passed on the
+same netlists and failed on its broken input (record
+[runs/2026-12-21_closure.rst](runs/2026-12-21_closure.rst)).
 `signoff/pending` is empty.
+
+Closed since the first full pass:
+
+- The partition's views are no longer kinder than the joined netlists.
+  The top's port budgets count from the mean clock arrival as a number,
+  with allowances for the registers that the views hide, and the core
+  reset's bound into the lanes is tightened behind the views. Flat and
+  view-based timing now agree on every path compared, or the views are
+  harder (record
+  [runs/2026-12-21_views_against_flat.rst](runs/2026-12-21_views_against_flat.rst)).
+- The seed regression (`make regress`) ran all twelve bench runs with
+  seeds 1 to 20, and seeds 21 to 100 as well, and every run passed (record
+  [runs/2026-12-21_seed_regression.rst](runs/2026-12-21_seed_regression.rst)).
+- The top's cells added after synthesis are accounted for by class. The
+  2,333 hold cells that a shift budget asked of the lane inputs are gone,
+  and the top places 15,812 cells, down from 18,537 (record
+  [runs/2026-12-21_top_inserted_cells.rst](runs/2026-12-21_top_inserted_cells.rst)).
+- The design review lists these findings as R-1 to R-4.
 
 **RTL freeze** is declared at commit a7460c6: the RTL and its simulation
 models (`rtl/`, `sim/`) are as they stand there. From then on an RTL change
@@ -44,14 +58,14 @@ reports it, with the weaknesses that are known:
 
 - DRC ran the deck on 112 of the top's 559 windows and 36 of the
   partition's 40, and does not judge the markers of rules that stock ASAP7
-  blocks also break (62,863 at the top, 12,385 in the partition).
+  blocks also break (65,201 at the top, 12,385 in the partition).
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and
   extracts no device. At the top the partitions are traced to their pins.
-- The top is timed through the partition's Liberty views. Flat timing of
-  both netlists with each instance's SPEF is the project's own check
-  (`make check-flat-timing`). It passes in both modes at SS and FF, but
-  with less margin than the views give: setup +9.9 ps at SS (to the
-  output `dfct_oof[0]`) and hold +1.1 ps at FF (from `scan_in[18]`).
+- The top is signed off through the partition's Liberty views, which are
+  written in mode func. In mode shift the partitions' reset synchronizers
+  are bypassed, and the lane resets' paths through that bypass exist only
+  in the flat check, where they keep more than 4.4 ns of their 10 ns cycle.
+  `make check-views` compares five paths of each set, not every endpoint.
 - The SRAM has a typical view only, so every path, power and drop figure
   that touches it is an estimate, with each SRAM taken at 3 mW.
 - Static drop is computed with ideal supplies at the level's top pins (M7
@@ -62,42 +76,48 @@ reports it, with the weaknesses that are known:
   drawn and 2 of 20 control, partition 1 and 4); the specification,
   section 14.2, gives each with the reason that no port shows it.
 - The bench check runs each case with one draw of lane bit delays and
-  clock phases. The draw of seed 3 found TB-2. `make regress` ran seeds 1
-  to 20 of all twelve runs in the simulator at commit 57a6bfd, and every
-  run passed (record
-  [runs/2026-12-21_seed_regression.rst](runs/2026-12-21_seed_regression.rst)).
-  The seed does not draw the lane frequencies, and the simulator draws
-  other values from a seed than the bench check's Verilator.
-- In one CI run the sign-off command's mutant check of the top stopped
-  with a missing-file error inside the command; the next run passed.
+  clock phases. The seed regression draws those again, but not the lane
+  frequencies, and the simulator draws other values from a seed than the
+  bench check's Verilator, so a seed number does not carry between them.
+- The top's Liberty views carry the block's derates in their setup and
+  hold arcs but none in their clock-to-output arcs, so a chip run must put
+  the 5% derate on the block's cell.
+- In one CI run at commit 8be2544 the sign-off command's mutant check of
+  the top stopped with a missing-file error inside the command, and the
+  next run passed. No run since has seen it (design review R-4).
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
 measured, with the run and the commit that gave it. The sign-off figures
-are from the whole runs at commit 8be2544 (record
-[runs/2026-12-21_deskew_alarm.rst](runs/2026-12-21_deskew_alarm.rst)).
+are from the closure run at commit 9e1f7f1 (record
+[runs/2026-12-21_closure.rst](runs/2026-12-21_closure.rst)), whose own
+checks ran on the same netlists.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | at least 32 bits per core cycle | 32.000 | bench run workload, top sign-off goals | 8be2544 |
-| Testbench | 12 runs pass, under 40 s | 12 pass, 25.4 s of simulation time | top sign-off, bench | 8be2544 |
-| Mutants, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | top sign-off, mutants | 8be2544 |
-| Mutants, partition | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | partition sign-off, mutants | 8be2544 |
-| Coverage, top | 90% lines and branches | 99.6% lines, 97.8% branches | top sign-off, coverage | 8be2544 |
-| Coverage, partition | 90% lines and branches | 100% lines, 95.1% branches | partition sign-off, coverage | 8be2544 |
-| Partition size | 20,000 cells planned, at most 60,000 synthesized | 10,956 at synthesis, 11,898 placed (`EB_DEPTH` 32, the nearest allowed depth) | partition sign-off, size | 8be2544 |
-| Top size | 14,000 cells planned, at most 28,000 synthesized | 8,169 at synthesis, 18,537 placed | top sign-off, size | 8be2544 |
-| Partition setup and hold, SS and FF, both modes | not negative | setup +48.7 ps, hold +9.6 ps | partition sign-off, slack | 8be2544 |
-| Top setup and hold, SS and FF, both modes | not negative | setup +42.5 ps, hold +8.7 ps | top sign-off, slack | 8be2544 |
-| Flat setup and hold across the hierarchy | not negative | setup +9.9 ps at SS, hold +1.1 ps at FF, both modes | `make check-flat-timing` | 8be2544 |
-| Lane clock insertion and skew | at most 350 ps, 80 ps | 124.7 ps, 4.3 ps at SS from the partition pin | `make check-clocks` | 8be2544 |
-| `core_clk` insertion and skew | at most 595 ps, 100 ps | 268.7 ps, 69.9 ps at SS over partitions, top and SRAMs | `make check-clocks` | 8be2544 |
-| Port registers from the mean clock | at most 40 ps | top 12.1 ps, partition 2.7 ps | sign-off, clocks | 8be2544 |
-| Gray buses, delay and spread | at most 600 ps, 250 ps | 125.2 ps, 62.3 ps at SS (all 32 buses, flat) | `make check-gray` | 8be2544 |
-| SLVT share | at most 25% | partition 0.10%, top 8.24% | `make check-slvt` | 8be2544 |
-| Static IR drop | 1% in a partition, 2% at the top, 3% added | partition 0.14%, top 1.52%, added 1.65% (VSS) | sign-off, ir; `make check-ir` | 8be2544 |
-| DRC, LVS, routing | clean | both levels clean within the windows run, 0 router violations, M7 bands clear | sign-off of each level; the top's floorplan check | 8be2544 |
+| Throughput | at least 32 bits per core cycle | 32.000 | bench run workload, top sign-off goals | 9e1f7f1 |
+| Testbench | 12 runs pass, under 40 s | 12 pass, 31.4 s of simulation time | top sign-off, bench | 9e1f7f1 |
+| Testbench draws | every bench run over 20 draws | 240 of 240 pass (and 960 of 960 over seeds 21 to 100) | `make regress SEEDS=20` | 57a6bfd (RTL of 8be2544) |
+| Mutants, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | top sign-off, mutants | 9e1f7f1 |
+| Mutants, partition | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | partition sign-off, mutants | 9e1f7f1 |
+| Coverage, top | 90% lines and branches | 99.6% lines, 97.8% branches | top sign-off, coverage | 9e1f7f1 |
+| Coverage, partition | 90% lines and branches | 100% lines, 95.1% branches | partition sign-off, coverage | 9e1f7f1 |
+| Partition size | 11,000 cells planned, at most 33,000 synthesized (1.5 times the 22,000 limit) | 10,956 at synthesis, 11,898 placed (`EB_DEPTH` 32, the nearest allowed depth) | partition sign-off, size | 9e1f7f1 |
+| Top size | 8,200 cells planned, at most 24,600 synthesized (1.5 times the 16,400 limit) | 8,168 at synthesis, 15,812 placed | top sign-off, size | 9e1f7f1 |
+| Partition outline | die at most 3,250 um2 | 40.608 x 79.92 um, 3,245.4 um2 | partition sign-off, goals | 9e1f7f1 |
+| Top outline | die at most 52,300 um2 | 420.768 x 124.2 um, 52,259.4 um2 | top sign-off, goals | 9e1f7f1 |
+| Partition setup and hold, SS and FF, both modes | not negative | setup +48.7 ps, hold +9.6 ps | partition sign-off, slack | 9e1f7f1 |
+| Top setup and hold, SS and FF, both modes | not negative | setup +77.4 ps, hold +9.3 ps | top sign-off, slack | 9e1f7f1 |
+| Flat setup and hold across the hierarchy | not negative, and the views never kinder | setup +79.2 ps at SS, hold +10.2 ps at FF, both modes; no compared path kinder on the views | `make check-flat-timing`, `make check-views` | 9e1f7f1 |
+| Lane clock insertion and skew | at most 350 ps, 80 ps | 124.7 ps, 4.3 ps at SS from the partition pin | `make check-clocks` | 9e1f7f1 |
+| `core_clk` insertion and skew | at most 595 ps, 100 ps | 277.1 ps, 68.3 ps at SS over partitions, top and SRAMs | `make check-clocks` | 9e1f7f1 |
+| Port registers from the mean clock | at most 40 ps | top 13.4 ps, partition 2.7 ps | sign-off, clocks | 9e1f7f1 |
+| Gray buses, delay and spread | at most 600 ps, 250 ps | SS 125.2 ps, 62.8 ps; FF 57.4 ps, 30.3 ps (all 32 buses, flat) | `make check-gray`, [doc/gray_buses.rst](doc/gray_buses.rst) | 9e1f7f1 |
+| SLVT share | at most 25% | partition 0.10%, top 7.05% | `make check-slvt` | 9e1f7f1 |
+| Static IR drop | 1% in a partition, 2% at the top, 3% added | partition 0.14%, top 1.52%, added 1.65% (VSS) | sign-off, ir; `make check-ir` | 9e1f7f1 |
+| Power at the sustained workload | reported | 93.8 mW, the SRAMs taken at 3 mW each | top sign-off, power | 9e1f7f1 |
+| DRC, LVS, routing | clean | both levels clean within the windows run, 0 router violations, M7 bands clear | sign-off of each level; the top's floorplan check | 9e1f7f1 |
 
 ## Documents
 
@@ -126,7 +146,8 @@ simulation and equivalence tools are listed in
 | `make final` | both levels routed, with GDS, and the partition's views |
 | `make signoff` | `make final`, the whole sign-off of the partition and then the top, then `make check-netlist check-timing check-ir` and the netlist and timing checks seen failing on broken netlists; `SIGNOFF_FLAGS=--record` records the figures |
 | `make check-netlist` | scan shift through every chain, the four-state run and the SLVT share, on both final netlists |
-| `make check-timing` | flat timing in both modes at SS and FF, the Gray buses and the clock trees, on both levels |
+| `make check-timing` | flat timing in both modes at SS and FF, the Gray buses and the clock trees, on both levels, and the top's worst flat paths timed again on the partition's views (`make check-views`) |
+| `make bfrm_top-inserted` | the top's cells added after synthesis, by class and by the path each hold and slew cell sits on |
 | `make regress` | the seed regression, not run by CI: every bench run with seeds 1 to `SEEDS` (20), `REGRESS_JOBS` (6) side by side, with its table in `build/regress/summary.txt`; `make regress-faults` sees it fail |
 | `make pictures` | the pictures above |
 | `make handoff` | the hand-off folder `build/handoff/`: both levels' databases, GDS, DEF, netlists and SPEF, the top's LEF abstract with the M7 bands open and its Liberty at SS, TT and FF, the partition's views, the constraints, and a manifest with sizes, hashes and the commit |
