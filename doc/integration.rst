@@ -17,11 +17,17 @@ delivered as the hardened top ``bfrm_top`` of 420.768 x 124.2 um, which
 holds eight placed copies of the partition ``bfrm_lane_pair`` and eight
 ``fakeregfile_64x64`` SRAMs. The ports, registers and behaviour are given in
 the Bathindar-FRM interface, and the structure, clocking and floorplan in
-the Bathindar-FRM specification. The outline is derived in the
-Bathindar-FRM specification, section 9.
+the Bathindar-FRM specification. The outline is derived in the Bathindar-FRM
+specification, section 9.
 
-2 What the block needs from the chip
-====================================
+Every measured figure in these notes comes from the closure sign-off run at
+commit 9e1f7f1 unless it names another source. That run took the sign-off
+command through the partition and then the top, followed by the project's
+own netlist, timing and drop checks on the same layouts. Each figure names
+the report it was taken from.
+
+2 Clocks and resets
+===================
 
 2.1 Clocks
 ----------
@@ -47,10 +53,46 @@ already bounds inside itself. ``core_clk`` must stay frequency-locked to the
 lanes, because each elastic buffer absorbs phase wander only (the
 Bathindar-FRM specification, section 4.1). A frequency offset makes the
 buffers flush over and over, and the line stays out of frame. A lane clock
-may stop and return at any time, and the block reports it as clock loss.
-In mode ``shift`` every clock port is driven by the tester at 10 ns.
+may stop and return at any time, and the block reports it as clock loss. In
+mode ``shift`` every clock port is driven by the tester at 10 ns.
 
-2.2 Resets
+2.2 Clock insertion
+-------------------
+
+The chip's clock trees must balance their own sinks against the block's
+insertion, from each clock port of ``bfrm_top`` to the block's registers.
+``core_clk`` reaches every core register of the top and the partitions and
+the SRAM clock pins, ``hclk`` the AHB block, and each lane clock the
+registers of its own lane inside its partition. Earliest, latest and mean
+are taken over the late arrival (with the 5% late derate) at every sink of
+the clock. The budget edge is the mean arrival midway between early and
+late, which is the edge that the port budgets of section 3 count from.
+
+The table gives the insertion at SS and FF, from the clock tables of
+``make check-clocks`` in the closure sign-off run at commit 9e1f7f1, which
+times both routed netlists flat with their parasitics.
+
+.. table:: Clock insertion from the block's clock ports (ps)
+
+   =================================  ======  ==========  ========  ======  ==============  ==============
+   Clock                              Corner  Sinks       Earliest  Latest  Mean            Budget edge
+   =================================  ======  ==========  ========  ======  ==============  ==============
+   ``core_clk``                       SS      4,629       208.8     277.1   232.4           215.4
+   ``core_clk``                       FF      4,629       122.3     163.7   137.6           128.2
+   ``hclk``                           SS      250         89.7      94.1    92.6            84.5
+   ``hclk``                           FF      250         52.3      54.7    53.6            49.5
+   ``lane_clk_0`` to ``lane_clk_15``  SS      1,319 each  126.9     131.3   128.8 to 129.3  117.8 to 118.2
+   ``lane_clk_0`` to ``lane_clk_15``  FF      1,319 each  73.1      78.9    75.8 to 76.0    70.1 to 70.2
+   =================================  ======  ==========  ========  ======  ==============  ==============
+
+The sign-off command times the top through the partition's views, so it
+takes the mean over the top's own registers alone. Its sign-off report of
+the top in the same run gives a mean ``core_clk`` arrival of 235.7 ps at SS
+and 140.9 ps at FF, and 83.9 ps and 49.2 ps for ``hclk``. The top's
+constraints take 15 ps off output setup and input hold behind the views for
+this reason.
+
+2.3 Resets
 ----------
 
 Each clock domain has its own active-low reset port (``core_rst_n``,
@@ -64,112 +106,188 @@ Bathindar-FRM interface, section 6. In mode ``shift`` the reset
 synchronizers are bypassed, so the tester must hold the reset ports high
 while it shifts.
 
-2.3 Pointer processor
+3 Port budgets
+==============
+
+3.1 Mode func
+-------------
+
+Every budget below counts from the block's mean clock arrival at its
+registers (section 2.2), except those of the lane data, which count from the
+lane clock's edge at the block's pin. An input budget gives the time after
+the edge at which the input is valid at the pin, and the input must hold
+until the edge itself. An output budget gives the time that the block leaves
+to the chip before the next edge, and the output does not change before the
+edge itself. Every input is driven as if by ``BUFx4_ASAP7_75t_R`` and every
+output drives 10 fF. The table gives the budgets in mode ``func``.
+
+.. table:: Port budgets in mode func
+
+   ==============================  ====  ====================  ====================  ====================================
+   Ports                           Dir   Clock                 Budget                Counts from
+   ==============================  ====  ====================  ====================  ====================================
+   ``lane_rxd_k``                  in    ``lane_clk_k``        valid 0.4 to 5.4 ns   the lane clock's edge at the pin
+   ``pp_data``, ``pp_sof``,        out   ``core_clk``          360 ps to the chip    mean ``core_clk`` arrival
+   ``pp_j0``, ``pp_valid``
+   ``dfct_``                       out   ``core_clk``          400 ps to the chip    mean ``core_clk`` arrival
+   ``ahb_`` inputs                 in    ``hclk``              valid by 1.0 ns       mean ``hclk`` arrival
+   ``ahb_hrdata``,                 out   ``hclk``              0.9 ns to the chip    mean ``hclk`` arrival
+   ``ahb_hreadyout``,
+   ``ahb_hresp``
+   ``scan_in[k]``                  in    clock of chain ``k``  valid by 400 ps       the chain's clock
+   ``scan_out[k]``                 out   clock of chain ``k``  400 ps to the chip    the chain's clock
+   ==============================  ====  ====================  ====================  ====================================
+
+The reset ports carry no clocked budget, because each is asynchronous and is
+bounded inside the block up to its synchronizers. ``scan_mode`` and
+``scan_en`` are static and must be tied low. The scan ports are idle in this
+mode, and their budget only keeps the stitched ports timed.
+
+3.2 Pointer processor
 ---------------------
 
 The pointer processor receives ``pp_data``, ``pp_sof``, ``pp_j0`` and
 ``pp_valid`` and the defect flags ``dfct_`` on ``core_clk``, all straight
 from registers at the block's top edge. It must take a word in every cycle
 in which ``pp_valid`` is high, since the block has no back-pressure and
-gives a word every cycle within and between frames. The table gives the
-time that the block leaves to the chip after each port, measured from the
-block's mean ``core_clk`` arrival.
+gives a word every cycle within and between frames. The chip's time after
+each port (section 3.1) covers the wire from the pin to the pointer
+processor's register, its setup and the clock skew between the two. The
+pointer processor's register should be clocked from the same branch of the
+``core_clk`` tree as the block, so that its skew to the block's mean arrival
+stays small. A longer route needs a repeater on the chip's side.
 
-.. table:: Output timing for the pointer processor
-
-   ==============  ============  ============================================================
-   Ports           Chip's time   Covers
-   ==============  ============  ============================================================
-   ``pp_``         360 ps        wire from the pin to the pointer processor's register and
-                                 its setup, and the clock skew between the two
-   ``dfct_``       400 ps        the same for the defect flags
-   ==============  ============  ============================================================
-
-The pointer processor's register should be clocked from the same branch of
-the ``core_clk`` tree as the block, so that its skew to the block's mean
-arrival stays small. Each port is driven as if by ``BUFx4_ASAP7_75t_R`` into
-a load of 10 fF, and a longer route needs a repeater on the chip's side.
-
-2.4 AHB master
+3.3 AHB master
 --------------
 
 The block is an AHB-Lite slave for single transfers (the Bathindar-FRM
-interface, section 4.2). The table gives the timing that the master and the
-fabric must meet at the block's pins, against ``hclk``.
+interface, section 4.2). The master and the fabric must bring every ``ahb_``
+input to the pin within its budget, and take the read data and response from
+the pin to their capturing register within theirs (section 3.1). The slave
+inserts wait states only after ``hresetn`` and on an ERROR response, so the
+fabric must honour ``ahb_hreadyout``. Writes to registers of a domain that
+is in reset complete normally and are recorded in ``STICKY`` (the
+Bathindar-FRM interface, section 6.3).
 
-.. table:: AHB timing at the block's pins
+3.4 Mode shift
+--------------
 
-   ===========================  ============  ==============================================
-   Ports                        Budget        Meaning
-   ===========================  ============  ==============================================
-   ``ahb_`` inputs              1.0 ns        valid at the pin at most 1.0 ns after the edge
-   ``ahb_hrdata``,              0.9 ns        the fabric and master need at most 0.9 ns from
-   ``ahb_hreadyout``,                         the pin to their capturing register
-   ``ahb_hresp``
-   ===========================  ============  ==============================================
+In mode ``shift`` every clock is 10 ns, with 300 ps of setup and 8 ps of
+hold uncertainty, and ``scan_mode`` and ``scan_en`` are held high. Every
+other port that is not a clock is a tester port of one clock, with 4.0 ns in
+and 4.0 ns out against the mean arrival of that clock at the block's
+registers. The table gives the ports of each clock.
 
-The slave inserts wait states only after ``hresetn`` and on an ERROR
-response, so the fabric must honour ``ahb_hreadyout``. Writes to registers
-of a domain that is in reset complete normally and are recorded in
-``STICKY`` (the Bathindar-FRM interface, section 6.3).
+.. table:: Port budgets in mode shift
 
-2.5 Scan access
----------------
+   ================  ==============================================  ==========================================
+   Clock             Inputs                                          Outputs
+   ================  ==============================================  ==========================================
+   ``core_clk``      ``core_rst_n``, ``scan_in[16]`` to              ``pp_``, ``dfct_``, ``scan_out[16]`` to
+                     ``scan_in[18]``                                 ``scan_out[18]``
+   ``hclk``          ``hresetn``, ``ahb_`` inputs, ``scan_in[19]``   ``ahb_`` outputs, ``scan_out[19]``
+   ``lane_clk_k``    ``lane_rxd_k``, ``lane_rst_n_k``,               ``scan_out[k]``
+                     ``scan_in[k]``
+   ================  ==============================================  ==========================================
 
-The block has the scan chains given in the Bathindar-FRM interface, section
-3.1, each clocked by one of the block's clocks and never crossing a domain.
-The chip's test controller must drive ``scan_mode`` and ``scan_en`` high in
-mode ``shift`` and tie both low in mode ``func``, drive every clock port at
-10 ns, and meet 4.0 ns at each ``scan_in`` and ``scan_out`` pin. Scan ports
-are on the left edge. Every ``scan_out`` is held low by ``scan_en``, so
-the scan outputs are constant whenever the chains do not shift, in mode
-``func`` among others. The first stages of the
-synchronizers and the reset synchronizers are not in any chain, so their
-state is not observed through scan.
+The lane clocks reach no register of the top itself, so the lane budgets
+count from the mean arrival at the partitions' lane registers. Where the top
+is timed through the partition's views those registers are hidden, and the
+constraints take that arrival as 60 ps for input hold and 300 ps for input
+setup and output hold, which brackets the lane trees of section 2.2.
 
-2.6 M7 bands for the chip's buses
+4 Scan
+======
+
+The block has 20 scan chains, each clocked by one of the block's clocks and
+never crossing a domain. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``, and the scan ports are on the left edge. The chip's test
+controller must drive ``scan_mode`` and ``scan_en`` high in mode ``shift``
+and tie both low in mode ``func``, and drive every clock port at 10 ns. The
+table gives the chains, with the flops of each.
+
+.. table:: Scan chains
+
+   =======  =================================  ==============  ==========  ================================================
+   Chain    Ports                              Shift clock     Flops       Contents
+   =======  =================================  ==============  ==========  ================================================
+   0 to 15  ``scan_in[k]``, ``scan_out[k]``    ``lane_clk_k``  1,306 each  lane ``k``, through its partition's lane chain
+   16       ``scan_in[16]``, ``scan_out[16]``  ``core_clk``    944         core chains of partitions 0 to 3, 236 flops each
+   17       ``scan_in[17]``, ``scan_out[17]``  ``core_clk``    944         core chains of partitions 4 to 7, 236 flops each
+   18       ``scan_in[18]``, ``scan_out[18]``  ``core_clk``    2,537       the top's own core flops
+   19       ``scan_in[19]``, ``scan_out[19]``  ``hclk``        243         the top's ``hclk`` flops
+   =======  =================================  ==============  ==========  ================================================
+
+The lengths are counted from the chain tables that the scan stitch wrote for
+both levels' layouts, which the closure sign-off run at commit 9e1f7f1
+signed off.
+
+Every ``scan_out`` is held low by ``scan_en``, so the scan outputs are
+constant whenever the chains do not shift, in mode ``func`` among others.
+The first stages of the synchronizers and the reset synchronizers are not in
+any chain, so their state is not observed through scan.
+
+5 Physical
+==========
+
+5.1 M7 bands for the chip's buses
 ---------------------------------
 
-The block routes on M1 to M7 and leaves every layer above M7 to the chip.
-On M7 it keeps vertical bands 10 um wide on a 30 um pitch clear of its own
+The block routes on M1 to M7 and leaves every layer above M7 to the chip. On
+M7 it keeps vertical bands 10 um wide on a 30 um pitch clear of its own
 wires and straps, a third of the M7 tracks, for the chip's transmit-side
 buses that cross the block. The 420.768 um die holds 14 bands, placed
 symmetrically about its centre. The chip must route only its own buses in
 the bands and leave the rest of M7 over the block alone.
 
-2.7 Power
+5.2 Supply pins and drop
+------------------------
+
+The block's supply pins ``VDD`` and ``VSS`` are its M7 straps of 0.544 um,
+in the 20 um between bands, two pairs in every band period, with each pair
+5 um clear of a band edge. The block is built for a static IR drop of at
+most 3% per rail from those pins to any cell, split as 1% inside each
+partition and 2% in the top (the Bathindar-FRM specification, section 9.4),
+with each SRAM taken at 3 mW. The chip's own drop up to the block's supply
+pins is outside that budget and must be held by the chip's grid. The chip
+should feed the block's M7 straps at as many points along its 420.768 um
+width as its grid allows.
+
+The table gives the static drop of each rail, from the sign-off reports of
+both levels in the closure sign-off run at commit 9e1f7f1. ``make check-ir``
+in the same run adds the two levels per rail and gave PASS.
+
+.. table:: Static IR drop per rail (%)
+
+   ====  =========  ====  ====  ======
+   Rail  Partition  Top   Sum   Budget
+   ====  =========  ====  ====  ======
+   VDD   0.14       1.32  1.45  3.00
+   VSS   0.13       1.52  1.65  3.00
+   ====  =========  ====  ====  ======
+
+5.3 Power
 ---------
 
-The block's supply pins are on M7, between the bands. It is built for a
-static IR drop of at most 3% per rail from those pins to any cell, split as
-1% inside each partition and 2% in the top (the Bathindar-FRM
-specification, section 9.4), with each SRAM taken at 3 mW. The chip's own
-drop up to the block's supply pins is outside that budget and must be held
-by the chip's grid. The chip should feed the block's M7 straps at as many
-points along its 420.768 um width as its grid allows.
+The block draws 93.8 mW on the sustained workload (bench run ``workload``,
+mode ``func``, TT), from the sign-off report of the top in the closure
+sign-off run at commit 9e1f7f1, which counts each partition at the 1.028 mW
+of its own run. The activity comes from a run without cell delays, so glitch
+power is left out, and the SRAMs' share rests on the 3 mW setting and the
+typical view, so the figure is an estimate.
 
-2.8 SRAM timing view
---------------------
-
-The ``fakeregfile_64x64`` macro has a typical-only Liberty view. The block
-times it at SS and FF with that view and a 10% derate on the macro, so every
-figure that rests on the SRAM is an estimate. The SRAM paths are all inside
-the block, between its own registers, and none reaches a port. A chip-level
-run that reads the block's netlist flat must apply the same derate to the
-macro.
-
-3 Hand-off views
+6 Hand-off views
 ================
 
-3.1 Folder
+6.1 Folder
 ----------
 
-The hand-off views are collected by ``make handoff`` in
-``build/handoff/``, from the routed results of both levels, which make
-builds first where they are missing. ``MANIFEST.tsv`` in that folder gives
-every file's size and sha256, the make target and the script that wrote
-it, and the commit, with a note where the tree differed from it. The table
-lists the views by file name in the folder.
+The hand-off views are collected by ``make handoff`` in ``build/handoff/``,
+from the routed results of both levels, which make builds first where they
+are missing. ``MANIFEST.tsv`` in that folder gives every file's size and
+sha256, the make target and the script that wrote it, and the commit, with a
+note where the tree differed from it. The table lists the views by file name
+in the folder.
 
 .. table:: Hand-off views
 
@@ -193,34 +311,34 @@ The SRAM has no layout in the kit and stays an empty cell in the top's GDS,
 which holds the eight partitions' layout merged. ASAP7 has one extraction
 rule set, so each level has one SPEF, which serves every corner. The
 constraints are copied with every file they source, and they also source
-``/opt/signoff/sdc.tcl``, the sign-off command's helper, which the chip
-must provide at that path. The block's SDC declares no clock groups and
+``/opt/signoff/sdc.tcl``, the sign-off command's SDC procedures, which the
+chip must provide at that path. The block's SDC declares no clock groups and
 bounds every crossing with a maximum delay instead. A chip SDC that grouped
 the block's clocks would hide those bounds, so it must not group them.
 
-3.2 Partition views
+6.2 Partition views
 -------------------
 
 The partition's LEF and Liberty are those on which the top was built and
-timed. Each Liberty corner is written in its own tool session from the
-view constraints, in mode ``func`` with ``scan_mode`` held low and
-``scan_en`` left free, so that the views keep the scan arcs with which the
-top times the chained core scan paths, and the reset arcs leave out the
-reset synchronizers' scan bypass.
+timed. Each Liberty corner is written in its own tool session from the view
+constraints, in mode ``func`` with ``scan_mode`` held low and ``scan_en``
+left free, so that the views keep the scan arcs with which the top times the
+chained core scan paths, and the reset arcs leave out the reset
+synchronizers' scan bypass.
 
-3.3 Top abstract
+6.3 Top abstract
 ----------------
 
 The top's LEF is written from the routed database with every routing layer
-obstructed over the whole die, and the M7 obstruction is then cut around
-the 14 bands of section 2.6. ``make handoff`` checks the result against the
+obstructed over the whole die, and the M7 obstruction is then cut around the
+14 bands of section 5.1. ``make handoff`` checks the result against the
 routed DEF and netlist before it copies anything. Every port must have a
 pin, on the edge of the Bathindar-FRM specification, section 9.5, with
 ``VDD`` and ``VSS`` on M7 outside every band. M1 to M6 must be obstructed
 over the whole die, and M7 everywhere but in the bands, with no M7
 obstruction entering a band.
 
-3.4 Top timing views
+6.4 Top timing views
 --------------------
 
 Each corner of the top's Liberty (SS, TT and FF) is written in its own
@@ -229,43 +347,117 @@ held low and ``scan_en`` left free. The views are written flat, from both
 levels' routed netlists and parasitics with propagated clock trees, so the
 partitions' inner paths enter them as routed, not through the partition's
 own views. The setup and hold arcs of the inputs include the block's 5%
-derates. The clock-to-output arcs include none, so a chip run must put
-the 5% cell delay derate on the block's cell, as on its own cells. Every
-figure that rests on the SRAM's typical view is an estimate, and a header
-comment in each Liberty file says so.
+derates. The clock-to-output arcs include none, so a chip run must put the
+5% cell delay derate on the block's cell, as on its own cells.
 
-``make check-handoff`` reads each view back as a cell in a wrapper
-netlist and times every clocked port against its own clock, with zero
-port delays and no clock uncertainty. It compares the inputs' setup and
-hold and the outputs' longest and shortest clock-to-output delay with the
-same figures from flat timing of both netlists. A port fails if the two
-differ by more than 5 ps or 2% of the flat figure, whichever is larger, or
-if either side has no figure for it. The 2% is needed because the view's
-delay tables have few points on their load axis. At the 10 fF load of
-section 2.3 the early falling delay of ``scan_out[16]`` lies between points
-at 5.76 and 46.08 fF, and the view reads it up to 1.5% short, which is on
-the safe side for hold. The table gives the largest difference of each
-corner.
+``make check-handoff`` reads each view back as a cell in a wrapper netlist
+and times every clocked port against its own clock, with zero port delays
+and no clock uncertainty. It compares the inputs' setup and hold and the
+outputs' longest and shortest clock-to-output delay with the same figures
+from flat timing of both netlists. A port fails if the two differ by more
+than 5 ps or 2% of the flat figure, whichever is larger, or if either side
+has no figure for it. The 2% is needed because the view's delay tables have
+few points on their load axis. At the 10 fF load of section 3.1 the early
+falling delay of ``scan_out[16]`` lies between points at 5.76 and 46.08 fF,
+and the view reads it up to 1.5% short, which is on the safe side for hold.
+The table gives the largest difference of each corner.
 
 .. table:: Views against flat timing, largest difference, view less flat
 
    ======  =======================================  ==================================  ===============
    Corner  Port and figure                          Difference                          Every other
    ======  =======================================  ==================================  ===============
-   SS      ``scan_out[16]``, shortest delay         -10.61 ps of 714.64 ps (1.5%)       within 3.3 ps
-   TT      ``scan_out[16]``, shortest delay         -6.57 ps of 490.90 ps (1.3%)        within 1.7 ps
-   FF      ``scan_out[16]``, shortest delay         -4.14 ps of 365.35 ps (1.1%)        within 0.8 ps
+   SS      ``scan_out[16]``, shortest delay         -10.06 ps of 666.84 ps (1.5%)       within 3.5 ps
+   TT      ``scan_out[16]``, shortest delay         -6.72 ps of 459.94 ps (1.5%)        within 1.3 ps
+   FF      ``scan_out[16]``, shortest delay         -4.81 ps of 344.47 ps (1.4%)        within 0.8 ps
    ======  =======================================  ==================================  ===============
 
-The reset ports and ``scan_en`` carry no clocked budget in mode ``func``
-and are not compared. ``make check-handoff-faults`` sees the check fail on
-an SS view with one output's arcs 10% slower and on one without a scan
-output, and the abstract check fail on a pin moved to the wrong edge and
-an M7 band obstructed.
+The figures come from ``make check-handoff`` on the layout that the closure
+run at commit 9e1f7f1 signed off, with all 723 clocked ports compared at
+each corner.
 
-4 Status
+The reset ports and ``scan_en`` carry no clocked budget in mode ``func`` and
+are not compared. ``make check-handoff-faults`` sees the check fail on an SS
+view with one output's arcs 10% slower and on one without a scan output, and
+the abstract check fail on a pin moved to the wrong edge and an M7 band
+obstructed.
+
+7 What the views leave out
+==========================
+
+The views leave out or only estimate the following, and the chip's flow must
+allow for each:
+
+* The ``fakeregfile_64x64`` macro has a typical-only Liberty view. The block
+  times it at SS and FF with that view and a 10% derate on the macro, so
+  every timing, power and drop figure that rests on the SRAM is an estimate.
+  The SRAM paths are all inside the block, between its own registers, and
+  none reaches a port. A chip-level run that reads the block's netlist flat
+  must apply the same derate to the macro. A header comment in each Liberty
+  file of the top says so.
+* The clock-to-output arcs of the top's views carry no derate (section 6.4).
+* The block's crossings and reset bounds are timing exceptions, which no
+  Liberty view can hold. They are met inside the block and must not be
+  hidden by clock groups in the chip's constraints (section 6.1).
+* The views are written in mode ``func`` with ``scan_mode`` held low. In
+  mode ``shift`` the reset synchronizers are bypassed, and the lane reset
+  ports reach the elastic buffers' entries through the bypass. The views
+  have no such path, so the shift timing of those ports rests on flat timing
+  of both netlists.
+* The top's abstract obstructs M1 to M6 over the whole die and M7 outside
+  the bands, so it shows no room for the chip's wires over the block but the
+  bands.
+* The SRAM is an empty cell in the GDS, and LVS traces metal and vias to the
+  cells' pins and extracts no device, because ASAP7 has no LVS deck. At the
+  top the partitions are traced to their pins.
+* Power comes from a zero-delay simulation and leaves out glitches. The
+  static drop is computed with ideal supplies at each level's own supply
+  pins.
+
+* DRC ran the deck on 112 of the top's 559 windows and 36 of the partition's
+  40, and does not judge the markers of rules that stock ASAP7 blocks also
+  break (65,201 at the top and 12,385 in the partition), as the sign-off
+  reports of both levels in the closure sign-off run at commit 9e1f7f1 give
+  them.
+
+8 Status
 ========
 
-Both levels are signed off: each whole run of the sign-off command gave
-SIGNOFF PASS. The README lists the figures, and what sign-off leaves out
-or only estimates.
+The table gives the outcome of the closure sign-off run at commit 9e1f7f1
+for each level, from its sign-off report and the verdict line that the
+command printed.
+
+.. table:: Closure sign-off run
+
+   =================  =========  ========
+   Figure             Partition  Top
+   =================  =========  ========
+   Verdict            PASS       PASS
+   Checks passed      27         29
+   Worst setup slack  +48.7 ps   +77.4 ps
+   Worst hold slack   +9.6 ps    +9.3 ps
+   Placed cells       11,898     15,812
+   =================  =========  ========
+
+The project's own checks that follow sign-off in the same run gave the
+results below, from the run's log.
+
+.. table:: Project checks after sign-off
+
+   ===================================  ==========================================
+   Check                                Result
+   ===================================  ==========================================
+   ``check-scan-shift`` bfrm_lane_pair  PASS
+   ``check-scan-shift`` bfrm_top        PASS
+   ``check-four-state`` bfrm_lane_pair  PASS
+   ``check-four-state`` bfrm_top        PASS
+   ``check-slvt`` bfrm_lane_pair        PASS (0.10% SLVT, limit 25%)
+   ``check-slvt`` bfrm_top              PASS (7.05% SLVT, limit 25%)
+   ``check-flat``                       PASS
+   ``check-gray``                       PASS
+   ``check-clocks``                     PASS
+   ``check-views``                      PASS
+   ``check-ir``                         PASS (limit 3% per rail)
+   ``check-netlist-faults``             PASS
+   ``check-timing-faults``              PASS (every check failed on its bad input)
+   ===================================  ==========================================
