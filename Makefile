@@ -40,7 +40,7 @@ include scripts/regress/regress.mk
 # Layout steps
 # ----------------------------------------------------------------------------
 
-# Inputs of every layout step of a level: its script, the shared loader,
+# Inputs of every layout step of a level: its script, the common loader,
 # the level's settings and hooks, and its constraints
 layout_inputs = flow/scripts/$(2).tcl flow/scripts/load.tcl \
   $(wildcard flow/$(1)/*.tcl) $($(1)_SDC_FILES)

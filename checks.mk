@@ -101,7 +101,7 @@ test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pa
 	@echo "IR sum check fails on a sum over 3%, an unreadable drop and a missing rail, as it must"
 
 # ----------------------------------------------------------------------------
-# The README's pictures: the placed top, and both routed levels
+# Pictures of the placed top and both routed levels
 # ----------------------------------------------------------------------------
 
 .PHONY: pictures

@@ -76,7 +76,7 @@ service). While ``pp_valid`` is high a new word is given in every
 -------------
 
 The table lists the ports of ``bfrm_top``. Every data port is registered at
-the block edge. ``N`` is 20: chains 0 to 15 are the lane chains, 16 to 18
+the block edge. ``N`` is 20. Chains 0 to 15 are the lane chains, 16 to 18
 the core chains and 19 the ``hclk`` chain.
 
 .. table:: Ports of bfrm_top
@@ -136,7 +136,7 @@ reaches all eight partitions in the same cycle.
    ``core_rst_n``        in     1      core_clk      synchronized core reset, low active
    ``lw_data_0``, _1     out    32     core_clk      lane word to the deskew writer
    ``lw_sof_0``, _1      out    1      core_clk      the word is lane word 0 of a frame
-   ``lw_valid_0``, _1    out    1      core_clk      a word is given; lane 0 in slot 0, lane 1 in slot 1
+   ``lw_valid_0``, _1    out    1      core_clk      a word is given, lane 0 in slot 0 and lane 1 in slot 1
    ``lw_flush_0``, _1    out    1      core_clk      one-cycle pulse: the read side flushed
    ``sts_oof``           out    2      core_clk      lane out of frame as the core sees it
    ``sts_los``           out    2      core_clk      loss of signal
@@ -174,18 +174,18 @@ domain column tells which clock domain a register feeds or is read from.
    0x004   ``CTRL``       RW      0x0          core      [0] ``DESCR_BYPASS``: deliver the data undescrambled
    0x008   ``ROW_LEN``    RW      1,080        core      [10:0] row length L in 64-byte units
    0x00C   ``LOF_TIME``   RW      3,732,480    core      [21:0] LOF set and clear time in core cycles
-   0x010   ``LOS_WORDS``  RW      192          lane      [15:0] all-zeros words for LOS; 0 is taken as 1
+   0x010   ``LOS_WORDS``  RW      192          lane      [15:0] all-zeros words for LOS, 0 taken as 1
    0x014   ``CMD``        WO      0x0          core      [0] ``B1_CLEAR``: write 1 to clear ``B1_ERRORS``
    0x020   ``STATUS``     RO      0x1          core      [0] line OOF, [1] LOF, [2] deskew alarm, [3] deskew locked
    0x024   ``LANE_OOF``   RO      0xFFFF       core      [15:0] lane out of frame
    0x028   ``LANE_LOS``   RO      0x0          core      [15:0] lane loss of signal
    0x02C   ``LANE_LOC``   RO      0x0          core      [15:0] lane clock loss
    0x030   ``B1_ERRORS``  RO      0x0          core      [23:0] B1 bit errors, saturating at 0xFFFFFF
-   0x034   ``STICKY``     RW1C    0x0          hclk      [0] ``WR_IN_RESET``: a write met the core domain in reset; [1] ``CORE_IN_RESET`` (RO): the core domain is in reset now
+   0x034   ``STICKY``     RW1C    0x0          hclk      [0] ``WR_IN_RESET``, set when a write met the core domain in reset, and [1] ``CORE_IN_RESET`` (RO), high while the core domain is in reset
    ======  =============  ======  ===========  ========  ==================================================
 
-``CMD`` reads as 0. ``ROW_LEN`` and ``LOS_WORDS`` read back as written;
-the limits of 40 and 1 apply only to the value in effect. A ``LOF_TIME``
+``CMD`` reads as 0. ``ROW_LEN`` and ``LOS_WORDS`` read back as written,
+and the limits of 40 and 1 apply only to the value in effect. A ``LOF_TIME``
 of 0 makes ``dfct_lof`` follow line OOF one cycle later.
 
 4.2 Transfers
@@ -233,17 +233,18 @@ resource.
    is added
    ``STICKY`` write of 1 in the cycle that a new write in      the bit stays set
    reset sets ``WR_IN_RESET``
-   Two writes to one core register within one handshake        the core takes the last value; the earlier one may
-   round                                                       never be in effect
+   Two writes to one core register within one handshake        the core takes the last value, and the earlier one
+   round                                                       may never be in effect
    Two ``B1_CLEAR`` writes within one handshake round          the core clears once
    ``core_rst_n`` falls during the data phase of a read of     the read returns the status sampled in its address
    0x020 to 0x030                                              phase
    ``lw_flush`` and ``lw_sof`` in one cycle                    the flush wins, and the line reacquires
-   Lane reset and clock loss of the same lane                  the lane reset wins; clock loss is not judged
+   Lane reset and clock loss of the same lane                  the lane reset wins, and clock loss is not judged
    ``core_rst_n`` falls during an AHB transfer                 the transfer completes as for a core in reset
-   ``hresetn`` falls during an AHB transfer                    the transfer is abandoned; ``ahb_hreadyout`` is high
-   SRAM read and write of one row                              cannot happen: the reader trails every writer by
-                                                               at least 4 rows and no writer is more than 48 rows ahead
+   ``hresetn`` falls during an AHB transfer                    the transfer is abandoned with ``ahb_hreadyout`` high
+   SRAM read and write of one row                              cannot happen, because the reader trails every
+                                                               writer by at least 4 rows and no writer is more
+                                                               than 48 rows ahead
    ==========================================================  ===================================================
 
 5 Behaviour
@@ -300,9 +301,10 @@ alarm stays high until an acquisition succeeds.
 
 The deskew drops the line, and starts again, when a lane goes out of frame
 or into clock loss, when a read side flushes, when a mark is out of place,
-or when the row length in effect changes. ``pp_valid`` falls in the cycle after the cause is seen at the top
-and stays low until the deskew has reacquired. The first word after
-acquisition is word 0 of a frame, with ``pp_sof`` high.
+or when the row length in effect changes. ``pp_valid`` falls in the cycle
+after the cause is seen at the top and stays low until the deskew has
+reacquired. The first word after acquisition is word 0 of a frame, with
+``pp_sof`` high.
 
 5.5 Defects and B1
 ------------------
@@ -318,8 +320,8 @@ The table gives the defect outputs. All are registered core outputs.
    ``dfct_oof[k]``      lane k is out of frame as the core sees it (5.3)
    ``dfct_loc[k]``      lane k is in clock loss
    ``dfct_line_oof``    any lane is out of frame or in clock loss, or the deskew is not locked
-   ``dfct_lof``         line OOF has been high for ``LOF_TIME`` cycles; it clears after line OOF
-                        has been low for ``LOF_TIME`` cycles
+   ``dfct_lof``         line OOF has been high for ``LOF_TIME`` cycles, and it clears after line
+                        OOF has been low for ``LOF_TIME`` cycles
    ===================  ========================================================================
 
 BIP-8 is taken over every byte of a frame as received (before

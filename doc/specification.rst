@@ -55,9 +55,8 @@ and sign-off holds the synthesized netlist to at most 1.5 times the limit.
 The depth of the elastic buffer, ``EB_DEPTH``, is the partition's sizing
 parameter. It may be 8 to 32 and is 32 (commit 2aacb34). It is set in the
 partition's RTL, never at instantiation, and it changes the latency and the
-wander absorbed but not the function. The partition was first estimated
-at 20,000 cells, but no allowed depth comes near that. The first synthesis,
-without constraints, gave the figures below.
+wander absorbed but not the function. The first synthesis, without
+constraints, gave the figures below.
 
 .. table:: Partition size by elastic buffer depth (commit 2aacb34)
 
@@ -69,9 +68,8 @@ without constraints, gave the figures below.
    32          9,137       2,896
    ==========  ==========  ==========
 
-The depth was set to 32, the nearest allowed value, and no logic was added
-to reach a size. The floorplan of section 9 is derived from the
-synthesis at depth 32.
+The depth was set to 32, the nearest allowed value to the first estimate.
+The floorplan of section 9 is derived from the synthesis at depth 32.
 
 2 Data path
 ===========
@@ -166,8 +164,8 @@ The top runs on ``core_clk`` from here on.
     (section 3.1).
 13. Descrambler. The scrambler sequence is produced 32 bits a cycle by a
     fixed XOR matrix from the state given in the Bathindar-FRM interface,
-    section 2.1, and is added to every word from the scrambler reset point on. ``DESCR_BYPASS``
-    switches it off at ``pp_data``.
+    section 2.1, and is added to every word from the scrambler reset point
+    on. ``DESCR_BYPASS`` switches it off at ``pp_data``.
 14. B1. A BIP-8 register takes every word before descrambling. At the B1
     word of the next frame the descrambled B1 byte is compared with it, and
     the number of differing bits is added to a saturating counter.
@@ -300,10 +298,11 @@ of 32 UI and 12.86 ns.
    ==========  ============  ===================  ====================  ===================
 
 At depth 8 the overflow fill equals the half fill, so the buffer would
-absorb no early wander there, and the RTL refuses that depth. A pointer's crossing into the core takes four core
-cycles before the fill register sees it (two synchronizer stages, the binary
-conversion register and the fill register). This is a quarter of a lane
-word, so it does not change the figures above.
+absorb no early wander there, and the RTL refuses that depth. A pointer's
+crossing into the core takes four core cycles before the fill register sees
+it (two synchronizer stages, the binary conversion register and the fill
+register). This is a quarter of a lane word, so it does not change the
+figures above.
 
 4.2 Latency
 -----------
@@ -781,8 +780,8 @@ does not enter them.
 11.1 SRAM read path (estimate)
 ------------------------------
 
-The 512 read bits must land in the column register in one cycle. The sum
-rests on the SRAM's typical view and is an estimate.
+The 512 read bits must land in the column register in one cycle. The table
+gives the sum, which rests on the SRAM's typical view and is an estimate.
 
 .. table:: SRAM read path
 
@@ -840,8 +839,8 @@ with the hold uncertainty. A launching flop and a short wire at FF give
 less than that, so each SRAM input needs about two to three hold cells.
 Each macro has 142 input pins (64 data, 64 mask, two addresses of 6 bits
 and two enables), 1,136 in all, so the top needs at most about 3,400 hold
-cells. They sit in the strip's spare room. The figure rests on the SRAM's typical view and is
-an estimate.
+cells. They sit in the strip's spare room. The figure rests on the SRAM's
+typical view and is an estimate.
 
 11.5 Lane input hold
 --------------------
@@ -991,10 +990,10 @@ Scan ports stand in the RTL of both levels, tied low until the layout
 stitches the chains. The layout adds an AND with ``scan_en`` after every
 scan output at both levels once the chains are stitched, so every scan
 output is held low and constant whenever the chains do not shift, in mode
-``func`` among others. In mode ``shift``
-``scan_mode`` bypasses every reset synchronizer, so the reset ports control
-the resets directly, and ``scan_en`` drives the test enable (``SE``) of
-every clock gate, so every column slice and other gated register shifts.
+``func`` among others. In mode ``shift`` ``scan_mode`` bypasses every reset
+synchronizer, so the reset ports control the resets directly. ``scan_en``
+drives the test enable (``SE``) of every clock gate, so every column slice
+and other gated register shifts.
 Clock gates are ``ICGx*`` cells behind the wrapper ``bfrm_clk_gate``.
 
 14 Verification
@@ -1008,8 +1007,8 @@ in place as the eight lane pairs of the top. It sends frames of its own on
 all 16 lanes and, while ``pp_valid`` is high, compares every word,
 ``pp_sof`` and ``pp_j0`` with them. Monitors judge the defect outputs in
 every cycle. A run is selected by the plusarg ``+test=NAME``, and
-together the runs must take less than 40 s of simulator time. The table gives what each run adds to
-the output comparison.
+together the runs must take less than 40 s of simulator time. The table
+gives what each run adds to the output comparison.
 
 .. table:: Testbench runs
 

@@ -1,14 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_ir_sum.py : static IR drop of the partition and the top, added per rail
+# check_ir_sum.py : static IR drop of both levels, added per rail
 # ============================================================================
-#
-# Sign-off measures each level's static drop on its own: the partition from
-# its supply pins, the top from its bumps to the partitions' pins. A cell in
-# a partition sees both, so the specification's 3% per rail bounds their sum.
-# This script reads the drop of every rail from each level's sign-off report
-# and adds the worst of each level. A missing report, check or rail, or an
-# item it cannot read, fails.
+
+# Sign-off measures each level's static drop on its own, the partition from
+# its supply pins and the top from its bumps to the partitions' pins. A cell
+# in a partition sees both, so the 3% budget per rail bounds their sum. A
+# missing report, check or rail, or an item that cannot be read, fails.
 
 import argparse
 import json

@@ -4,8 +4,8 @@
 
 # Every crossing between a lane clock and the core clock is bounded from its
 # launching register to its capturing register, with the clock latency left
-# out, and has no hold relation. 600 ps keeps each Gray pointer bit inside the
-# specification's Gray-bus delay, and the other crossings share that bound.
+# out, and has no hold relation. 600 ps is the delay limit of a Gray pointer
+# bit, and the other crossings share that bound.
 set crossing_bound 600.0
 
 foreach lane {0 1} {

@@ -10,8 +10,8 @@ source /opt/signoff/sdc.tcl
 
 # Timed through the partitions' views, the top sees none of their
 # registers, only their clock pins. The mean arrival then leaves out the
-# partitions' core registers, which sit 13.6 ps (SS) and 8.5 ps (FF) below
-# the top's own, and every lane register.
+# partitions' core registers, which sit about 14 ps (SS) and 8.5 ps (FF)
+# below the top's own, and every lane register.
 set partition_registers_hidden \
   [expr {[llength [get_cells -quiet u_lane_pair_0/*]] == 0}]
 

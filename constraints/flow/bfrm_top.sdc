@@ -42,9 +42,9 @@ set_false_path -hold -from $scan_control
 # Scan outputs
 # ----------------------------------------------------------------------------
 
-# Every scan output is held low by scan_mode outside scan mode, so in mode
-# func it carries no path at sign-off. With scan_mode free here, the chain
-# ends of the core chains are held to a whole core cycle here, not to the
-# idle 400 ps of mode func, which a chain from the far partition cannot meet.
+# Every scan output is held low by scan_en outside the shift, so in mode
+# func it carries no path at sign-off. With the scan controls free here, the
+# ends of the core chains are held to a whole core cycle, not to the idle
+# 400 ps of mode func, which a chain from the far partition cannot meet.
 set scan_out_edge [at_mean_arrival core_clk]
 set_output_delay {*}$scan_out_edge -max 0.0 [get_ports {scan_out[16] scan_out[17] scan_out[18]}]

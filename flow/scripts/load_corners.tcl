@@ -1,5 +1,5 @@
 # ============================================================================
-# load_corners.tcl : read a saved step in every repair mode and corner
+# load_corners.tcl : a saved step in every repair mode and corner
 # ============================================================================
 
 source $::env(LEVEL_SETTINGS)

@@ -174,7 +174,7 @@ def main():
     common = {'files': shlex.quote(str(file_list)), 'top': shlex.quote(bench['top']),
               'cache': shlex.quote(str(cache))}
 
-    # The simulator keeps a helper thread beside its one simulating thread,
+    # The simulator keeps a second thread beside its one simulating thread,
     # so each slot is also held to one CPU of those this process may use.
     # The build is held the same way, because the simulator keys its build
     # on the CPUs that it can use

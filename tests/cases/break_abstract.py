@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# break_abstract.py : an abstract with a pin moved and a band blocked
+# break_abstract.py : abstract with a pin moved and a band blocked
 # ============================================================================
 
 import re

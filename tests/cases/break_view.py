@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# break_view.py : a Liberty view with one pin's arcs scaled or dropped
+# break_view.py : Liberty view with one pin's arcs scaled or dropped
 # ============================================================================
 
 import re

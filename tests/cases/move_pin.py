@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# move_pin.py : writes a DEF with one pin moved to another edge
+# move_pin.py : a DEF with one pin moved to another edge
 # ============================================================================
 
 import re

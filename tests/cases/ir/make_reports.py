@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
-# make_reports.py : small sign-off reports that the IR sum check must refuse
+# make_reports.py : sign-off reports that the IR sum check must refuse
 # ============================================================================
-#
-# Writes, into the folder given, reports with only an ir check: a partition
-# at 1.2% on both rails, a top at 1.9% (1.2 + 1.9 exceeds 3%), a top whose
-# item cannot be read, and a top with one rail missing.
+
+# Cases: a partition at 1.2% on both rails, a top at 1.9% (1.2 + 1.9
+# exceeds 3%), a top whose item cannot be read, and a top with one rail
+# missing. Each report holds only an ir check.
 
 import json
 import sys
