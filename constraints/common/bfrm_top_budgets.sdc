@@ -40,11 +40,21 @@ proc budget_edge {clock side} {
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     return [list [list -clock $clock] 0.0]
   }
+  set reference_pin [expr {[info exists ::budget_reference_pin] && $::budget_reference_pin}]
   if {[string match lane_clk_* $clock] && $::partition_registers_hidden} {
-    set arrival [expr {$side eq "early" ? $::lane_view_arrival_min : $::lane_view_arrival_max}]
-    return [list [list -clock $clock] $arrival]
+    if {$side eq "late"} {
+      return [list [list -clock $clock] $::lane_view_arrival_max]
+    }
+
+    # Without the core tree (a netlist timed before layout) no clock has
+    # its insertion yet, so the lane registers count at the pin
+    set early $::lane_view_arrival_min
+    if {!$reference_pin && [mean_clock_arrival core_clk] < $early} {
+      set early 0.0
+    }
+    return [list [list -clock $clock] $early]
   }
-  if {[info exists ::budget_reference_pin] && $::budget_reference_pin} {
+  if {$reference_pin} {
     return [list [at_mean_arrival $clock] 0.0]
   }
   return [list [list -clock $clock] [mean_clock_arrival $clock]]
