@@ -961,6 +961,41 @@ meets. In mode ``shift`` every partition port has 4.0 ns against the mean
 arrival of its chain's clock. The ``hclk`` to ``core_clk`` crossings of the
 top are bounded at 800 ps, one core period rounded down.
 
+12.3 Top budgets behind the partition views
+-------------------------------------------
+
+The top is signed off with each partition as its timing view, which shows
+the partition's clock pins but none of its registers. The mean arrival that
+the top's port budgets count from then leaves out the partitions' core
+registers, which sit about 14 ps (SS) and 8.5 ps (FF) below the top's own,
+and every lane register, which the lane trees reach 70.2 ps (FF) to
+118.2 ps (SS) after the top's pin. The view's reset arc at ``core_rst_n``
+also has the lane tree's insertion (up to 124.7 ps at SS) taken off, while
+the bound on that crossing ignores clock latency. The top's constraints
+therefore hold the budgets behind the views as the table gives, and the
+joined netlists, where every register is seen, keep the budgets as written
+above.
+
+.. table:: Top budgets behind the partition views
+
+   ======================================  ===========================  ====================================
+   Budget                                  Behind the views             Reason
+   ======================================  ===========================  ====================================
+   ``core_clk`` output setup, input hold   15 ps less                   the top's own mean lies up to 14 ps
+                                                                        late
+   Lane ports in mode ``shift``            from 60 ps (input hold) and  the lane registers' arrival, 70.2 to
+                                           300 ps (input setup, output  118.2 ps, and the sign-off command's
+                                           hold) after the lane pin     measure of up to 223.5 ps
+   Core reset into the lane clocks         470 ps in place of 600 ps    the lane tree's 124.7 ps of insertion
+                                                                        that the view's arc takes off
+   ======================================  ===========================  ====================================
+
+In a session of one corner every budget counts from the mean arrival as a
+number on the ideal clock edge, not from the register nearest the mean,
+because such a register shares clock buffers with the port registers and
+would earn them reconvergence credit that the chip's register never gets.
+Before the clock trees exist the lane registers count at the pin.
+
 13 Test
 =======
 
