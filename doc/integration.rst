@@ -423,9 +423,12 @@ allow for each:
 8 Status
 ========
 
-The table gives the outcome of the closure sign-off run at commit 9e1f7f1
-for each level, from its sign-off report and the verdict line that the
-command printed.
+The hand-off is release 1.0, commit d4501f6. A fresh clone of that commit
+was built to GDS and signed off with the release bars, and gave SIGNOFF PASS
+on both levels with the same netlists and figures as the closure run at
+commit 9e1f7f1. The table gives the outcome of the closure run for each
+level, from its sign-off report and the verdict line that the command
+printed.
 
 .. table:: Closure sign-off run
 

@@ -34,6 +34,8 @@ runs and is written by ``signoff run --record``.
    dc9a86d  top        final, flat    +79.2     0         +10.2      0         0    52,259      2026-12-21_views_against_flat.rst
    9e1f7f1  partition  sign-off       +48.7     0         +9.6       0         0    3,245       2026-12-21_closure.rst
    9e1f7f1  top        sign-off       +77.4     0         +9.3       0         0    52,259      2026-12-21_closure.rst
+   d4501f6  partition  release        +48.7     0         +9.6       0         0    3,245       2026-12-21_release_1_0.rst
+   d4501f6  top        release        +77.4     0         +9.3       0         0    52,259      2026-12-21_release_1_0.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The run marked "(none)" was a trial of the layout constraints that was not

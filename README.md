@@ -11,9 +11,44 @@ hardened lane-pair partition `bfrm_lane_pair` under the top `bfrm_top`.
 
 ![Routed top: eight partitions in a row along the bottom, one SRAM above each, the M7 bands shaded](doc/images/bfrm_top_final.png)
 
-The picture is the routed top, from `make pictures`, which also draws the
+The picture is the routed top of release 1.0 (commit d4501f6), from
+`make pictures`, which also draws the
 routed partition ([doc/images/bfrm_lane_pair_final.png](doc/images/bfrm_lane_pair_final.png))
 and the placed top ([doc/images/bfrm_top_placed.png](doc/images/bfrm_top_placed.png)).
+
+## Release 1.0
+
+Release 1.0 is commit d4501f6. From a fresh clone of that commit with an
+empty build folder, `make signoff SIGNOFF_FLAGS=--release` built both levels
+to GDS and gave SIGNOFF PASS with the release bars on both: the partition
+with 27 checks and the top with 29. The rebuilt netlists are identical to
+those of the closure run, every figure lay within 2% of
+[runs/signoff.csv](runs/signoff.csv), and every own check passed on the same
+netlists and failed on its broken input. `make handoff` then built the
+hand-off folder in the same clone, and its view, abstract and GDS checks
+passed (record
+[runs/2026-12-21_release_1_0.rst](runs/2026-12-21_release_1_0.rst)).
+
+| Figure | `bfrm_lane_pair` | `bfrm_top` |
+|---|---|---|
+| Setup slack, SS / hold slack, FF | +48.7 ps / +9.6 ps | +77.4 ps / +9.3 ps |
+| Flat timing across the hierarchy | | +79.2 ps / +10.2 ps |
+| Cells synthesized / placed | 10,956 / 11,898 | 8,168 / 15,812 |
+| Die | 40.608 x 79.92 um | 420.768 x 124.2 um |
+| Gray buses, worst delay and spread | | SS 125.2 / 62.8 ps, FF 57.4 / 30.3 ps |
+| Static drop (added per rail: 1.65%) | 0.14% | 1.52% |
+| Power at the sustained workload | 1.03 mW | 93.8 mW |
+
+Closed in this release: both levels signed off against the outline and the
+corrected cell limits, the partition views reconciled with flat timing, the
+seed regression, the breakdown of the top's inserted cells, the hand-off
+views with their checks, the Gray-bus datasheet at both corners and the
+integration notes. Open, as listed under Status: DRC on sampled windows,
+no device-level LVS in ASAP7, the shift paths through the partitions'
+reset bypass timed only flat, the SRAM's typical-only view, and the seed
+regression's draws. The lock check printed N/A in the clone, which lay
+outside the project's folder, and `signoff lock` at the same commit gave
+LOCK PASS.
 
 ## Status
 
