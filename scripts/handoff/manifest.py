@@ -107,7 +107,7 @@ def main():
     lines += [
         "# SPEF\tASAP7 has one extraction rule set, so each level has one SPEF, which serves every corner",
         f"# SDC\tcopied from constraints/ with the files they source; they also source {SDC_HELPER}, "
-        "the sign-off command's helper, which is not copied",
+        "the sign-off command's SDC procedures, which are not copied",
         "file\tbytes\tsha256\tmake target\twritten by\tfrom",
     ]
     for destination, source, target, writer in rows:
