@@ -80,6 +80,11 @@ Closed since the first full pass:
   and the top places 15,812 cells, down from 18,537 (record
   [runs/2026-12-21_top_inserted_cells.rst](runs/2026-12-21_top_inserted_cells.rst)).
 - The design review lists these findings as R-1 to R-4.
+- After the closure run, the lane budgets behind the views were made to
+  count from the pin until a core tree exists, because CI's early sign-off
+  of the synthesized top failed without it (commit d4501f6). The layouts do
+  not change with it, and the release run at that commit reproduced every
+  figure of the closure run.
 
 **RTL freeze** is declared at commit a7460c6: the RTL and its simulation
 models (`rtl/`, `sim/`) are as they stand there. From then on an RTL change
