@@ -171,7 +171,7 @@ domain column tells which clock domain a register feeds or is read from.
    Offset  Name           Access  Reset        Domain    Fields
    ======  =============  ======  ===========  ========  ==================================================
    0x000   ``ID``         RO      0x4246524D   hclk      block identifier
-   0x004   ``CTRL``       RW      0x0          core      [0] ``DESCR_BYPASS``: deliver the data undescrambled
+   0x004   ``CTRL``       RW      0x0          core      [0] ``DESCR_BYPASS``: deliver the data undescrambled, [1] ``B1_BLOCK``: count errored frames in place of bit errors
    0x008   ``ROW_LEN``    RW      1,080        core      [10:0] row length L in 64-byte units
    0x00C   ``LOF_TIME``   RW      3,732,480    core      [21:0] LOF set and clear time in core cycles
    0x010   ``LOS_WORDS``  RW      192          lane      [15:0] all-zeros words for LOS, 0 taken as 1
@@ -180,11 +180,11 @@ domain column tells which clock domain a register feeds or is read from.
    0x024   ``LANE_OOF``   RO      0xFFFF       core      [15:0] lane out of frame
    0x028   ``LANE_LOS``   RO      0x0          core      [15:0] lane loss of signal
    0x02C   ``LANE_LOC``   RO      0x0          core      [15:0] lane clock loss
-   0x030   ``B1_ERRORS``  RO      0x0          core      [23:0] B1 bit errors, saturating at 0xFFFFFF
+   0x030   ``B1_ERRORS``  RO      0x0          core      [23:0] B1 bit errors or errored frames, saturating at 0xFFFFFF
    0x034   ``STICKY``     RW1C    0x0          hclk      [0] ``WR_IN_RESET``, set when a write met the core domain in reset, and [1] ``CORE_IN_RESET`` (RO), high while the core domain is in reset
    ======  =============  ======  ===========  ========  ==================================================
 
-``CMD`` reads as 0. ``ROW_LEN`` and ``LOS_WORDS`` read back as written,
+``CMD`` reads as 0. ``CTRL``, ``ROW_LEN`` and ``LOS_WORDS`` read back as written,
 and the limits of 40 and 1 apply only to the value in effect. A ``LOF_TIME``
 of 0 makes ``dfct_lof`` follow line OOF one cycle later.
 
@@ -229,8 +229,14 @@ resource.
    ==========================================================  ===================================================
    Requests                                                    Outcome
    ==========================================================  ===================================================
-   ``B1_CLEAR`` reaches the core in the cycle that a B1 count  the clear wins, and that frame's errors are lost
-   is added
+   ``B1_CLEAR`` reaches the core in the cycle that a B1 count  the clear wins, and that frame's errors are lost,
+   is added                                                    with ``B1_BLOCK`` at 0 or 1
+   A change of ``B1_BLOCK`` is in effect in the core in the    that comparison is counted the old way
+   cycle that a comparison is counted
+   A change of ``B1_BLOCK`` and ``B1_CLEAR`` in one handshake  the mode changes one core cycle ahead of the
+   round                                                       clear, so ``B1_ERRORS`` restarts from 0 and every
+                                                               comparison counted after the clear is counted
+                                                               the new way
    ``STICKY`` write of 1 in the cycle that a new write in      the bit stays set
    reset sets ``WR_IN_RESET``
    Two writes to one core register within one handshake        the core takes the last value, and the earlier one
@@ -326,9 +332,24 @@ The table gives the defect outputs. All are registered core outputs.
 
 BIP-8 is taken over every byte of a frame as received (before
 descrambling), and compared with the descrambled B1 byte of the next frame.
-The number of differing bits is added to ``B1_ERRORS``. The first frame
-after each acquisition gives no comparison. ``DESCR_BYPASS`` changes only
-``pp_data``, not the B1 check.
+With ``B1_BLOCK`` at 0 the number of differing bits (0 to 8) is added to
+``B1_ERRORS``, which suits SONET section monitoring. With ``B1_BLOCK`` at 1
+a comparison with one or more differing bits adds 1, which counts errored
+blocks of the regenerator section, the STM-N frame being its block and B1
+its error detection code (ITU-T G.829, Error performance events for SDH
+multiplex and regenerator sections). The first frame after each acquisition
+gives no comparison. ``DESCR_BYPASS`` changes only ``pp_data``, not the B1
+check.
+
+The mode is read once for each comparison, when its count is formed, so a
+comparison is never counted partly in each mode. A change of ``B1_BLOCK``
+is in effect in the core within 40 ``hclk`` cycles of the end of its data
+phase, as for every core register. The first comparison counted the new
+way is the first one made after the change is in effect. Comparisons are a
+frame apart (at least 4.6 us), so a host that waits 40 ``hclk`` cycles
+after the write knows that every later comparison is counted the new way,
+and a comparison inside that window is counted wholly in one mode or the
+other. ``B1_ERRORS`` keeps its count across a change of mode.
 
 6 Resets
 ========

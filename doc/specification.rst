@@ -168,7 +168,8 @@ The top runs on ``core_clk`` from here on.
     on. ``DESCR_BYPASS`` switches it off at ``pp_data``.
 14. B1. A BIP-8 register takes every word before descrambling. At the B1
     word of the next frame the descrambled B1 byte is compared with it, and
-    the number of differing bits is added to a saturating counter.
+    the number of differing bits, or 1 for any difference in block mode
+    (section 15.1), is added to a saturating counter.
 15. Line defects. Line OOF is formed from the lanes' OOF and clock loss and
     the deskew's lock. A counter of ``LOF_TIME`` core cycles sets and clears
     LOF.
@@ -1133,3 +1134,53 @@ the top's ports can tell them from the design in a short run.
    Partition  108      First stage of lane 0's clock   The toggle is watched only for edges, and the
                        toggle synchronizer inverted    inverted copy has the same edges.
    =========  =======  ==============================  ==================================================
+
+15 Changes after release 1.0
+============================
+
+Release 1.0 is the layout signed off at its release commit. A change of
+requirement after it is made as an engineering change order on the routed
+top of that release, so that every placed cell stays where it is. The RTL,
+testbench and constraints of release 1.0 stay in place, which lets the
+flow rebuild the release's layout, and each change stands beside them as a
+patch. The table lists the changes.
+
+.. table:: Changes after release 1.0
+
+   ======  ==============================  ================================================
+   Change  Title                           Levels
+   ======  ==============================  ================================================
+   15.1    Errored-block counting of B1    top only, as an ECO of the routed top
+   ======  ==============================  ================================================
+
+15.1 Errored-block counting of B1
+---------------------------------
+
+SONET section monitoring counts B1 bit errors, up to 8 a frame, which is
+what ``B1_ERRORS`` counts in release 1.0. SDH monitoring of the regenerator
+section counts errored blocks instead, where a block is an STM-N frame and
+B1 its error detection code, so a frame with one or more differing bits
+counts once (ITU-T G.829, Error performance events for SDH multiplex and
+regenerator sections). One device serves both, so ``CTRL`` gains the field
+``B1_BLOCK`` at bit 1, reset to 0, which selects the count. With
+``B1_BLOCK`` at 0 the block behaves exactly as release 1.0.
+``B1_ERRORS`` keeps its width, its saturation at 0xFFFFFF and
+``B1_CLEAR``. The Bathindar-FRM interface, sections 4.1, 4.3 and 5.5, gives
+the register, the outcomes of requests that meet and when a change of mode
+takes effect.
+
+The bit travels as the other fields of ``CTRL`` do. The register file
+holds it in ``hclk``, the configuration handshake copies it into the
+holding register and captures it in the core, and the B1 counter reads it
+when it forms each comparison's count. The capture register is timed by
+the same crossing bound as every other capture register of the handshake
+(section 7.1). This adds three flip-flops, one in each of these stages,
+and a few gates to the read multiplexer and the count, all in the top. The
+partitions do not change.
+
+The change is placed into the routed top of release 1.0 by a scripted ECO.
+The new flip-flops are scan flip-flops stitched into a chain of their own
+shift clock beside their neighbours, and take their clock from a leaf of
+the existing tree. Only the changed nets are routed again, and timing is
+repaired on the touched nets alone.
+
