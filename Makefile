@@ -200,3 +200,4 @@ ci:       $(foreach level,$(CI_LEVELS),$(level)-ci)
 include checks.mk
 include scripts/timing/timing.mk
 include scripts/handoff/handoff.mk
+include eco/eco.mk
