@@ -42,7 +42,10 @@ The run marked "(none)" was a trial of the layout constraints that was not
 committed. The top's area is its die, 420.768 x 119.88 um until commit
 5a731f9 and 420.768 x 124.2 um from then on.
 
-Two records of the same day have no row, because they time no layout: the
-seed regression of every bench run over 20 draws (Run record: seed
-regression of the testbench) and the breakdown of the top's cells added
-after synthesis (Run record: cells added to the top after synthesis).
+Three records of the same day have no row, because they change no layout
+and no figure of the table: the seed regression of every bench run over 20
+draws (Run record: seed regression of the testbench), the breakdown of the
+top's cells added after synthesis (Run record: cells added to the top after
+synthesis) and the drivers that flat timing leaves without parasitics on
+release 1.0's layouts (Run record: drivers without parasitics in flat
+timing).

@@ -95,6 +95,10 @@ def partition_of(name):
 def check_flat(args, report):
     sessions = [("ss", "func", "max min"), ("ss", "shift", "max min"),
                 ("ff", "func", "min"), ("ff", "shift", "min")]
+    for level in args.levels:
+        for owner in sorted({PARTITION, level}):
+            if not (args.netlists / owner / "final.def").is_file():
+                raise CheckError(f"missing input of {level}: {args.netlists / owner / 'final.def'}")
     results = run_sessions(args, "flat_slack", sessions)
     failed = False
 
@@ -126,7 +130,169 @@ def check_flat(args, report):
         if corner == "ss" and mode == "func":
             for (text,) in records(rows, "annotation"):
                 report(f"{level}: {text}")
+
+    report("")
+    report("Drivers without parasitics, by their net in the DEF and the SPEF")
+    report(f"{'level':<16}{'class':<32}{'net':<12}driver")
+    for (level, corner, mode), rows in sorted(results.items()):
+        if corner != "ss" or mode != "func":
+            continue
+        drivers = unannotated_drivers(args, level, rows)
+        counts = {}
+        for pin, net, kind, loads in drivers:
+            name, harmless = DRIVER_CLASSES[kind]
+            counts[name] = counts.get(name, 0) + 1
+            failed |= not harmless
+            report(f"{level:<16}{name:<32}{net:<12}{pin}{'' if harmless else '  NOT ANNOTATED'}")
+            for load in loads:
+                report(f"{'':<16}  load {load}")
+        report(f"{level}: {len(drivers)} drivers without parasitics")
+        for name, count in sorted(counts.items()):
+            report(f"{level}: {count:>4}  {name}")
     return not failed
+
+
+# ----------------------------------------------------------------------------
+# Drivers without parasitics
+# ----------------------------------------------------------------------------
+
+# Class of each driver that the timing session left without parasitics, and
+# whether flat timing may rest on it
+DRIVER_CLASSES = {
+    "unconnected": ("output pin without a net", True),
+    "alone": ("net without load or wire", True),
+    "abutted": ("loads joined without wire", True),
+    "routed": ("routed net without parasitics", False),
+    "unmatched": ("SPEF net not matched by name", False),
+    "partial": ("loads outside the SPEF network", False),
+}
+
+DEF_CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+DEF_WIRING = re.compile(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD)\b")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def def_nets(path, pins):
+    found = {}
+    components = set()
+    instances = {instance for instance, pin in pins}
+    inside = complete = False
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                fields = line.split(None, 2)
+                if len(fields) > 1 and fields[0] == "-" and plain(fields[1]) in instances:
+                    components.add(plain(fields[1]))
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                complete = True
+                break
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            text = "".join(statement)
+            statement = []
+            head = text.split("+", 1)[0].split()
+            if len(head) < 2 or head[0] != "-":
+                continue
+            connections = [(plain(instance), plain(pin))
+                           for instance, pin in DEF_CONNECTION.findall(" ".join(head[2:]))]
+            wired = bool(DEF_WIRING.search(text))
+            for connection in connections:
+                if connection in pins:
+                    found[connection] = (plain(head[1]), len(connections), wired)
+    if not complete:
+        raise CheckError(f"no complete NETS section in {path}")
+
+    # A driver that the DEF does not know by name may be a routed net missed
+    # through escaping, so it fails rather than counting as unconnected
+    unknown = sorted(instance for instance in instances - components if instance != "PIN")
+    if unknown:
+        raise CheckError(f"driver {unknown[0]} is not a component of {path}")
+    return found
+
+
+def spef_nets(path):
+    names = {}
+    nets = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                key = line.split()[1]
+                nets.add(plain(names.get(key, key)))
+            elif line[:1] == "*" and line[1:2].isdigit():
+                key, _, name = line.partition(" ")
+                names[key] = name.strip()
+    return nets
+
+
+# A driver pin named in the top's own session may sit inside a partition
+# copy, whose wiring and parasitics are in the partition's own DEF and SPEF
+def driver_owner(level, pin):
+    parts = re.split(r"(?<!\\)/", pin)
+    if level != PARTITION and len(parts) == 3 and re.fullmatch(r"u_lane_pair_\d+", parts[0]):
+        return PARTITION, plain(parts[1]), plain(parts[2])
+    if len(parts) == 2:
+        return level, plain(parts[0]), plain(parts[1])
+    if len(parts) == 1:
+        return level, "PIN", plain(parts[0])
+    raise CheckError(f"{level}: driver {pin} is neither a port nor a cell pin")
+
+
+def unannotated_drivers(args, level, rows):
+    drivers = []
+    for row in rows:
+        if row[0] == "driver":
+            drivers.append([row[1], row[2], []])
+        elif row[0] == "load":
+            if not drivers or drivers[-1][0] != row[1]:
+                raise CheckError(f"{level}: load {row[2]} without its driver")
+            drivers[-1][2].append(row[2])
+
+    expected = 0
+    for (text,) in records(rows, "annotation"):
+        match = re.match(r"Found (\d+) (unannotated|partially unannotated) drivers", text)
+        expected += int(match.group(1)) if match else 0
+    if len(drivers) != expected:
+        raise CheckError(f"{level}: {expected} drivers without parasitics counted, "
+                         f"{len(drivers)} named")
+
+    owners = {}
+    for kind, pin, loads in drivers:
+        owner, instance, port = driver_owner(level, pin)
+        owners.setdefault(owner, set()).add((instance, port))
+    nets = {}
+    for owner, pins in owners.items():
+        folder = args.netlists / owner
+        found = def_nets(folder / "final.def", pins)
+        extracted = spef_nets(folder / "final.spef")
+        nets[owner] = {pin: (name, count, wired, name in extracted)
+                       for pin, (name, count, wired) in found.items()}
+
+    classified = []
+    for kind, pin, loads in drivers:
+        owner, instance, port = driver_owner(level, pin)
+        net = nets[owner].get((instance, port))
+        if kind != "partial":
+            kind = net_class(net)
+        classified.append((pin, net[0] if net else "-", kind, loads))
+    return classified
+
+
+def net_class(net):
+    if net is None:
+        return "unconnected"
+    name, connections, wired, extracted = net
+    if wired:
+        return "routed"
+    if extracted:
+        return "unmatched"
+    return "alone" if connections == 1 else "abutted"
 
 
 # ----------------------------------------------------------------------------

@@ -36,12 +36,26 @@ foreach check $::env(TIMING_CHECKS) {
 # Annotation and constraint health
 # ----------------------------------------------------------------------------
 
+# Each driver without parasitics goes out by name, for the check to look up
+# its net in the DEF and the SPEF
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
+set kind ""
 foreach line [split $annotation "\n"] {
-  if {[string trim $line] ne ""} {
-    puts $output "annotation\t[string trim $line]"
+  set text [string trim $line]
+  if {$text eq ""} {
+    continue
+  }
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $text -> found]} {
+    set kind [dict get {unannotated unannotated {partially unannotated} partial} $found]
+    puts $output "annotation\t$text"
+  } elseif {$kind ne "" && [string match "  *" $line]} {
+    puts $output "load\t$kind\t$text"
+  } elseif {$kind ne ""} {
+    puts $output "driver\t$kind\t$text"
+  } else {
+    puts $output "annotation\t$text"
   }
 }
 puts $output "end"

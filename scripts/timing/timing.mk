@@ -34,9 +34,9 @@ check-views:
 # ----------------------------------------------------------------------------
 
 # On the partition, with one limit tightened below its measured figure, with
-# a netlist whose pointer bit drives a long buffer chain, and with no inputs;
-# on the top, with the views allowed no path at all. Every run must fail for
-# this target to pass.
+# a netlist whose pointer bit drives a long buffer chain, with a SPEF that
+# lacks one routed net, and with no inputs; on the top, with the views
+# allowed no path at all. Every run must fail for this target to pass.
 TIMING_FAULTS := $(TIMING_OUT)/faults
 
 check-timing-faults:
@@ -45,7 +45,14 @@ check-timing-faults:
 	python3 tests/cases/lengthen_gray_bit.py $(BUILD)/bfrm_lane_pair/final.v \
 	  $(TIMING_FAULTS)/long_wire/bfrm_lane_pair/final.v
 	cp $(BUILD)/bfrm_lane_pair/final.spef $(TIMING_FAULTS)/long_wire/bfrm_lane_pair/
+	mkdir -p $(TIMING_FAULTS)/dropped_net/bfrm_lane_pair
+	python3 tests/cases/drop_spef_net.py $(BUILD)/bfrm_lane_pair/final.spef \
+	  $(TIMING_FAULTS)/dropped_net/bfrm_lane_pair/final.spef
+	cp $(BUILD)/bfrm_lane_pair/final.v $(BUILD)/bfrm_lane_pair/final.def \
+	  $(TIMING_FAULTS)/dropped_net/bfrm_lane_pair/
 	! $(call timing_check,flat) --levels bfrm_lane_pair --out $(TIMING_FAULTS)/flat --min-slack 1000
+	! $(call timing_check,flat) --levels bfrm_lane_pair --out $(TIMING_FAULTS)/flat_dropped_net \
+	  --netlists $(TIMING_FAULTS)/dropped_net
 	! $(call timing_check,gray) --levels bfrm_lane_pair --out $(TIMING_FAULTS)/gray --spread-limit 20
 	! $(call timing_check,gray) --levels bfrm_lane_pair --out $(TIMING_FAULTS)/gray_long_wire \
 	  --netlists $(TIMING_FAULTS)/long_wire

@@ -150,6 +150,7 @@ checks ran on the same netlists.
 | Partition setup and hold, SS and FF, both modes | not negative | setup +48.7 ps, hold +9.6 ps | partition sign-off, slack | 9e1f7f1 |
 | Top setup and hold, SS and FF, both modes | not negative | setup +77.4 ps, hold +9.3 ps | top sign-off, slack | 9e1f7f1 |
 | Flat setup and hold across the hierarchy | not negative, and the views never kinder | setup +79.2 ps at SS, hold +10.2 ps at FF, both modes; no compared path kinder on the views | `make check-flat-timing`, `make check-views` | 9e1f7f1 |
+| Drivers without parasitics in flat timing | none with a wire in the DEF or a SPEF net unmatched | partition 2, top 29, every one a full adder's carry with no load and no wire ([record](runs/2026-12-21_unannotated_drivers.rst)) | `make check-flat-timing` | d4501f6 |
 | Lane clock insertion and skew | at most 350 ps, 80 ps | 124.7 ps, 4.3 ps at SS from the partition pin | `make check-clocks` | 9e1f7f1 |
 | `core_clk` insertion and skew | at most 595 ps, 100 ps | 277.1 ps, 68.3 ps at SS over partitions, top and SRAMs | `make check-clocks` | 9e1f7f1 |
 | Port registers from the mean clock | at most 40 ps | top 13.4 ps, partition 2.7 ps | sign-off, clocks | 9e1f7f1 |
@@ -186,7 +187,7 @@ simulation and equivalence tools are listed in
 | `make final` | both levels routed, with GDS, and the partition's views |
 | `make signoff` | `make final`, the whole sign-off of the partition and then the top, then `make check-netlist check-timing check-ir` and the netlist and timing checks seen failing on broken netlists; `SIGNOFF_FLAGS=--record` records the figures |
 | `make check-netlist` | scan shift through every chain, the four-state run and the SLVT share, on both final netlists |
-| `make check-timing` | flat timing in both modes at SS and FF, the Gray buses and the clock trees, on both levels, and the top's worst flat paths timed again on the partition's views (`make check-views`) |
+| `make check-timing` | flat timing in both modes at SS and FF, with every driver left without parasitics named by class (one with a wire fails), the Gray buses and the clock trees, on both levels, and the top's worst flat paths timed again on the partition's views (`make check-views`) |
 | `make bfrm_top-inserted` | the top's cells added after synthesis, by class and by the path each hold and slew cell sits on |
 | `make regress` | the seed regression, not run by CI: every bench run with seeds 1 to `SEEDS` (20), `REGRESS_JOBS` (6) side by side, with its table in `build/regress/summary.txt`; `make regress-faults` sees it fail |
 | `make pictures` | the pictures above |
