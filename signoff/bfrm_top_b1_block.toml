@@ -24,6 +24,25 @@ start  = "build/bfrm_top/final.def"
 keep   = ["placement", "pins", "pin_order", "outline"]
 reason = "the change is placed into the routed top of release 1.0, whose cells, pins and outline stay"
 
+# The ECO's own bounds: no start cell moved or removed, the 20 cells of the
+# change list and at most as many again from repair, and no more nets
+# routed again than the changed ones and those that repair splits
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 100
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

@@ -1,0 +1,9 @@
+# ============================================================================
+# settings.tcl : top settings with the B1 block ECO's constraints
+# ============================================================================
+
+source flow/bfrm_top/settings.tcl
+
+# The shift mode's constraints come from the patched copy of the sources,
+# beside the level's folder, which names the new capture register
+set extra_modes [list shift [file dirname $::env(BUILD_DIR)]/eco/b1_block/src/constraints/shift/bfrm_top.sdc]
