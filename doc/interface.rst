@@ -231,12 +231,13 @@ resource.
    ==========================================================  ===================================================
    ``B1_CLEAR`` reaches the core in the cycle that a B1 count  the clear wins, and that frame's errors are lost,
    is added                                                    with ``B1_BLOCK`` at 0 or 1
-   A change of ``B1_BLOCK`` is in effect in the core in the    that comparison is counted the old way
-   cycle that a comparison is counted
-   A change of ``B1_BLOCK`` and ``B1_CLEAR`` in one handshake  the mode changes one core cycle ahead of the
-   round                                                       clear, so ``B1_ERRORS`` restarts from 0 and every
-                                                               comparison counted after the clear is counted
-                                                               the new way
+   A change of ``B1_BLOCK`` takes effect in the core cycle in  that comparison is counted the old way, and one
+   which a comparison's count is formed                        whose count is formed a cycle later the new way
+   A change of ``B1_BLOCK`` and ``B1_CLEAR`` in one handshake  the mode changes in the cycle that the clear is
+   round                                                       issued, and the clear drops every count still in
+                                                               progress, so ``B1_ERRORS`` restarts from 0 and
+                                                               every comparison counted after the clear is
+                                                               counted the new way
    ``STICKY`` write of 1 in the cycle that a new write in      the bit stays set
    reset sets ``WR_IN_RESET``
    Two writes to one core register within one handshake        the core takes the last value, and the earlier one
@@ -341,11 +342,12 @@ multiplex and regenerator sections). The first frame after each acquisition
 gives no comparison. ``DESCR_BYPASS`` changes only ``pp_data``, not the B1
 check.
 
-The mode is read once for each comparison, when its count is formed, so a
-comparison is never counted partly in each mode. A change of ``B1_BLOCK``
-is in effect in the core within 40 ``hclk`` cycles of the end of its data
-phase, as for every core register. The first comparison counted the new
-way is the first one made after the change is in effect. Comparisons are a
+The mode is read once for each comparison, when its count is formed one
+core cycle after the B1 byte has been compared, so a comparison is never
+counted partly in each mode. A change of ``B1_BLOCK`` is in effect in the
+core within 40 ``hclk`` cycles of the end of its data phase, as for every
+core register. The first comparison counted the new way is the first whose
+count is formed after the change is in effect. Comparisons are a
 frame apart (at least 4.6 us), so a host that waits 40 ``hclk`` cycles
 after the write knows that every later comparison is counted the new way,
 and a comparison inside that window is counted wholly in one mode or the
