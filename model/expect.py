@@ -13,6 +13,7 @@ DESKEW_LIMIT_WORDS = 42
 DESKEW_LIMIT_UI    = DESKEW_LIMIT_WORDS * WORD_BITS
 SKEW_MAX_UI        = 1280
 SKEW_ALARM_UI      = 45 * WORD_BITS
+B1_ERRORS_MAX      = 0xFFFFFF
 
 WORD_SOF           = 0
 WORD_J0            = J0_BYTE // 4
@@ -61,12 +62,38 @@ def b1_check(source, frame):
     return expected, carried, bin(expected ^ carried).count("1")
 
 
-def b1_counts(source, count):
+def b1_count(differing, block=False):
+    """Amount that one comparison with `differing` bits adds to B1_ERRORS.
+
+    With B1_BLOCK at 1 a comparison with any differing bit is one errored
+    block.
+    """
+    if block:
+        return 1 if differing else 0
+    return differing
+
+
+def b1_counts(source, count, block=False):
     results = []
     for frame in range(source.first, source.first + count):
         check = b1_check(source, frame)
-        results.append(None if check is None else check[2])
+        results.append(None if check is None else b1_count(check[2], block))
     return results
+
+
+def b1_errors(differing, block=False, start=0):
+    """B1_ERRORS after the comparisons in `differing`, from `start`.
+
+    `block` is the B1_BLOCK value of every comparison, or a sequence with
+    one value per comparison. None stands for a frame with no comparison.
+    """
+    if isinstance(block, bool):
+        block = [block] * len(differing)
+    total = start
+    for bits, mode in zip(differing, block, strict=True):
+        if bits is not None:
+            total = min(total + b1_count(bits, mode), B1_ERRORS_MAX)
+    return total
 
 
 def b1_errors_from_injection(errors, row_len, frame):

@@ -166,6 +166,54 @@ def test_injection_formula():
     assert counts[1:] == [expect.b1_errors_from_injection(errors, ROW_LEN, frame) for frame in range(1, 5)]
 
 
+# B1 block mode
+
+def test_block_counts_0_1_8_bits():
+    errors = {(1, 5000): 0x10, (2, 3000): 0xFF}
+    source = FrameSource(ROW_LEN, errors=errors)
+    assert expect.b1_counts(source, 5) == [None, 0, 1, 8, 0]
+    assert expect.b1_counts(source, 5, block=True) == [None, 0, 1, 1, 0]
+
+
+def test_block_counts_spread_bits():
+    flips = [0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x40, 0x80]
+    errors = {(2, 3000 + 97 * i): flip for i, flip in enumerate(flips)}
+    source = FrameSource(ROW_LEN, errors=errors)
+    assert expect.b1_counts(source, 5) == [None, 0, 0, 8, 0]
+    assert expect.b1_counts(source, 5, block=True) == [None, 0, 0, 1, 0]
+
+
+def test_block_counts_b1_byte_error():
+    errors = {(1, b1_byte(ROW_LEN)): 0x81}
+    source = FrameSource(ROW_LEN, errors=errors)
+    assert expect.b1_counts(source, 4, block=True) == [None, 1, 1, 0]
+
+
+def test_b1_errors_both_modes():
+    differing = [None, 0, 1, 8, 0, 3]
+    assert expect.b1_errors(differing) == 12
+    assert expect.b1_errors(differing, block=True) == 3
+    assert expect.b1_errors(differing, block=[False] * 4 + [True] * 2) == 10
+    assert expect.b1_errors(differing, block=[True] * 4 + [False] * 2) == 5
+
+
+def test_b1_errors_saturate():
+    top = expect.B1_ERRORS_MAX
+    assert top == 0xFFFFFF
+    assert expect.b1_errors([8, 8], start=top - 17) == top - 1
+    assert expect.b1_errors([8, 8, 1], start=top - 17) == top
+    assert expect.b1_errors([8, 8, 8], start=top - 17) == top
+    assert expect.b1_errors([8, 8], block=True, start=top - 2) == top
+    assert expect.b1_errors([1, 8], block=True, start=top - 2) == top
+    assert expect.b1_errors([8, 0], block=True, start=top - 2) == top - 1
+    assert expect.b1_errors([0, 8, 1], block=[True, False, True], start=top) == top
+
+
+def test_b1_errors_mode_list_length():
+    with pytest.raises(ValueError):
+        expect.b1_errors([1, 1], block=[True])
+
+
 # Defect figures
 
 def test_defect_figures():
