@@ -10,11 +10,12 @@ REGRESS_TIMEOUT   ?= 120
 REGRESS_LIMIT_NS  ?= 1000000
 REGRESS_OUT       ?= $(BUILD)/regress
 REGRESS_ARGS      ?=
+REGRESS_DESIGN    ?= design.json
 
-# The SRAM model and the kit's clock gate, beside design.json's sources
+# The SRAM model and the kit's clock gate, beside the design's sources
 REGRESS_MODELS    := sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_R.sv
 
-regress_run = python3 scripts/regress/run_regress.py --design design.json \
+regress_run = python3 scripts/regress/run_regress.py --design $(REGRESS_DESIGN) \
   --models $(REGRESS_MODELS) \
   --build-command '$(REGRESS_SIM_BUILD)' --run-command '$(REGRESS_SIM_RUN)' \
   --ticks-per-ns $(REGRESS_SIM_TICKS_PER_NS) --error-pattern '$(REGRESS_SIM_ERRORS)' \
@@ -23,7 +24,7 @@ regress_run = python3 scripts/regress/run_regress.py --design design.json \
 
 .PHONY: regress regress-faults
 
-# Every bench run of design.json with seeds 1 to SEEDS; not part of make test.
+# Every bench run of REGRESS_DESIGN with seeds 1 to SEEDS; not part of make test.
 # REGRESS_ARGS="--only skew --seed-list 7" repeats one case.
 regress:
 	$(regress_run) --seeds $(SEEDS) --timeout $(REGRESS_TIMEOUT) \
