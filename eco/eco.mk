@@ -57,6 +57,12 @@ eco-full-place: $(ECO_SRC)/applied | $(ECO_FULL)/bfrm_lane_pair
 	  $(ECO_FULL)/bfrm_top/reports/timing_ff.rpt
 
 # ----------------------------------------------------------------------------
+# Unit testbench of the changed B1 counter
+# ----------------------------------------------------------------------------
+
+include $(ECO_DIR)/unit.mk
+
+# ----------------------------------------------------------------------------
 # ECO on the routed top of release 1.0
 # ----------------------------------------------------------------------------
 
@@ -77,6 +83,9 @@ $(E)_SETTINGS  := $(ECO_DIR)/settings.tcl
 $(E)_FLOW_SDC  := $(ECO_SRC)/constraints/flow/bfrm_top.sdc
 $(E)_SDC_FILES := $(addprefix $(ECO_SRC)/,$(sort $(wildcard constraints/*/bfrm_top*.sdc)))
 
+# The layout reads the patched constraints, not the RTL or the bench
+ECO_LAYOUT_SDC := $(ECO_DIR)/constraints.patch $(sort $(wildcard constraints/*/bfrm_top*.sdc))
+
 eco_env = ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_CHANGES=$(BUILD)/$(E)/changes.tsv
 
 $(BUILD)/$(E)/start.odb: $(BUILD)/bfrm_top/final.odb $(BUILD)/bfrm_top/final.v \
@@ -90,11 +99,11 @@ $(BUILD)/$(E)/start.odb: $(BUILD)/bfrm_top/final.odb $(BUILD)/bfrm_top/final.v \
 
 # $(call eco_step,SCRIPT,INPUT,OUTPUT[,MORE INPUTS])
 define eco_step
-$(BUILD)/$(E)/$(3): $(BUILD)/$(E)/$(2) $(BUILD)/$(E)/stamps/$(basename $(3)).sha $(ECO_SRC)/applied
+$(BUILD)/$(E)/$(3): $(BUILD)/$(E)/$(2) $(BUILD)/$(E)/stamps/$(basename $(3)).sha | $(ECO_SRC)/applied
 	$$(call run_layout,$(E),eco/scripts/$(1).tcl,$(BUILD)/$(E)/$(2),$$@,$(eco_env))
 
 $(call stamp_rule,$(BUILD)/$(E)/stamps/$(basename $(3)).sha,eco/scripts/$(1).tcl flow/scripts/load.tcl \
-  $(ECO_DIR)/settings.tcl flow/bfrm_top/settings.tcl $(ECO_DIR)/patch.tcl $(ECO_PATCHES) $(4),$(layout_words))
+  $(ECO_DIR)/settings.tcl flow/bfrm_top/settings.tcl $(ECO_DIR)/patch.tcl $(ECO_LAYOUT_SDC) $(4),$(layout_words))
 endef
 
 $(eval $(call eco_step,eco_netlist,start.odb,netlist.odb,eco/scripts/eco_netlist.tcl))
