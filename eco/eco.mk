@@ -158,3 +158,27 @@ eco-start-faults:
 	  > $(ECO_FAULTS)/missing_commit.log
 	grep -q "FAIL  release commit .* is not in this clone's history" $(ECO_FAULTS)/missing_commit.log
 	@echo "eco-start-faults: the start check stops on a missing commit and a different hash"
+
+# ----------------------------------------------------------------------------
+# Pictures of the top with the ECO's cells marked
+# ----------------------------------------------------------------------------
+
+ECO_TABLES := $(BUILD)/$(E)/placed_cells.tsv $(BUILD)/$(E)/repair_cells.tsv
+
+$(BUILD)/$(E)/eco.png $(BUILD)/$(E)/eco_zoom.png: $(BUILD)/$(E)/final.def \
+    eco/scripts/eco_image.tcl $(ECO_DIR)/settings.tcl
+	env QT_QPA_PLATFORM=offscreen LEVEL_SETTINGS=$($(E)_SETTINGS) BUILD_DIR=$(BUILD)/$(E) \
+	  STAGE_IN=$< STAGE_OUT=$(BUILD)/$(E)/eco.png ECO_TABLES="$(ECO_TABLES)" \
+	  openroad -gui -no_splash eco/scripts/eco_image.tcl > $(BUILD)/$(E)/logs/eco_image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(E)/logs/eco_image.log; exit 1; }
+	grep "^marked" $(BUILD)/$(E)/logs/eco_image.log
+
+doc/images/bfrm_top_eco.png: $(BUILD)/$(E)/eco.png eco/scripts/mark_image.py
+	python3 eco/scripts/mark_image.py --image $< --tables $(ECO_TABLES) \
+	  --def $(BUILD)/$(E)/final.def --out $@
+
+doc/images/bfrm_top_eco_zoom.png: $(BUILD)/$(E)/eco_zoom.png
+	convert $< -resize 1200x $@
+
+.PHONY: eco-pictures
+eco-pictures: doc/images/bfrm_top_eco.png doc/images/bfrm_top_eco_zoom.png
