@@ -196,7 +196,9 @@ report:   $(foreach level,$(LEVELS),$(level)-report)
 abstract: $(foreach level,$(PARTITIONS),$(level)-abstract)
 ci:       $(foreach level,$(CI_LEVELS),$(level)-ci)
 
-# Tests and sign-off checks that CI runs
+# Tests and sign-off checks that CI runs, on the routed top that
+# TOP_RESULT selects
+include scripts/top_result.mk
 include checks.mk
 include scripts/timing/timing.mk
 include scripts/handoff/handoff.mk

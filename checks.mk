@@ -112,7 +112,8 @@ doc/images/bfrm_top_placed.png: $(BUILD)/bfrm_top/placed.png
 	@mkdir -p $(@D)
 	convert $< -resize 1200x $@
 
-doc/images/bfrm_top_final.png: $(BUILD)/bfrm_top/final.png
+# The placed top stays release 1.0's, on which an ECO is laid
+doc/images/bfrm_top_final.png: $(TOP_RESULT)/final.png
 	@mkdir -p $(@D)
 	convert $< -resize 1200x $@
 
@@ -124,20 +125,26 @@ doc/images/bfrm_lane_pair_final.png: $(BUILD)/bfrm_lane_pair/final.png
 # Whole sign-off of every level, partition first
 # ----------------------------------------------------------------------------
 
+# An ECO's top is signed off against the netlist of the ECO's own synthesis
+TOP_SIGNOFF_INPUTS := $(if $(TOP_ECO),$(TOP_RESULT)/final.def $(TOP_RESULT)/final.gds \
+  top-result-reports eco-synth)
+
 # The top's level check reads the partition's run under build/signoff, so
-# the top runs even when the partition's verdict is not a pass.
+# the top runs even when the partition's verdict is not a pass. An ECO's
+# top is signed off on its own configuration into its own folder, with
+# release 1.0's top built as its frozen start.
 # Then the project's own checks of what the command does not measure: the
 # netlist checks, flat timing, Gray buses and clock trees, and the static
 # drop of both levels added per rail, and each of those checks seen failing
 # on a broken input. Every step runs; any failure fails.
 # SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
 .PHONY: signoff check-ir
-signoff: final
+signoff: final $(TOP_SIGNOFF_INPUTS)
 	status=0; \
 	$(SIGNOFF) run signoff/bfrm_lane_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff/bfrm_lane_pair || status=1; \
-	$(SIGNOFF) run signoff/bfrm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  --out $(BUILD)/signoff/bfrm_top || status=1; \
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(TOP_SIGNOFF) || status=1; \
 	$(MAKE) check-netlist || status=1; \
 	$(MAKE) check-timing || status=1; \
 	$(MAKE) check-ir || status=1; \
@@ -146,4 +153,4 @@ signoff: final
 
 check-ir:
 	python3 scripts/check_ir_sum.py --partition $(BUILD)/signoff/bfrm_lane_pair/report.json \
-	  --top $(BUILD)/signoff/bfrm_top/report.json
+	  --top $(TOP_SIGNOFF)/report.json

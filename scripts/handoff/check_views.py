@@ -54,7 +54,8 @@ def run_session(args, source, corner, wrapper):
     log = args.out / f"{name}.log"
     output.unlink(missing_ok=True)
     environment = dict(os.environ, CHECK_SOURCE=source, CHECK_CORNER=corner,
-                       CHECK_NETLISTS=str(args.netlists), CHECK_OUT=str(output),
+                       CHECK_NETLISTS=str(args.netlists), CHECK_TOP_RESULT=str(args.top_result),
+                       CHECK_TOP_CONSTRAINTS=str(args.top_constraints), CHECK_OUT=str(output),
                        CHECK_VIEW=str(args.views / f"{TOP}_{corner}.lib"),
                        CHECK_WRAPPER=str(wrapper), CHECK_LEF=str(args.lef), DESIGN_HOME=str(DESIGN_HOME),
                        PLATFORM_DIR=str(args.platform))
@@ -149,6 +150,8 @@ def main():
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--lef", type=Path, required=True)
     parser.add_argument("--netlists", type=Path, default=DESIGN_HOME / "build")
+    parser.add_argument("--top-result", type=Path, required=True)
+    parser.add_argument("--top-constraints", type=Path, required=True)
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--tool", default="openroad")
@@ -160,6 +163,7 @@ def main():
     args = parser.parse_args()
     args.views, args.lef = args.views.resolve(), args.lef.resolve()
     args.netlists, args.out = args.netlists.resolve(), args.out.resolve()
+    args.top_result, args.top_constraints = args.top_result.resolve(), args.top_constraints.resolve()
     args.out.mkdir(parents=True, exist_ok=True)
 
     lines = []
@@ -176,7 +180,10 @@ def main():
             if not (args.views / f"{TOP}_{corner}.lib").is_file():
                 raise CheckError(f"no view for {corner.upper()}: {args.views / f'{TOP}_{corner}.lib'}")
         wrapper = args.out / f"{TOP}_wrapper.v"
-        write_wrapper(args.netlists / TOP / "final.v", wrapper)
+        netlist = args.top_result / "final.v"
+        if not netlist.is_file():
+            raise CheckError(f"no netlist: {netlist}")
+        write_wrapper(netlist, wrapper)
         with ThreadPoolExecutor(max_workers=max(1, min(args.threads, 4))) as pool:
             jobs = [pool.submit(run_session, args, source, corner, wrapper)
                     for corner in args.corners for source in ("flat", "view")]

@@ -5,6 +5,7 @@
 
 import argparse
 import hashlib
+import os
 import shutil
 import subprocess
 import sys
@@ -16,22 +17,41 @@ PARTITION = "bfrm_lane_pair"
 CORNERS = ("ss", "tt", "ff")
 
 # Constraint files of both levels in modes func and shift, every file they source,
-# and the constraints that wrote the views
-SDC_FILES = sorted(str(path.relative_to(DESIGN_HOME))
-                   for path in (DESIGN_HOME / "constraints").glob("*/*.sdc")
-                   if path.parent.name in ("func", "shift", "common", "views"))
+# and the constraints that wrote the views. The partition's come from
+# constraints/, the top's from the constraints of the routed top.
+SDC_GROUPS = ("func", "shift", "common", "views")
 SDC_HELPER = "/opt/signoff/sdc.tcl"
 
 
-def views(build):
+def sdc_files(top_constraints):
+    """Destination and source of every constraint file."""
+    files = {}
+    for folder, level in ((DESIGN_HOME / "constraints", PARTITION), (top_constraints, TOP)):
+        for path in folder.glob("*/*.sdc"):
+            name = path.name.removeprefix("view_")
+            if path.parent.name in SDC_GROUPS and name.startswith(level):
+                files[f"constraints/{path.parent.name}/{path.name}"] = path
+
+    # The top's mode and view constraints are listed even when missing, so
+    # that an empty folder fails rather than hands off no constraints
+    for name in (f"func/{TOP}.sdc", f"shift/{TOP}.sdc", f"views/view_{TOP}.sdc"):
+        files.setdefault(f"constraints/{name}", top_constraints / name)
+    return sorted(files.items())
+
+
+def views(build, top, top_constraints, eco):
     """Destination, source, make target and what wrote it."""
-    top, part = build / TOP, build / PARTITION
-    rows = [
-        (f"{TOP}/{TOP}.odb", top / "final.odb", f"{TOP}-finish", "flow/bfrm_top/finish.tcl"),
-        (f"{TOP}/{TOP}.def", top / "final.def", f"{TOP}-finish", "flow/scripts/export.tcl"),
-        (f"{TOP}/{TOP}.v", top / "final.v", f"{TOP}-finish", "flow/scripts/export.tcl"),
-        (f"{TOP}/{TOP}.spef", top / "final.spef", f"{TOP}-finish", "flow/scripts/extract.tcl"),
-        (f"{TOP}/{TOP}.gds", top / "final.gds", f"{TOP}-gds", "flow/bfrm_top/gds.py"),
+    part = build / PARTITION
+    if eco:
+        written = {kind: (f"ECO {eco}", "eco/") for kind in ("odb", "def", "v", "spef", "gds")}
+    else:
+        written = {"odb": (f"{TOP}-finish", "flow/bfrm_top/finish.tcl"),
+                   "def": (f"{TOP}-finish", "flow/scripts/export.tcl"),
+                   "v": (f"{TOP}-finish", "flow/scripts/export.tcl"),
+                   "spef": (f"{TOP}-finish", "flow/scripts/extract.tcl"),
+                   "gds": (f"{TOP}-gds", "flow/bfrm_top/gds.py")}
+    rows = [(f"{TOP}/{TOP}.{kind}", top / f"final.{kind}", *written[kind]) for kind in written]
+    rows += [
         (f"{TOP}/{TOP}.lef", top / "views" / f"{TOP}.lef", "handoff",
          "flow/scripts/abstract.tcl, scripts/handoff/lef_bands.py"),
     ]
@@ -48,7 +68,11 @@ def views(build):
     ]
     rows += [(f"{PARTITION}/{PARTITION}_{corner}.lib", part / "abstract" / f"{PARTITION}_{corner}.lib",
               f"{PARTITION}-abstract", "flow/scripts/abstract.tcl") for corner in CORNERS]
-    rows += [(name, DESIGN_HOME / name, "committed", "project source") for name in SDC_FILES]
+    for name, source in sdc_files(top_constraints):
+        if source.is_relative_to(DESIGN_HOME / "constraints"):
+            rows.append((name, source, "committed", "project source"))
+        else:
+            rows.append((name, source, "eco-sources", f"constraints/ with the patches of eco/{eco}/"))
     return rows
 
 
@@ -60,6 +84,12 @@ def digest(path):
     return sha.hexdigest()
 
 
+def relative(path):
+    """A path as seen from the project, build links left as they are."""
+    name = os.path.relpath(os.path.abspath(path), DESIGN_HOME)
+    return path if name.startswith("..") else name
+
+
 def git(*words):
     return subprocess.run(["git", *words], cwd=DESIGN_HOME, capture_output=True, text=True,
                           check=True).stdout
@@ -68,11 +98,15 @@ def git(*words):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, required=True)
+    parser.add_argument("--top-result", type=Path, required=True)
+    parser.add_argument("--top-constraints", type=Path, required=True)
+    parser.add_argument("--eco", default="")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--reports", type=Path, nargs="+", default=[])
     args = parser.parse_args()
 
-    rows = views(args.build)
+    top_constraints = (DESIGN_HOME / args.top_constraints).absolute()
+    rows = views(args.build, args.top_result, top_constraints, args.eco)
     missing = [str(source) for _, source, _, _ in rows if not source.is_file()]
     if missing:
         print("error: missing " + ", ".join(missing))
@@ -97,26 +131,28 @@ def main():
     gds_lines = [line for report in args.reports if report.stem == "check_gds"
                  for line in report.read_text().splitlines() if line.startswith(("pass", "FAIL"))]
 
+    sdc_origin = (f"{relative(top_constraints)}/ (top) and constraints/ (partition)" if args.eco
+                  else "constraints/")
     lines = [
         "# generated by scripts/handoff/manifest.py (make handoff)",
         f"# commit\t{commit}",
         f"# tree\t{'clean' if not changed else 'dirty, ' + str(len(changed)) + ' files differ from the commit: ' + ' '.join(changed)}",
+        f"# top\t{relative(args.top_result)}, "
+        + (f"release 1.0's routed top after ECO {args.eco}, with the constraints of "
+           f"{relative(top_constraints)}" if args.eco else "the routed top of release 1.0"),
         "# GDS\tbfrm_top/bfrm_top.gds holds the eight partitions merged, as read back by scripts/handoff/check_gds.py:",
     ]
     lines += [f"#\t{line}" for line in gds_lines]
     lines += [
         "# SPEF\tASAP7 has one extraction rule set, so each level has one SPEF, which serves every corner",
-        f"# SDC\tcopied from constraints/ with the files they source; they also source {SDC_HELPER}, "
+        f"# SDC\tcopied from {sdc_origin} with the files they source; they also source {SDC_HELPER}, "
         "the sign-off command's SDC procedures, which are not copied",
         "file\tbytes\tsha256\tmake target\twritten by\tfrom",
     ]
     for destination, source, target, writer in rows:
         path = args.out / destination
-        try:
-            origin = source.resolve().relative_to(DESIGN_HOME)
-        except ValueError:
-            origin = source
-        lines.append(f"{destination}\t{path.stat().st_size}\t{digest(path)}\t{target}\t{writer}\t{origin}")
+        lines.append(f"{destination}\t{path.stat().st_size}\t{digest(path)}\t{target}\t{writer}\t"
+                     f"{relative(source)}")
     (args.out / "MANIFEST.tsv").write_text("\n".join(lines) + "\n")
     print(f"{len(rows)} files in {args.out}, commit {commit[:7]}{'' if not changed else ' (dirty tree)'}")
     return 0

@@ -9,7 +9,8 @@ set source      $::env(CHECK_SOURCE)
 set corner_tag  [dict get {ss SS ff FF tt TT} $corner]
 set lib_dir     $::env(PLATFORM_DIR)/lib/NLDM
 set netlists    $::env(CHECK_NETLISTS)
-set design_home $::env(DESIGN_HOME)
+set top_dir     $::env(CHECK_TOP_RESULT)
+set constraints $::env(CHECK_TOP_CONSTRAINTS)
 
 # A missing input stops the session, so that no check passes on it
 proc require {path} {
@@ -33,9 +34,9 @@ if {$source eq "flat"} {
   }
   read_liberty [require $lib_dir/fakeregfile_64x64.lib]
   read_verilog [require $netlists/bfrm_lane_pair/final.v]
-  read_verilog [require $netlists/bfrm_top/final.v]
+  read_verilog [require $top_dir/final.v]
   link_design bfrm_top
-  read_spef [require $netlists/bfrm_top/final.spef]
+  read_spef [require $top_dir/final.spef]
   set partitions [get_cells -filter "ref_name == bfrm_lane_pair" *]
   if {[llength $partitions] != 8} {
     puts "MISSING [expr {8 - [llength $partitions]}] of 8 partitions in bfrm_top"
@@ -57,16 +58,16 @@ if {$source eq "flat"} {
 # ----------------------------------------------------------------------------
 
 # Clocks without uncertainty, so that the figures are the block's own
-source [require $design_home/constraints/func/bfrm_top_clocks.sdc]
+source [require $constraints/func/bfrm_top_clocks.sdc]
 set_clock_uncertainty 0.0 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
-source [require $design_home/constraints/common/bfrm_top_loads.sdc]
+source [require $constraints/common/bfrm_top_loads.sdc]
 
 # The view's setup and hold arcs carry the block's derates, its clock-to-output
 # arcs none, so the view gets the 5% cell derate that the chip puts on
 # every cell, and no check derate
 if {$source eq "flat"} {
-  source [require $design_home/constraints/common/bfrm_top_derates.sdc]
+  source [require $constraints/common/bfrm_top_derates.sdc]
 } else {
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late  1.05 -cell_delay

@@ -9,11 +9,12 @@ NETLIST_LEVELS  := bfrm_lane_pair bfrm_top
 NETLIST_TOOL    := python3 scripts/netlist/netlist_checks.py
 SLVT_LIMIT      ?= 25
 
-# Inputs of each level, which the fault cases replace
+# Inputs of each level, which the fault cases replace. The top's are those
+# of the routed top that TOP_RESULT selects.
 NETLIST_bfrm_lane_pair ?= $(BUILD)/bfrm_lane_pair/final.v
-NETLIST_bfrm_top       ?= $(BUILD)/bfrm_top/final.v
+NETLIST_bfrm_top       ?= $(TOP_RESULT)/final.v
 CHAINS_bfrm_lane_pair  ?= $(BUILD)/bfrm_lane_pair/scan_chains.tsv
-CHAINS_bfrm_top        ?= $(BUILD)/bfrm_top/scan_chains.tsv
+CHAINS_bfrm_top        ?= $(TOP_RESULT)/scan_chains.tsv
 
 # The top's netlist instantiates the partition and the SRAMs
 sim_netlists_bfrm_lane_pair = $(NETLIST_bfrm_lane_pair)

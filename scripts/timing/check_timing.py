@@ -17,6 +17,11 @@ SCRIPT_DIR = Path(__file__).resolve().parent
 DESIGN_HOME = SCRIPT_DIR.parent.parent
 
 
+# A constraint name that matches nothing leaves its exception off with a
+# warning only
+UNMATCHED = re.compile(r"'([^']+)' not found")
+
+
 class CheckError(Exception):
     pass
 
@@ -25,10 +30,12 @@ class CheckError(Exception):
 # Timing sessions
 # ----------------------------------------------------------------------------
 
-def level_inputs(netlists, level):
-    files = [netlists / PARTITION / name for name in ("final.v", "final.spef")]
+def level_inputs(args, level):
+    files = [args.netlists / PARTITION / name for name in ("final.v", "final.spef")]
+    files += [DESIGN_HOME / "constraints" / mode / f"{PARTITION}.sdc" for mode in ("func", "shift")]
     if level != PARTITION:
-        files += [netlists / level / name for name in ("final.v", "final.spef")]
+        files += [args.top_result / name for name in ("final.v", "final.spef")]
+        files += [args.top_constraints / mode / f"{level}.sdc" for mode in ("func", "shift")]
     return files
 
 
@@ -39,7 +46,8 @@ def run_session(args, script, level, corner, mode, checks="", extra=None):
     output.unlink(missing_ok=True)
     environment = dict(os.environ, TIMING_LEVEL=level, TIMING_CORNER=corner,
                        TIMING_MODE=mode, TIMING_CHECKS=checks,
-                       TIMING_NETLISTS=str(args.netlists), TIMING_OUT=str(output),
+                       TIMING_NETLISTS=str(args.netlists), TIMING_TOP_RESULT=str(args.top_result),
+                       TIMING_TOP_CONSTRAINTS=str(args.top_constraints), TIMING_OUT=str(output),
                        DESIGN_HOME=str(DESIGN_HOME), PLATFORM_DIR=str(args.platform),
                        **(extra or {}))
     command = [args.tool, "-exit", "-no_splash", "-threads", "1",
@@ -52,10 +60,14 @@ def run_session(args, script, level, corner, mode, checks="", extra=None):
             raise CheckError(f"timing tool not found: {args.tool}")
         except subprocess.TimeoutExpired:
             raise CheckError(f"{name}: no result within {args.timeout} s (log {log})")
-    missing = [line for line in log.read_text(errors="replace").splitlines()
-               if line.startswith("MISSING")]
+    text = log.read_text(errors="replace").splitlines()
+    missing = [line for line in text if line.startswith("MISSING")]
     if missing:
         raise CheckError(f"{name}: {missing[0]}")
+    for line in text:
+        match = UNMATCHED.search(line)
+        if match:
+            args.unmatched.setdefault(match.group(1), name)
     if status != 0:
         raise CheckError(f"{name}: the timing session ended with status {status} (log {log})")
     if not output.exists():
@@ -69,7 +81,7 @@ def run_session(args, script, level, corner, mode, checks="", extra=None):
 
 def run_sessions(args, script, sessions):
     for level in args.levels:
-        for path in level_inputs(args.netlists, level):
+        for path in level_inputs(args, level):
             if not path.is_file():
                 raise CheckError(f"missing input of {level}: {path}")
     args.out.mkdir(parents=True, exist_ok=True)
@@ -443,7 +455,7 @@ VIEW_SESSIONS = [("ss", "func"), ("ss", "shift"), ("ff", "func"), ("ff", "shift"
 def check_views(args, report):
     level = "bfrm_top"
     views = args.views.resolve()
-    for path in level_inputs(args.netlists, level) + [
+    for path in level_inputs(args, level) + [
             views / f"{PARTITION}_{corner}.lib" for corner in ("ss", "ff")]:
         if not path.is_file():
             raise CheckError(f"missing input: {path}")
@@ -501,6 +513,8 @@ def main():
     parser.add_argument("check", choices=["flat", "gray", "clocks", "views"])
     parser.add_argument("--levels", nargs="+", default=[PARTITION, "bfrm_top"])
     parser.add_argument("--netlists", type=Path, default=DESIGN_HOME / "build")
+    parser.add_argument("--top-result", type=Path, required=True)
+    parser.add_argument("--top-constraints", type=Path, required=True)
     parser.add_argument("--out", type=Path, default=DESIGN_HOME / "build" / "checks_timing")
     parser.add_argument("--tool", default="openroad")
     parser.add_argument("--platform", type=Path, default=os.environ.get(
@@ -517,8 +531,12 @@ def main():
     parser.add_argument("--views", type=Path, default=DESIGN_HOME / "build" / PARTITION / "abstract")
     parser.add_argument("--path-count", type=int, default=5)
     parser.add_argument("--view-tolerance", type=float, default=1.0)
+    parser.add_argument("--allow-unmatched", nargs="*", default=[])
     args = parser.parse_args()
+    args.unmatched = {}
     args.netlists = args.netlists.resolve()
+    args.top_result = args.top_result.resolve()
+    args.top_constraints = args.top_constraints.resolve()
     args.out = args.out.resolve()
 
     lines = []
@@ -538,6 +556,13 @@ def main():
     except CheckError as error:
         report(f"error: {error}")
         passed = False
+    if args.unmatched:
+        report("")
+        report("Names in the constraints that match nothing in the netlist")
+    for pattern, session in sorted(args.unmatched.items()):
+        allowed = pattern in args.allow_unmatched
+        passed &= allowed
+        report(f"{pattern} (first in {session}){', allowed' if allowed else ''}")
     report(f"check-{args.check}: {'PASS' if passed else 'FAIL'}")
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / f"{args.check}_summary.txt").write_text(

@@ -7,6 +7,7 @@ set corner      $::env(TIMING_CORNER)
 set mode        $::env(TIMING_MODE)
 set partition   bfrm_lane_pair
 set netlist_dir $::env(TIMING_NETLISTS)
+set top_dir     $::env(TIMING_TOP_RESULT)
 set lib_dir     $::env(PLATFORM_DIR)/lib/NLDM
 set corner_tag  [dict get {ss SS ff FF} $corner]
 
@@ -39,14 +40,16 @@ if {$level ne $partition} {
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
 
-# Filler and tap cells have no Liberty and become empty boxes
+# Filler and tap cells have no Liberty and become empty boxes. The top's
+# files are those of the routed top that the check was given.
+set level_dir [expr {$level eq $partition ? "$netlist_dir/$partition" : $top_dir}]
 read_verilog [require $netlist_dir/$partition/final.v]
 if {$level ne $partition} {
-  read_verilog [require $netlist_dir/$level/final.v]
+  read_verilog [require $level_dir/final.v]
 }
 link_design $level
 
-read_spef [require $netlist_dir/$level/final.spef]
+read_spef [require $level_dir/final.spef]
 set partition_instances {}
 if {$level ne $partition} {
   set partition_instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $partition" *] {get_full_name $cell}]]
@@ -67,7 +70,9 @@ if {$level ne $partition} {
 # the sign-off command's SDC procedures find only once the clock tree is
 # marked as built
 set ::clock_tree_built 1
-read_sdc [require $::env(DESIGN_HOME)/constraints/$mode/$level.sdc]
+set constraint_dir [expr {$level eq $partition ? "$::env(DESIGN_HOME)/constraints" \
+                            : $::env(TIMING_TOP_CONSTRAINTS)}]
+read_sdc [require $constraint_dir/$mode/$level.sdc]
 
 # The partitions' crossings and reset bounds live in their own constraints,
 # which name cells inside the partition, so each instance gets them again

@@ -6,7 +6,7 @@ set level       bfrm_top
 set corner      $::env(TIMING_CORNER)
 set mode        $::env(TIMING_MODE)
 set partition   bfrm_lane_pair
-set netlist_dir $::env(TIMING_NETLISTS)
+set top_dir     $::env(TIMING_TOP_RESULT)
 set view_dir    $::env(TIMING_VIEWS)
 set lib_dir     $::env(PLATFORM_DIR)/lib/NLDM
 set corner_tag  [dict get {ss SS ff FF} $corner]
@@ -36,10 +36,10 @@ read_liberty [require $view_dir/${partition}_${corner}.lib]
 # Netlist, parasitics and constraints
 # ----------------------------------------------------------------------------
 
-read_verilog [require $netlist_dir/$level/final.v]
+read_verilog [require $top_dir/final.v]
 link_design $level
-read_spef [require $netlist_dir/$level/final.spef]
+read_spef [require $top_dir/final.spef]
 
 set ::clock_tree_built 1
-read_sdc [require $::env(DESIGN_HOME)/constraints/$mode/$level.sdc]
+read_sdc [require $::env(TIMING_TOP_CONSTRAINTS)/$mode/$level.sdc]
 set_propagated_clock [all_clocks]

@@ -7,26 +7,29 @@ TIMING_THREADS  ?= 3
 TIMING_OUT      := $(BUILD)/checks_timing
 
 # Each timing session runs on one thread, so the thread count bounds the
-# sessions that run side by side
+# sessions that run side by side. The partition is read from $(BUILD), the
+# top from TOP_RESULT with its constraints.
 timing_check = python3 scripts/timing/check_timing.py $(1) --tool $(LAYOUT) \
-  --platform $(PLATFORM_DIR) --threads $(TIMING_THREADS) --netlists $(BUILD)
+  --platform $(PLATFORM_DIR) --threads $(TIMING_THREADS) --netlists $(BUILD) \
+  --top-result $(TOP_RESULT) --top-constraints $(TOP_CONSTRAINTS) \
+  $(if $(TOP_UNMATCHED),--allow-unmatched $(foreach name,$(TOP_UNMATCHED),'$(name)'))
 
 .PHONY: check-flat-timing check-gray check-clocks check-views check-timing check-timing-faults
 
 check-timing: check-flat-timing check-gray check-clocks check-views
 
-check-flat-timing:
+check-flat-timing: $(TOP_SOURCES)
 	$(call timing_check,flat) --levels $(TIMING_LEVELS) --out $(TIMING_OUT)
 
-check-gray:
+check-gray: $(TOP_SOURCES)
 	$(call timing_check,gray) --levels $(TIMING_LEVELS) --out $(TIMING_OUT)
 
-check-clocks:
+check-clocks: $(TOP_SOURCES)
 	$(call timing_check,clocks) --levels $(TIMING_LEVELS) --out $(TIMING_OUT)
 
 # The top's worst flat paths timed again on the partition's views, which
 # must not be kinder than flat timing
-check-views:
+check-views: $(TOP_SOURCES)
 	$(call timing_check,views) --out $(TIMING_OUT)
 
 # ----------------------------------------------------------------------------
@@ -39,7 +42,7 @@ check-views:
 # allowed no path at all. Every run must fail for this target to pass.
 TIMING_FAULTS := $(TIMING_OUT)/faults
 
-check-timing-faults:
+check-timing-faults: $(TOP_SOURCES)
 	rm -rf $(TIMING_FAULTS)
 	mkdir -p $(TIMING_FAULTS)/empty $(TIMING_FAULTS)/long_wire/bfrm_lane_pair
 	python3 tests/cases/lengthen_gray_bit.py $(BUILD)/bfrm_lane_pair/final.v \

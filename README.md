@@ -189,11 +189,24 @@ simulation and equivalence tools are listed in
 | `make check-netlist` | scan shift through every chain, the four-state run and the SLVT share, on both final netlists |
 | `make check-timing` | flat timing in both modes at SS and FF, with every driver left without parasitics named by class (one with a wire fails), the Gray buses and the clock trees, on both levels, and the top's worst flat paths timed again on the partition's views (`make check-views`) |
 | `make bfrm_top-inserted` | the top's cells added after synthesis, by class and by the path each hold and slew cell sits on |
+| `make top-result-reports` | extracted timing at SS, TT and FF, the cells added after synthesis and the picture of the routed top that `TOP_RESULT` selects |
 | `make regress` | the seed regression, not run by CI: every bench run with seeds 1 to `SEEDS` (20), `REGRESS_JOBS` (6) side by side, with its table in `build/regress/summary.txt`; `make regress-faults` sees it fail |
 | `make pictures` | the pictures above |
 | `make handoff` | the hand-off folder `build/handoff/`: both levels' databases, GDS, DEF, netlists and SPEF, the top's LEF abstract with the M7 bands open and its Liberty at SS, TT and FF, the partition's views, the constraints, and a manifest with sizes, hashes and the commit |
 | `make check-handoff` | the top's Liberty views read back in a wrapper and timed port by port against flat timing of both netlists, at SS, TT and FF; `make check-handoff-faults` sees it and the abstract check fail on broken views |
-| `make gray-report` | [doc/gray_buses.rst](doc/gray_buses.rst) from the tables of the last `make check-gray`; `make gray-report-faults` sees it fail on a missing bus and a missing corner |
+| `make gray-report` | [doc/gray_buses.rst](doc/gray_buses.rst) from the tables of the last `make check-gray`; `make gray-report-faults` sees it fail on a missing bus, a missing corner and tables of another top |
+
+The sign-off target, the project's own checks, the picture of the routed
+top, the Gray report and the hand-off read the routed top that `TOP_RESULT`
+selects. By default that is the top after the change of the specification,
+section 15.1, in `build/bfrm_top_b1_block`, with the change's patched
+constraints (`make eco-sources`) and its sign-off run in
+`build/signoff/bfrm_top-b1_block`. `TOP_RESULT=build/bfrm_top` selects
+release 1.0, with `constraints/` and `build/signoff/bfrm_top`. A missing
+file of the selected top fails the target, and nothing falls back on the
+other top. `make top-result` prints the selection. A name in the top's
+constraints that matches no cell of its netlist fails the timing checks
+unless `TOP_UNMATCHED` lists it.
 
 Build results go to `build/`, which may be a link to a cache folder. The
 thread count is pinned by `THREADS` (6 by default); results were seen to be
