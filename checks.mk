@@ -23,13 +23,16 @@ test-model:
 	python3 -m pytest -q tests/model
 
 # ----------------------------------------------------------------------------
-# Lock, design description, bench and mutants at both levels
+# Lock, design description, bench, coverage and mutants at both levels
 # ----------------------------------------------------------------------------
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# The top is tested as the selected top's configuration gives it: after an
+# ECO, on the ECO's patched sources. Release 1.0's top sources are frozen,
+# and the ECO's start check holds them to the release commit.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-test-function:
-	$(SIGNOFF) run signoff/bfrm_top.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) \
+test-function: $(TOP_SOURCES)
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) \
 	  --out $(CHECKS)/bfrm_top.function
 	$(SIGNOFF) run signoff/bfrm_lane_pair.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) \
 	  --out $(CHECKS)/bfrm_lane_pair.function
@@ -50,13 +53,16 @@ test-top: bfrm_top-check
 # Constraints and taps before routing
 # ----------------------------------------------------------------------------
 
-# The top's run reads the partition's views at every corner
-test-early: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_top/synth.v \
+# The top's run reads the partition's views at every corner. After an ECO
+# the top's synthesized netlist is that of the ECO's sources.
+TOP_EARLY_NETLIST = $(if $(TOP_ECO),$(ECO_FULL)/bfrm_top/synth.v,$(BUILD)/bfrm_top/synth.v)
+
+test-early: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(if $(TOP_ECO),eco-synth,$(BUILD)/bfrm_top/synth.v) \
     $(foreach corner,ss tt ff,$(BUILD)/bfrm_lane_pair/abstract/bfrm_lane_pair_$(corner).lib)
 	$(SIGNOFF) run signoff/bfrm_lane_pair.toml -j $(SIGNOFF_JOBS) \
 	  --early $(BUILD)/bfrm_lane_pair/scan_stitch.def --out $(CHECKS)/bfrm_lane_pair.early
-	$(SIGNOFF) run signoff/bfrm_top.toml -j $(SIGNOFF_JOBS) \
-	  --early $(BUILD)/bfrm_top/synth.v --out $(CHECKS)/bfrm_top.early
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) \
+	  --early $(TOP_EARLY_NETLIST) --out $(CHECKS)/bfrm_top.early
 
 # ----------------------------------------------------------------------------
 # The floorplan checks must fail on layouts that break their rules
@@ -99,6 +105,7 @@ test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pa
 	grep -q "cannot read 'drop not computed'" $(CHECKS)/ir/top_garbled.rpt
 	grep -q "VSS    measured at one level only" $(CHECKS)/ir/top_one_rail.rpt
 	@echo "IR sum check fails on a sum over 3%, an unreadable drop and a missing rail, as it must"
+	$(MAKE) --no-print-directory eco-start-faults eco-b1-unit eco-b1-unit-faults
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed top and both routed levels
@@ -126,8 +133,7 @@ doc/images/bfrm_lane_pair_final.png: $(BUILD)/bfrm_lane_pair/final.png
 # ----------------------------------------------------------------------------
 
 # An ECO's top is signed off against the netlist of the ECO's own synthesis
-TOP_SIGNOFF_INPUTS := $(if $(TOP_ECO),$(TOP_RESULT)/final.def $(TOP_RESULT)/final.gds \
-  top-result-reports eco-synth)
+TOP_SIGNOFF_INPUTS := $(if $(TOP_ECO),eco top-result-reports eco-synth)
 
 # The top's level check reads the partition's run under build/signoff, so
 # the top runs even when the partition's verdict is not a pass. An ECO's
@@ -149,6 +155,7 @@ signoff: final $(TOP_SIGNOFF_INPUTS)
 	$(MAKE) check-timing || status=1; \
 	$(MAKE) check-ir || status=1; \
 	$(MAKE) check-netlist-faults check-timing-faults || status=1; \
+	$(MAKE) eco-start-faults eco-b1-unit eco-b1-unit-faults || status=1; \
 	exit $$status
 
 check-ir:
