@@ -36,6 +36,8 @@ runs and is written by ``signoff run --record``.
    9e1f7f1  top        sign-off       +77.4     0         +9.3       0         0    52,259      2026-12-21_closure.rst
    d4501f6  partition  release        +48.7     0         +9.6       0         0    3,245       2026-12-21_release_1_0.rst
    d4501f6  top        release        +77.4     0         +9.3       0         0    52,259      2026-12-21_release_1_0.rst
+   e88a34b  partition  sign-off       +48.7     0         +9.6       0         0    3,245       2026-12-21_b1_block_eco.rst
+   e88a34b  top, ECO   sign-off       +77.4     0         +9.3       0         0    52,259      2026-12-21_b1_block_eco.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The run marked "(none)" was a trial of the layout constraints that was not

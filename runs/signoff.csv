@@ -29,3 +29,18 @@ bfrm_top,setup_slack_ns,0.077399
 bfrm_top,synth_cells,8168
 bfrm_top,timed_endpoints,15278
 bfrm_top,wire_length_um,164760
+bfrm_top-b1_block,bench_cycles,35741
+bfrm_top-b1_block,bench_out_bits_per_cycle,32
+bfrm_top-b1_block,cell_area_um2,2261.59
+bfrm_top-b1_block,core_area_um2,51086.9
+bfrm_top-b1_block,die_area_um2,52259.4
+bfrm_top-b1_block,excepted_endpoints,616
+bfrm_top-b1_block,exceptions,26
+bfrm_top-b1_block,hold_slack_ns,0.009306
+bfrm_top-b1_block,max_delays_ns,1.27
+bfrm_top-b1_block,period_ns,0.80376
+bfrm_top-b1_block,power_mw,93.7637
+bfrm_top-b1_block,setup_slack_ns,0.077392
+bfrm_top-b1_block,synth_cells,8251
+bfrm_top-b1_block,timed_endpoints,15290
+bfrm_top-b1_block,wire_length_um,165199
