@@ -113,4 +113,24 @@ its severity, its fix and the test or run that covers it.
           check stopped with a missing-file error                    or worked round. If it recurs, its log lines     of which saw it again
           inside the command.                                        are kept and the check is listed as pending
                                                                      with a reason that starts with ``tool:``.
+   R-5    The interface said that a change of              low       The interface names the cycle in which a         the unit bench of the B1 counter (``make
+          ``B1_BLOCK`` reaching the core with a                      comparison's mode is read, one core cycle after  eco-b1-unit``), which sweeps the mode and the
+          comparison leaves that comparison counted the              the comparison, and gives the mode and the       clear across a comparison cycle by cycle
+          old way, and that the mode changes a cycle                 clear in the same cycle (section 15.1).
+          ahead of ``B1_CLEAR``. The RTL reads the mode a
+          cycle after the comparison is made, and issues
+          mode and clear in one cycle.
+   R-6    The ECO's repair could not place its buffers on  medium    The repair step takes every cell that repair     ``make eco``, repair step, and the run record
+          the mode nets, which run 150 um from the                   added or resized to the nearest free sites,      of the ECO: nine buffers placed, no router
+          capture register to the count gates. The rows              where fillers give way, before it routes again.  violation
+          hold no free site but under fillers, and the
+          buffers were left overlapping taps and cells.
+   R-7    Placed at the middle of their nets, the count    low       A gate that feeds a register's data input is     the ECO's placement table, every count gate
+          gates went next to the capture register, 65 to             placed next to that register.                    within 0.3 um of its target
+          150 um from the ``bit_errors`` registers that
+          they feed, which lengthened the bit count's
+          path twice over.
+   R-8    A net and an instance of the change list bore    low       Nets are named after their function, without     the sign-off command's netlist, equivalence
+          the same name, and the netlist reader of the               the cells' ``eco_`` prefix.                      and frozen checks on the ECO
+          sign-off command refused the ECO's netlist.
    =====  ===============================================  ========  ===============================================  ==============================================

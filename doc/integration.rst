@@ -24,7 +24,10 @@ Every measured figure in these notes comes from the closure sign-off run at
 commit 9e1f7f1 unless it names another source. That run took the sign-off
 command through the partition and then the top, followed by the project's
 own netlist, timing and drop checks on the same layouts. Each figure names
-the report it was taken from.
+the report it was taken from. Release 1.1 changed the top by an ECO
+(specification, section 15.1), and its run recorded at commit e88a34b gave
+the same figures for every table of these notes, the scan chain lengths of
+section 4 and the ``core_clk`` sink count aside (4,630 at release 1.1).
 
 2 Clocks and resets
 ===================
@@ -214,13 +217,15 @@ table gives the chains, with the flops of each.
    0 to 15  ``scan_in[k]``, ``scan_out[k]``    ``lane_clk_k``  1,306 each  lane ``k``, through its partition's lane chain
    16       ``scan_in[16]``, ``scan_out[16]``  ``core_clk``    944         core chains of partitions 0 to 3, 236 flops each
    17       ``scan_in[17]``, ``scan_out[17]``  ``core_clk``    944         core chains of partitions 4 to 7, 236 flops each
-   18       ``scan_in[18]``, ``scan_out[18]``  ``core_clk``    2,537       the top's own core flops
-   19       ``scan_in[19]``, ``scan_out[19]``  ``hclk``        243         the top's ``hclk`` flops
+   18       ``scan_in[18]``, ``scan_out[18]``  ``core_clk``    2,538       the top's own core flops
+   19       ``scan_in[19]``, ``scan_out[19]``  ``hclk``        245         the top's ``hclk`` flops
    =======  =================================  ==============  ==========  ================================================
 
-The lengths are counted from the chain tables that the scan stitch wrote for
-both levels' layouts, which the closure sign-off run at commit 9e1f7f1
-signed off.
+The lengths are counted from the chain tables of both levels' layouts as
+released. The scan stitch wrote them for release 1.0, and the ECO of
+release 1.1 (specification, section 15.1) added its three flops to chains
+18 and 19, each right behind the ``CTRL[0]`` flop of the same handshake
+stage (2,537 and 243 flops in release 1.0).
 
 Every ``scan_out`` is held low by ``scan_en``, so the scan outputs are
 constant whenever the chains do not shift, in mode ``func`` among others.
@@ -423,7 +428,18 @@ allow for each:
 8 Status
 ========
 
-The hand-off is release 1.0, commit d4501f6. A fresh clone of that commit
+The hand-off is release 1.1, the top of release 1.0 with the ECO of the
+specification, section 15.1, and the partition of release 1.0, whose files
+are byte-identical to that release's. ``make handoff`` builds the views
+from the ECO's result by default, with the ECO's constraints, and its
+manifest names the top it lists. The sign-off run recorded at commit
+e88a34b gave SIGNOFF PASS on the partition (27 checks) and on the top's ECO
+configuration (30 checks, the frozen check among them), with the worst
+slacks of release 1.0, and ``make check-handoff`` compared all 723 clocked
+ports of the changed top's views with flat timing at SS, TT and FF, with
+the same largest difference as below.
+
+Release 1.0 is commit d4501f6. A fresh clone of that commit
 was built to GDS and signed off with the release bars, and gave SIGNOFF PASS
 on both levels with the same netlists and figures as the closure run at
 commit 9e1f7f1. The table gives the outcome of the closure run for each

@@ -1182,5 +1182,15 @@ The change is placed into the routed top of release 1.0 by a scripted ECO.
 The new flip-flops are scan flip-flops stitched into a chain of their own
 shift clock beside their neighbours, and take their clock from a leaf of
 the existing tree. Only the changed nets are routed again, and timing is
-repaired on the touched nets alone.
+repaired on the touched nets alone. The ECO's own bounds are in its
+sign-off configuration: no cell of release 1.0 moved or removed, at most 40
+cells added (the 20 of the change list and as many again for repair) and at
+most 100 nets routed again.
+
+The ECO added the 20 cells of the change list and 9 repair buffers on the
+mode nets, which run up to 150 um from the capture register to the B1
+count, and routed 77 nets again. It moved, removed or resized no cell of
+release 1.0, and the worst slacks of the top are those of release 1.0
+(Run record: ECO of errored-block counting of B1). Release 1.1 is this
+layout with the partition of release 1.0.
 
