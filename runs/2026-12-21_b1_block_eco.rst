@@ -264,7 +264,34 @@ here. The ECO's cost is the 29 cells and 77 nets above and the sign-off run
 of the top; the full flow's is the whole layout and a new sign-off of
 every check.
 
-7 Not checked
+7 Drivers without parasitics
+============================
+
+The flat timing check of release 1.0 reported 29 drivers without
+parasitics at the top and 2 in the partition without naming them. It now
+names each by class and fails on one whose net has a wire in the DEF. On
+the ECO's netlists it named the same 31, and none of the ECO's nets is
+among them. The table gives the classes (Run record: drivers without
+parasitics in flat timing, which traces each one).
+
+.. table:: Drivers without parasitics on the ECO's netlists
+
+   =========  =====  ===========================================  ==========================================
+   Level      Count  Drivers                                      Why none
+   =========  =====  ===========================================  ==========================================
+   partition  2      ``_11536_/CON``, ``_14996_/CON``             full-adder carry with no load and no wire
+   top        16     the same two pins in each of the eight        as in the partition
+                     partitions
+   top        9      ``_11255_/CON``, ``_11424_/CON`` to          full adder used as a three-input XOR, its
+                     ``_11445_/CON``                              carry never loaded
+   top        4      ``_11135_``, ``_11137_``, ``_11138_``,       carry whose loads repair moved onto new
+                     ``_11141_`` ``/CON``                         cells, the pin left without a net
+   =========  =====  ===========================================  ==========================================
+
+An output with no load starts no path and loads no cell, so no flat path
+rests on an unextracted net.
+
+8 Not checked
 =============
 
 The frozen check was judged with the placement, pins, pin order and outline
