@@ -38,6 +38,8 @@ runs and is written by ``signoff run --record``.
    d4501f6  top        release        +77.4     0         +9.3       0         0    52,259      2026-12-21_release_1_0.rst
    e88a34b  partition  sign-off       +48.7     0         +9.6       0         0    3,245       2026-12-21_b1_block_eco.rst
    e88a34b  top, ECO   sign-off       +77.4     0         +9.3       0         0    52,259      2026-12-21_b1_block_eco.rst
+   3f45ca6  partition  release        +48.7     0         +9.6       0         0    3,245       2026-12-21_release_1_1.rst
+   3f45ca6  top, ECO   release        +77.4     0         +9.3       0         0    52,259      2026-12-21_release_1_1.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The run marked "(none)" was a trial of the layout constraints that was not

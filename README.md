@@ -45,6 +45,17 @@ The record of the ECO is
 [runs/2026-12-21_b1_block_eco.rst](runs/2026-12-21_b1_block_eco.rst), with
 the change list, where the cells sit, the slacks before and after, and the
 full flow from the changed RTL through placement for comparison.
+
+Release 1.1 is commit 3f45ca6. From a fresh clone of that commit beside the
+locked limits, with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` built release 1.0's levels, checked the top
+against release 1.0's manifest, ran the ECO and gave SIGNOFF PASS with the
+release bars on the partition (28 checks) and on the ECO's top (31 checks,
+frozen, equivalence and the ECO's bounds among them), with every routed
+netlist and DEF identical to the recorded run's. Every own check passed
+and failed on its broken input, and `make handoff` built and checked the
+hand-off views of the changed top in the same clone (record
+[runs/2026-12-21_release_1_1.rst](runs/2026-12-21_release_1_1.rst)).
 Release 1.0 stays buildable from its commit, d4501f6, and from this one
 with `TOP_RESULT=build/bfrm_top`.
 
