@@ -149,6 +149,10 @@ been made since: commit 8be2544 raises the deskew alarm only at the second
 missed window in a row (design review TB-2), because bench run skew with
 seed 3 raised the alarm at a legal 1,280 UI of skew.
 
+The change of release 1.1 (specification, section 15.1) is not an edit of
+the frozen RTL: it stands beside it as the patches in `eco/b1_block/`, and
+its commits cite that section.
+
 What sign-off leaves out, or only estimates, is listed here as the command
 reports it, with the weaknesses that are known:
 
@@ -181,6 +185,21 @@ reports it, with the weaknesses that are known:
 - In one CI run at commit 8be2544 the sign-off command's mutant check of
   the top stopped with a missing-file error inside the command, and the
   next run passed. No run since has seen it (design review R-4).
+- The ECO of release 1.1: the top's bench does not reach the B1 counter's
+  saturation in a short run, which the counter's unit bench covers outside
+  the sign-off's coverage and mutant counts. The mutant draw landed on none
+  of the new logic; of nine mutants of it tried by hand in the simulator,
+  seven were caught, one survivor was equivalent, and the other, a reset
+  value of 1 on the core's capture register, is overwritten by the first
+  handshake round before any comparison and shows at no port.
+- The ECO's comparison run of the full flow placed the changed RTL with
+  release 1.0's shift constraints, which do not name the new capture
+  register. The top's inserted-cell report counts the ECO's `eco_*` cells
+  as synthesized cells, and the hand-off manifest names the commit of the
+  hand-off run rather than that of the ECO's build.
+- CI runs the top's bench, coverage and mutants on the ECO's sources only.
+  Release 1.0's top sources are frozen, and the ECO's start check holds
+  them and its layout to the release.
 
 ## Targets and results
 
