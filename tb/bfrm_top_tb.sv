@@ -727,6 +727,9 @@ module bfrm_top_tb;
   bit       chk_prev_whole = 1'b0;
   longint   b1_expected = 0;
   int       b1_compares = 0;
+  bit       chk_b1_block = 1'b0;
+  bit       chk_b1_hold = 1'b0;
+  int       b1_held [$];
   longint   sof_cycle_last = 0;
   longint   sof_valid_count = 0;
   real      out_bits_per_cycle = 0.0;
@@ -735,6 +738,15 @@ module bfrm_top_tb;
   longint chk_held_start = 0;
   longint chk_held_end = 0;
   int     chk_held_slot = 0;
+
+  function automatic int b1_count(int differing, bit block);
+    return block ? int'(differing != 0) : differing;
+  endfunction
+
+  function automatic longint b1_add(longint count, int differing, bit block);
+    count += b1_count(differing, block);
+    return (count > 64'hFF_FFFF) ? 64'hFF_FFFF : count;
+  endfunction
 
   function automatic bit [7:0] check_byte(int offset);
     int     frame;
@@ -851,11 +863,17 @@ module bfrm_top_tb;
     if (pp_j0 !== (chk_word == J0Word))
       fail($sformatf("pp_j0 %0b at word %0d", pp_j0, chk_word));
 
-    // B1 of this frame against the BIP-8 of the previous one
+    // B1 of this frame against the BIP-8 of the previous one. A held
+    // comparison is added by the test once it knows the mode it met.
     if (chk_word == 16 * chk_len && chk_prev_whole) begin
       bit [7:0] carried;
+      int       differing;
       carried = plain_word[31:24];
-      b1_expected += $countones(carried ^ chk_bip_prev);
+      differing = $countones(carried ^ chk_bip_prev);
+      if (chk_b1_hold)
+        b1_held.push_back(differing);
+      else
+        b1_expected = b1_add(b1_expected, differing, chk_b1_block);
       b1_compares++;
     end
 
@@ -1387,6 +1405,16 @@ module bfrm_top_tb;
       frame_mem[frame & (Slots - 1)][first_index + 97 * i] ^= flips[i];
   endtask
 
+  // Flip bits[i] line bits of frame + i, each byte at its own bit position,
+  // so that none cancel in the BIP
+  task automatic inject_bits(int frame_ahead, int bits [$], output int frame);
+    frame = newest_lane_frame() + frame_ahead;
+    build_frames(frame + bits.size() - 1);
+    foreach (bits[i])
+      for (int j = 0; j < bits[i]; j++)
+        frame_mem[(frame + i) & (Slots - 1)][3000 + 97 * j] ^= 8'h01 << ((j + 4) % 8);
+  endtask
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -1887,6 +1915,182 @@ module bfrm_top_tb;
     chk_bypass_any = 1'b0;
     wait_output_frame(frame + 2, 16 * 40 + 100);
     expect_b1_errors("after bypass");
+
+    test_b1_block();
+  endtask
+
+  // A write this many output words ahead of a B1 word is in effect at its
+  // comparison, and one this many words after it comes too late for it
+  localparam int B1LeadBefore = 130;
+  localparam int B1LeadAfter  = -8;
+
+  task automatic expect_b1_among(longint allowed [$], string when);
+    bit [31:0] count;
+    bit        found;
+    string     choices;
+    wait_status();
+    ahb_read(RegB1Errors, count);
+    found = 1'b0;
+    choices = "";
+    foreach (allowed[i]) begin
+      if (count == 32'(allowed[i]))
+        found = 1'b1;
+      choices = {choices, (i == 0) ? "" : " or ", $sformatf("%0d", allowed[i])};
+    end
+    if (!found)
+      fail($sformatf("%s: B1_ERRORS %0d, expected %s", when, count, choices));
+    else
+      note($sformatf("B1 errors counted: %0d of %s (%s)", count, choices, when));
+    b1_expected = count;
+  endtask
+
+  // CTRL write (ctrl >= 0), B1_CLEAR or both, in one list, issued `lead`
+  // output words before the B1 word of output frame `frame`. Between the
+  // two leads above the comparison may meet either request, and must then
+  // take one of the outcomes that the interface allows.
+  task automatic b1_meet(int frame, int lead, int ctrl, bit clear, string what);
+    ahb_xfer_t list [$];
+    bit        old_mode;
+    bit        new_mode;
+    bit        early;
+    bit        late;
+    longint    prior;
+    longint    allowed [$];
+    int        differing;
+    old_mode = chk_b1_block;
+    new_mode = (ctrl >= 0) ? ctrl[1] : old_mode;
+    early = (lead >= B1LeadBefore);
+    late = (lead <= B1LeadAfter);
+    if (ctrl >= 0)
+      list.push_back(xfer(1'b1, RegCtrl, 32'(ctrl)));
+    if (clear)
+      list.push_back(xfer(1'b1, RegCmd, 32'h1));
+
+    wait_output_frame(frame, 16 * chk_len - lead);
+    if (chk_frame != frame)
+      fail($sformatf("%s: output frame %0d passed before the request", what, frame));
+    prior = b1_expected;
+    chk_b1_hold = !early && !late;
+    ahb_do(list);
+    foreach (list[i])
+      expect_okay(list[i], what);
+    if (early) begin
+      chk_b1_block = new_mode;
+      if (clear)
+        b1_expected = 0;
+    end
+
+    wait_output_frame(frame, 16 * chk_len + 8);
+    if (late) begin
+      chk_b1_block = new_mode;
+      if (clear)
+        b1_expected = 0;
+    end
+    if (!chk_b1_hold) begin
+      expect_b1_errors(what);
+      return;
+    end
+
+    chk_b1_block = new_mode;
+    chk_b1_hold = 1'b0;
+    if (b1_held.size() != 1) begin
+      fail($sformatf("testbench: %s held %0d comparisons", what, b1_held.size()));
+      b1_held.delete();
+      return;
+    end
+    differing = b1_held.pop_front();
+    if (clear) begin
+      allowed.push_back(0);
+      allowed.push_back(b1_count(differing, new_mode));
+    end else begin
+      allowed.push_back(prior + b1_count(differing, old_mode));
+      allowed.push_back(prior + b1_count(differing, new_mode));
+    end
+    expect_b1_among(allowed, what);
+  endtask
+
+  // Counts of 0, 1 and 8 differing bits in the mode in effect
+  task automatic b1_counts_0_1_8(string mode);
+    int bits [$];
+    int frame;
+    bits = '{1, 8, 0};
+    inject_bits(1, bits, frame);
+    foreach (bits[i]) begin
+      wait_output_frame(frame + 1 + i, 16 * 40 + 100);
+      expect_b1_errors($sformatf("%s, %0d differing bits", mode, bits[i]));
+    end
+  endtask
+
+  task automatic test_b1_block();
+    ahb_xfer_t list [$];
+    int        bits [$];
+    int        frame;
+
+    // Bit counts with B1_BLOCK at 0
+    ahb_expect(RegCtrl, 32'h0, "CTRL before B1_BLOCK");
+    b1_counts_0_1_8("bit count");
+
+    // Read-back of both CTRL fields; the unnamed bits are ignored
+    chk_bypass_any = 1'b1;
+    list.push_back(xfer(1'b1, RegCtrl, 32'h3));
+    list.push_back(xfer(1'b0, RegCtrl));
+    list.push_back(xfer(1'b1, RegCtrl, 32'hFFFF_FFFE));
+    list.push_back(xfer(1'b0, RegCtrl));
+    ahb_do(list);
+    foreach (list[i])
+      expect_okay(list[i], "CTRL read-back");
+    if (list[1].rdata !== 32'h3 || list[3].rdata !== 32'h2)
+      fail($sformatf("CTRL reads %08h after 3 and %08h after FFFFFFFE, expected 3 and 2", list[1].rdata,
+                     list[3].rdata));
+    wait_config();
+    wait_cycles(64);
+    chk_bypass_any = 1'b0;
+    chk_b1_block = 1'b1;
+    ahb_expect(RegCtrl, 32'h2, "CTRL with B1_BLOCK");
+
+    // Block counts
+    b1_counts_0_1_8("block count");
+
+    // Mode changes while three bits differ at every comparison
+    bits = '{3, 3, 3, 3};
+    inject_bits(1, bits, frame);
+    b1_meet(frame + 1, B1LeadBefore, 32'h0, 1'b0, "to bit count ahead of a comparison");
+    b1_meet(frame + 2, B1LeadAfter, 32'h2, 1'b0, "to block count after a comparison");
+    b1_meet(frame + 3, 60, 32'h0, 1'b0, "to bit count 60 words ahead of a comparison");
+    b1_meet(frame + 4, 30, 32'h2, 1'b0, "to block count 30 words ahead of a comparison");
+    bits = '{3, 3, 3};
+    inject_bits(1, bits, frame);
+    b1_meet(frame + 1, 10, 32'h0, 1'b0, "to bit count 10 words ahead of a comparison");
+    b1_meet(frame + 2, 0, 32'h2, 1'b0, "to block count at a comparison");
+    b1_meet(frame + 3, B1LeadBefore, -1, 1'b0, "block count after the changes");
+
+    // B1_CLEAR against a comparison in each mode
+    bits = '{3, 3, 3, 3};
+    inject_bits(1, bits, frame);
+    b1_meet(frame + 1, 30, -1, 1'b1, "B1_CLEAR 30 words ahead of a block count");
+    b1_meet(frame + 2, B1LeadAfter, -1, 1'b1, "B1_CLEAR after a block count");
+    b1_meet(frame + 3, B1LeadBefore, 32'h0, 1'b0, "to bit count");
+    b1_meet(frame + 4, 30, -1, 1'b1, "B1_CLEAR 30 words ahead of a bit count");
+    bits = '{3, 3, 3, 3};
+    inject_bits(1, bits, frame);
+    b1_meet(frame + 1, B1LeadAfter, -1, 1'b1, "B1_CLEAR after a bit count");
+
+    // Mode change and B1_CLEAR in one handshake round
+    b1_meet(frame + 2, 60, 32'h2, 1'b1, "to block count with B1_CLEAR 60 words ahead");
+    b1_meet(frame + 3, B1LeadBefore, 32'h0, 1'b1, "to bit count with B1_CLEAR ahead");
+    b1_meet(frame + 4, B1LeadAfter, 32'h2, 1'b1, "to block count with B1_CLEAR after a comparison");
+    bits = '{3};
+    inject_bits(1, bits, frame);
+    b1_meet(frame + 1, B1LeadBefore, -1, 1'b0, "block count after mode and clear");
+
+    // Back to bit counts
+    config_write(RegCtrl, 32'h0);
+    chk_b1_block = 1'b0;
+    ahb_expect(RegCtrl, 32'h0, "CTRL back to bit counts");
+    bits = '{2};
+    inject_bits(1, bits, frame);
+    wait_output_frame(frame + 1, 16 * 40 + 100);
+    expect_b1_errors("bit count after block counts");
   endtask
 
   task automatic test_reset_lane();
@@ -2117,6 +2321,7 @@ module bfrm_top_tb;
   task automatic test_reset_ahb();
     ahb_xfer_t list[$];
     bit [7:0]  flips [$];
+    int        bits [$];
     bit [31:0] status;
     int        frame;
     realtime   release_time;
@@ -2138,13 +2343,15 @@ module bfrm_top_tb;
     ahb_expect(RegB1Errors, 32'h0, "B1_ERRORS reset value");
     ahb_expect(RegSticky, 32'h0, "STICKY reset value");
     config_write(RegRowLen, 40);
-    config_write(RegCtrl, 32'h1);
+    config_write(RegCtrl, 32'h3);
     config_write(RegLosWords, 8);
     chk_bypass = 1'b1;
+    chk_b1_block = 1'b1;
     wait_lock(6);
 
-    // Two bit errors, counted before hresetn and kept through it. A
-    // B1_CLEAR goes first, so that hresetn meets a clear already taken.
+    // Two bit errors, one errored block with B1_BLOCK set, counted before
+    // hresetn and kept through it. A B1_CLEAR goes first, so that hresetn
+    // meets a clear already taken.
     ahb_write(RegCmd, 32'h1);
     wait_config();
     flips = '{8'h81};
@@ -2170,6 +2377,7 @@ module bfrm_top_tb;
         #0.4;
         chk_drop_ok = 1'b1;
         hresetn = 1'b0;
+        chk_b1_block = 1'b0;
       end
     join
     wait_hclk(2);
@@ -2236,6 +2444,12 @@ module bfrm_top_tb;
                    (chk_lock_time - rewrite_time) / lane_period_nominal));
     check_frames(1);
     expect_b1_errors("after hresetn");
+
+    // B1_BLOCK is back at 0, so three differing bits count three
+    bits = '{3};
+    inject_bits(1, bits, frame);
+    wait_output_frame(frame + 1, 16 * 40 + 100);
+    expect_b1_errors("bit count after hresetn");
 
     // LOS_WORDS is 192 again
     lane_zeros[2] = 60;
@@ -2458,6 +2672,7 @@ module bfrm_top_tb;
 
     case (test_name)
       "inservice": watchdog_us = 450.0;
+      "b1_bypass": watchdog_us = 220.0;
       default:     watchdog_us = 120.0;
     endcase
     fork
