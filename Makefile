@@ -203,3 +203,4 @@ include checks.mk
 include scripts/timing/timing.mk
 include scripts/handoff/handoff.mk
 include eco/eco.mk
+include scripts/unit/b1_unit.mk

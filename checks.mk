@@ -27,8 +27,7 @@ test-model:
 # ----------------------------------------------------------------------------
 
 # The top is tested as the selected top's configuration gives it: after an
-# ECO, on the ECO's patched sources. Release 1.0's top sources are frozen,
-# and the ECO's start check holds them to the release commit.
+# ECO, on the ECO's patched sources.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 test-function: $(TOP_SOURCES)
@@ -105,7 +104,7 @@ test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pa
 	grep -q "cannot read 'drop not computed'" $(CHECKS)/ir/top_garbled.rpt
 	grep -q "VSS    measured at one level only" $(CHECKS)/ir/top_one_rail.rpt
 	@echo "IR sum check fails on a sum over 3%, an unreadable drop and a missing rail, as it must"
-	$(MAKE) --no-print-directory eco-start-faults eco-b1-unit eco-b1-unit-faults
+	$(MAKE) --no-print-directory eco-start-faults b1-unit b1-unit-faults
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed top and both routed levels
@@ -119,7 +118,6 @@ doc/images/bfrm_top_placed.png: $(BUILD)/bfrm_top/placed.png
 	@mkdir -p $(@D)
 	convert $< -resize 1200x $@
 
-# The placed top stays release 1.0's, on which an ECO is laid
 doc/images/bfrm_top_final.png: $(TOP_RESULT)/final.png
 	@mkdir -p $(@D)
 	convert $< -resize 1200x $@
@@ -138,7 +136,7 @@ TOP_SIGNOFF_INPUTS := $(if $(TOP_ECO),eco top-result-reports eco-synth)
 # The top's level check reads the partition's run under build/signoff, so
 # the top runs even when the partition's verdict is not a pass. An ECO's
 # top is signed off on its own configuration into its own folder, with
-# release 1.0's top built as its frozen start.
+# the release's top built as its frozen start.
 # Then the project's own checks of what the command does not measure: the
 # netlist checks, flat timing, Gray buses and clock trees, and the static
 # drop of both levels added per rail, and each of those checks seen failing
@@ -155,7 +153,7 @@ signoff: final $(TOP_SIGNOFF_INPUTS)
 	$(MAKE) check-timing || status=1; \
 	$(MAKE) check-ir || status=1; \
 	$(MAKE) check-netlist-faults check-timing-faults || status=1; \
-	$(MAKE) eco-start-faults eco-b1-unit eco-b1-unit-faults || status=1; \
+	$(MAKE) eco-start-faults b1-unit b1-unit-faults || status=1; \
 	exit $$status
 
 check-ir:

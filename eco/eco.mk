@@ -2,17 +2,99 @@
 # eco.mk : engineering change orders on the routed top
 # ============================================================================
 
-# The change applied to the routed top of release 1.0 (specification,
-# section 15). Its RTL, bench and constraint changes are patches against the
-# frozen sources, applied to a copy.
-ECO          := b1_block
+# A change is a folder eco/NAME with its change list (patch.tcl), its
+# settings and any RTL, bench and constraint patches against the frozen
+# sources, which make applies to a copy, beside its own sign-off
+# configuration signoff/bfrm_top_NAME.toml. Name it on the command line:
+# make eco ECO=NAME. Without one, make eco builds and checks the start.
+ECO          ?=
 ECO_DIR      := eco/$(ECO)
-ECO_BUILD    := $(BUILD)/eco/$(ECO)
+ECO_BUILD    := $(BUILD)/eco/$(or $(ECO),start)
 ECO_SRC      := $(ECO_BUILD)/src
-ECO_PATCHES  := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_PATCHES  := $(if $(ECO),$(sort $(wildcard $(ECO_DIR)/*.patch)))
 ECO_FROZEN   := $(sort $(wildcard rtl/*.sv tb/*.sv constraints/*/*.sdc))
 
-.PHONY: eco-sources eco-synth eco-full-place
+# ----------------------------------------------------------------------------
+# Releases an ECO can start from
+# ----------------------------------------------------------------------------
+
+# A start is the top that make builds from the release's frozen sources,
+# proved to be the release by its commit and the hashes of its hand-off
+# manifest. Release 1.1's top was itself an ECO on release 1.0, so it is
+# rebuilt from its own commit and is no start here.
+RELEASE_COMMIT.1.0 := d4501f692c78de5b928fb349c959b17da1d51bc8
+RELEASE_HASHES.1.0 := eco/release_1_0.sha256
+
+ECO_RELEASE    ?= 1.0
+RELEASE_COMMIT := $(RELEASE_COMMIT.$(ECO_RELEASE))
+RELEASE_HASHES := $(RELEASE_HASHES.$(ECO_RELEASE))
+RELEASE_FROZEN := rtl constraints flow tools/synth.tcl design.json designs/bfrm_lane_pair.json tb
+
+ifeq ($(RELEASE_COMMIT),)
+$(error ECO_RELEASE=$(ECO_RELEASE) names no release that an ECO can start from)
+endif
+
+.PHONY: eco eco-start eco-start-faults eco-sources eco-synth eco-full-place eco-pictures
+
+# ----------------------------------------------------------------------------
+# Start
+# ----------------------------------------------------------------------------
+
+START := $(BUILD)/eco/start
+
+$(START)/start.odb: $(BUILD)/bfrm_top/final.odb $(BUILD)/bfrm_top/final.v \
+    $(BUILD)/bfrm_top/final.def $(BUILD)/bfrm_lane_pair/final.v $(BUILD)/bfrm_lane_pair/final.def \
+    $(RELEASE_HASHES) eco/scripts/check_start.py FORCE
+	@mkdir -p $(@D)/logs
+	python3 eco/scripts/check_start.py --commit $(RELEASE_COMMIT) --hashes $(RELEASE_HASHES) \
+	  --build $(BUILD) --frozen $(RELEASE_FROZEN) | tee $(@D)/logs/start.log
+	cp $(BUILD)/bfrm_top/scan_chains.tsv $(@D)/scan_chains_start.tsv
+	cp $(BUILD)/bfrm_top/final.odb $@
+
+eco-start: $(START)/start.odb
+
+# ----------------------------------------------------------------------------
+# The start check seen to fail
+# ----------------------------------------------------------------------------
+
+# A commit that the history lacks, and a hash that differs from the file's.
+# The fault runs name the checkout's own commit and hold design.json alone
+# to it, so that they serve in a working tree with other changes.
+ECO_FAULTS := $(BUILD)/eco/faults
+
+eco-start-faults:
+	rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)/build
+	cp design.json $(ECO_FAULTS)/build/design.json
+	sha256sum design.json | sed 's|design.json|design.json|' > $(ECO_FAULTS)/good.sha256
+	sed 's/^./0/' $(ECO_FAULTS)/good.sha256 > $(ECO_FAULTS)/bad.sha256
+	python3 eco/scripts/check_start.py --commit HEAD --hashes $(ECO_FAULTS)/good.sha256 \
+	  --build $(ECO_FAULTS)/build --frozen design.json
+	! python3 eco/scripts/check_start.py --commit HEAD --hashes $(ECO_FAULTS)/bad.sha256 \
+	  --build $(ECO_FAULTS)/build --frozen design.json > $(ECO_FAULTS)/bad_hash.log
+	grep -q "FAIL  .*design.json has sha256" $(ECO_FAULTS)/bad_hash.log
+	! python3 eco/scripts/check_start.py --commit 0123456789abcdef0123456789abcdef01234567 \
+	  --hashes $(ECO_FAULTS)/good.sha256 --build $(ECO_FAULTS)/build --frozen design.json \
+	  > $(ECO_FAULTS)/missing_commit.log
+	grep -q "FAIL  release commit .* is not in this clone's history" $(ECO_FAULTS)/missing_commit.log
+	@echo "eco-start-faults: the start check stops on a missing commit and a different hash"
+
+ifeq ($(ECO),)
+
+# ----------------------------------------------------------------------------
+# No change named
+# ----------------------------------------------------------------------------
+
+eco: eco-start
+	@echo "eco: start checked against release $(ECO_RELEASE); name a change with ECO=NAME"
+
+eco-sources eco-synth eco-full-place eco-pictures:
+	@echo "$@: no change named; use ECO=NAME with a folder eco/NAME"
+
+else
+
+ifeq ($(wildcard $(ECO_DIR)/patch.tcl),)
+$(error ECO=$(ECO): $(ECO_DIR)/patch.tcl is missing)
+endif
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -57,45 +139,32 @@ eco-full-place: $(ECO_SRC)/applied | $(ECO_FULL)/bfrm_lane_pair
 	  $(ECO_FULL)/bfrm_top/reports/timing_ff.rpt
 
 # ----------------------------------------------------------------------------
-# Unit testbench of the changed B1 counter
-# ----------------------------------------------------------------------------
-
-include $(ECO_DIR)/unit.mk
-
-# ----------------------------------------------------------------------------
-# ECO on the routed top of release 1.0
+# ECO on the routed top of the named release
 # ----------------------------------------------------------------------------
 
 # Steps, each saving its database:
-#   start    the top built from the frozen sources, checked to be release
-#            1.0's layout by the hashes of its hand-off manifest
+#   start    the top built from the frozen sources, checked to be the
+#            release's layout by the hashes of its hand-off manifest
 #   netlist  the change list: cells, nets and connections, scan and clock
 #   place    new cells on free sites beside their nets, fillers give way
 #   route    global and detailed routes of the changed nets alone
 #   repair   sizing and buffers on the touched nets, their routes again
 #   finish   fill of the gaps left, checks of the rows
-E := bfrm_top_b1_block
-
-RELEASE_1_0     := d4501f692c78de5b928fb349c959b17da1d51bc8
-RELEASE_FROZEN  := rtl constraints flow tools/synth.tcl design.json designs/bfrm_lane_pair.json tb
+E := bfrm_top_$(ECO)
 
 $(E)_SETTINGS  := $(ECO_DIR)/settings.tcl
 $(E)_FLOW_SDC  := $(ECO_SRC)/constraints/flow/bfrm_top.sdc
 $(E)_SDC_FILES := $(addprefix $(ECO_SRC)/,$(sort $(wildcard constraints/*/bfrm_top*.sdc)))
 
 # The layout reads the patched constraints, not the RTL or the bench
-ECO_LAYOUT_SDC := $(ECO_DIR)/constraints.patch $(sort $(wildcard constraints/*/bfrm_top*.sdc))
+ECO_LAYOUT_SDC := $(wildcard $(ECO_DIR)/constraints.patch) $(sort $(wildcard constraints/*/bfrm_top*.sdc))
 
 eco_env = ECO_PATCH=$(ECO_DIR)/patch.tcl ECO_CHANGES=$(BUILD)/$(E)/changes.tsv
 
-$(BUILD)/$(E)/start.odb: $(BUILD)/bfrm_top/final.odb $(BUILD)/bfrm_top/final.v \
-    $(BUILD)/bfrm_top/final.def $(BUILD)/bfrm_lane_pair/final.v $(BUILD)/bfrm_lane_pair/final.def \
-    eco/release_1_0.sha256 eco/scripts/check_start.py
-	@mkdir -p $(@D)/logs
-	python3 eco/scripts/check_start.py --commit $(RELEASE_1_0) --hashes eco/release_1_0.sha256 \
-	  --build $(BUILD) --frozen $(RELEASE_FROZEN) | tee $(@D)/logs/start.log
-	cp $(BUILD)/bfrm_top/scan_chains.tsv $(@D)/scan_chains_start.tsv
-	cp $(BUILD)/bfrm_top/final.odb $@
+$(BUILD)/$(E)/start.odb: $(START)/start.odb
+	@mkdir -p $(@D)
+	cp $(START)/scan_chains_start.tsv $(@D)/scan_chains_start.tsv
+	cp $< $@
 
 # $(call eco_step,SCRIPT,INPUT,OUTPUT[,MORE INPUTS])
 define eco_step
@@ -131,33 +200,8 @@ $(BUILD)/$(E)/final.gds: $(BUILD)/$(E)/final.def $(BUILD)/bfrm_top/stamps/gds.sh
 	  || { tail -n 20 $(BUILD)/$(E)/logs/gds.log; exit 1; }
 	tail -n 2 $(BUILD)/$(E)/logs/gds.log
 
-.PHONY: eco eco-start eco-start-faults
-eco-start: $(BUILD)/$(E)/start.odb
 eco: $(BUILD)/$(E)/final.def $(BUILD)/$(E)/final.v $(BUILD)/$(E)/final.spef \
   $(BUILD)/$(E)/final.gds $(BUILD)/$(E)/scan_chains.tsv
-
-# ----------------------------------------------------------------------------
-# The start check seen to fail
-# ----------------------------------------------------------------------------
-
-# A commit that the history lacks, and a hash that differs from the file's
-ECO_FAULTS := $(ECO_BUILD)/faults
-
-eco-start-faults:
-	rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)/build
-	cp design.json $(ECO_FAULTS)/build/design.json
-	sha256sum design.json | sed 's|design.json|design.json|' > $(ECO_FAULTS)/good.sha256
-	sed 's/^./0/' $(ECO_FAULTS)/good.sha256 > $(ECO_FAULTS)/bad.sha256
-	python3 eco/scripts/check_start.py --commit $(RELEASE_1_0) --hashes $(ECO_FAULTS)/good.sha256 \
-	  --build $(ECO_FAULTS)/build --frozen $(RELEASE_FROZEN)
-	! python3 eco/scripts/check_start.py --commit $(RELEASE_1_0) --hashes $(ECO_FAULTS)/bad.sha256 \
-	  --build $(ECO_FAULTS)/build --frozen $(RELEASE_FROZEN) > $(ECO_FAULTS)/bad_hash.log
-	grep -q "FAIL  .*design.json has sha256" $(ECO_FAULTS)/bad_hash.log
-	! python3 eco/scripts/check_start.py --commit 0123456789abcdef0123456789abcdef01234567 \
-	  --hashes $(ECO_FAULTS)/good.sha256 --build $(ECO_FAULTS)/build --frozen $(RELEASE_FROZEN) \
-	  > $(ECO_FAULTS)/missing_commit.log
-	grep -q "FAIL  release commit .* is not in this clone's history" $(ECO_FAULTS)/missing_commit.log
-	@echo "eco-start-faults: the start check stops on a missing commit and a different hash"
 
 # ----------------------------------------------------------------------------
 # Pictures of the top with the ECO's cells marked
@@ -173,12 +217,13 @@ $(BUILD)/$(E)/eco.png $(BUILD)/$(E)/eco_zoom.png: $(BUILD)/$(E)/final.def \
 	  || { tail -n 20 $(BUILD)/$(E)/logs/eco_image.log; exit 1; }
 	grep "^marked" $(BUILD)/$(E)/logs/eco_image.log
 
-doc/images/bfrm_top_eco.png: $(BUILD)/$(E)/eco.png eco/scripts/mark_image.py
+doc/images/bfrm_top_$(ECO).png: $(BUILD)/$(E)/eco.png eco/scripts/mark_image.py
 	python3 eco/scripts/mark_image.py --image $< --tables $(ECO_TABLES) \
 	  --def $(BUILD)/$(E)/final.def --out $@
 
-doc/images/bfrm_top_eco_zoom.png: $(BUILD)/$(E)/eco_zoom.png
+doc/images/bfrm_top_$(ECO)_zoom.png: $(BUILD)/$(E)/eco_zoom.png
 	convert $< -resize 1200x $@
 
-.PHONY: eco-pictures
-eco-pictures: doc/images/bfrm_top_eco.png doc/images/bfrm_top_eco_zoom.png
+eco-pictures: doc/images/bfrm_top_$(ECO).png doc/images/bfrm_top_$(ECO)_zoom.png
+
+endif

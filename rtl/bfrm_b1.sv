@@ -6,6 +6,7 @@ module bfrm_b1 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        block_mode,
   input  logic [31:0] word,
   input  logic        word_valid,
   input  logic        word_sof,
@@ -81,9 +82,12 @@ module bfrm_b1 (
       bit_count = bit_count + {3'd0, difference[i]};
   end
 
+  // In block mode a comparison with any differing bit counts once. The mode
+  // is taken in the cycle that the comparison's count is formed, so each
+  // comparison is counted wholly in one mode.
   always_ff @(posedge clk) begin
     difference <= frame_parity ^ b1_byte;
-    bit_errors <= bit_count;
+    bit_errors <= block_mode ? {3'd0, |difference} : bit_count;
     low_sum    <= {1'b0, errors[11:0]} + {9'd0, bit_errors};
     high_next  <= errors[23:12] + 12'd1;
     high_full  <= &errors[23:12];

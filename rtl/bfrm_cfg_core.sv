@@ -7,6 +7,7 @@ module bfrm_cfg_core (
   input  logic        rst_n,
   input  logic        request,
   input  logic        hold_descr_bypass,
+  input  logic        hold_b1_block,
   input  logic [10:0] hold_row_len,
   input  logic [21:0] hold_lof_time,
   input  logic [15:0] hold_los_words,
@@ -18,6 +19,7 @@ module bfrm_cfg_core (
   output logic [15:0] cfg_los_words,
   output logic [21:0] cfg_lof_time,
   output logic        cfg_descr_bypass,
+  output logic        cfg_b1_block,
   output logic        cmd_b1_clear
 );
 
@@ -63,6 +65,7 @@ module bfrm_cfg_core (
       cfg_los_words    <= LOS_WORDS_RESET;
       cfg_lof_time     <= LOF_TIME_RESET;
       cfg_descr_bypass <= 1'b0;
+      cfg_b1_block     <= 1'b0;
       clear_sequence   <= 1'b0;
     end else if (capture) begin
       cfg_valid        <= 1'b1;
@@ -70,6 +73,7 @@ module bfrm_cfg_core (
       cfg_los_words    <= hold_los_words;
       cfg_lof_time     <= hold_lof_time;
       cfg_descr_bypass <= hold_descr_bypass;
+      cfg_b1_block     <= hold_b1_block;
       clear_sequence   <= hold_clear_sequence;
     end
   end

@@ -6,6 +6,7 @@ module bfrm_cfg_hclk (
   input  logic        hclk,
   input  logic        rst_n,
   input  logic        descr_bypass,
+  input  logic        b1_block,
   input  logic [10:0] row_len,
   input  logic [21:0] lof_time,
   input  logic [15:0] los_words,
@@ -13,6 +14,7 @@ module bfrm_cfg_hclk (
   input  logic        acknowledge,
   output logic        request,
   output logic        hold_descr_bypass,
+  output logic        hold_b1_block,
   output logic [10:0] hold_row_len,
   output logic [21:0] hold_lof_time,
   output logic [15:0] hold_los_words,
@@ -101,6 +103,7 @@ module bfrm_cfg_hclk (
   always_ff @(posedge hclk) begin
     if (hold_load) begin
       hold_descr_bypass   <= descr_bypass;
+      hold_b1_block       <= b1_block;
       hold_row_len        <= row_len < ROW_LEN_MIN ? ROW_LEN_MIN : row_len;
       hold_lof_time       <= lof_time;
       hold_los_words      <= los_words == 16'd0 ? 16'd1 : los_words;

@@ -24,6 +24,7 @@ module bfrm_host_if (
   output logic [15:0] cfg_los_words,
   output logic [21:0] cfg_lof_time,
   output logic        cfg_descr_bypass,
+  output logic        cfg_b1_block,
   output logic        cmd_b1_clear,
   input  logic        sts_line_oof,
   input  logic        sts_lof,
@@ -46,6 +47,7 @@ module bfrm_host_if (
   logic [31:0] read_data;
 
   logic        descr_bypass;
+  logic        b1_block;
   logic [10:0] row_len;
   logic [21:0] lof_time;
   logic [15:0] los_words;
@@ -54,6 +56,7 @@ module bfrm_host_if (
   logic        cfg_request;
   logic        cfg_acknowledge;
   logic        hold_descr_bypass;
+  logic        hold_b1_block;
   logic [10:0] hold_row_len;
   logic [21:0] hold_lof_time;
   logic [15:0] hold_los_words;
@@ -152,6 +155,7 @@ module bfrm_host_if (
     .status_lane_loc   (status_lane_loc),
     .status_b1_errors  (status_b1_errors),
     .descr_bypass      (descr_bypass),
+    .b1_block          (b1_block),
     .row_len           (row_len),
     .lof_time          (lof_time),
     .los_words         (los_words),
@@ -166,6 +170,7 @@ module bfrm_host_if (
     .hclk                (hclk),
     .rst_n               (hclk_rst_n),
     .descr_bypass        (descr_bypass),
+    .b1_block            (b1_block),
     .row_len             (row_len),
     .lof_time            (lof_time),
     .los_words           (los_words),
@@ -173,6 +178,7 @@ module bfrm_host_if (
     .acknowledge         (cfg_acknowledge),
     .request             (cfg_request),
     .hold_descr_bypass   (hold_descr_bypass),
+    .hold_b1_block       (hold_b1_block),
     .hold_row_len        (hold_row_len),
     .hold_lof_time       (hold_lof_time),
     .hold_los_words      (hold_los_words),
@@ -185,6 +191,7 @@ module bfrm_host_if (
     .rst_n               (core_rst_sync_n),
     .request             (cfg_request),
     .hold_descr_bypass   (hold_descr_bypass),
+    .hold_b1_block       (hold_b1_block),
     .hold_row_len        (hold_row_len),
     .hold_lof_time       (hold_lof_time),
     .hold_los_words      (hold_los_words),
@@ -196,6 +203,7 @@ module bfrm_host_if (
     .cfg_los_words       (cfg_los_words),
     .cfg_lof_time        (cfg_lof_time),
     .cfg_descr_bypass    (cfg_descr_bypass),
+    .cfg_b1_block        (cfg_b1_block),
     .cmd_b1_clear        (cmd_b1_clear)
   );
 

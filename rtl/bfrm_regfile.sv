@@ -23,6 +23,7 @@ module bfrm_regfile (
   input  logic [15:0] status_lane_loc,
   input  logic [23:0] status_b1_errors,
   output logic        descr_bypass,
+  output logic        b1_block,
   output logic [10:0] row_len,
   output logic [21:0] lof_time,
   output logic [15:0] los_words,
@@ -55,6 +56,7 @@ module bfrm_regfile (
   logic        write_taken;
   logic        write_sticky;
   logic        descr_bypass_next;
+  logic        b1_block_next;
   logic [10:0] row_len_next;
   logic [21:0] lof_time_next;
   logic [15:0] los_words_next;
@@ -78,12 +80,16 @@ module bfrm_regfile (
 
   always_comb begin
     descr_bypass_next = descr_bypass;
+    b1_block_next     = b1_block;
     row_len_next      = row_len;
     lof_time_next     = lof_time;
     los_words_next    = los_words;
     if (write_taken) begin
       case (write_index)
-        INDEX_CTRL      : descr_bypass_next = write_data[0];
+        INDEX_CTRL      : begin
+          descr_bypass_next = write_data[0];
+          b1_block_next     = write_data[1];
+        end
         INDEX_ROW_LEN   : row_len_next      = write_data[10:0];
         INDEX_LOF_TIME  : lof_time_next     = write_data[21:0];
         INDEX_LOS_WORDS : los_words_next    = write_data[15:0];
@@ -110,12 +116,14 @@ module bfrm_regfile (
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       descr_bypass <= 1'b0;
+      b1_block     <= 1'b0;
       row_len      <= ROW_LEN_RESET;
       lof_time     <= LOF_TIME_RESET;
       los_words    <= LOS_WORDS_RESET;
       wr_in_reset  <= 1'b0;
     end else begin
       descr_bypass <= descr_bypass_next;
+      b1_block     <= b1_block_next;
       row_len      <= row_len_next;
       lof_time     <= lof_time_next;
       los_words    <= los_words_next;
@@ -133,7 +141,7 @@ module bfrm_regfile (
     read_data = 32'd0;
     case (read_index)
       INDEX_ID        : read_data        = ID_VALUE;
-      INDEX_CTRL      : read_data[0]     = descr_bypass_next;
+      INDEX_CTRL      : read_data[1:0]   = {b1_block_next, descr_bypass_next};
       INDEX_ROW_LEN   : read_data[10:0]  = row_len_next;
       INDEX_LOF_TIME  : read_data[21:0]  = lof_time_next;
       INDEX_LOS_WORDS : read_data[15:0]  = los_words_next;

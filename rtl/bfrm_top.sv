@@ -104,6 +104,7 @@ module bfrm_top (
   logic [15:0]       cfg_los_words;
   logic [21:0]       cfg_lof_time;
   logic              cfg_descr_bypass;
+  logic              cfg_b1_block;
   logic              cmd_b1_clear;
 
   logic [7:0]        pair_bad;
@@ -993,6 +994,7 @@ module bfrm_top (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
     .clear      (cmd_b1_clear),
+    .block_mode (cfg_b1_block),
     .word       (row_word),
     .word_valid (pos_valid),
     .word_sof   (pos_sof),
@@ -1053,6 +1055,7 @@ module bfrm_top (
     .cfg_los_words    (cfg_los_words),
     .cfg_lof_time     (cfg_lof_time),
     .cfg_descr_bypass (cfg_descr_bypass),
+    .cfg_b1_block     (cfg_b1_block),
     .cmd_b1_clear     (cmd_b1_clear),
     .sts_line_oof     (dfct_line_oof),
     .sts_lof          (dfct_lof),

@@ -2,11 +2,11 @@
 # top_result.mk : routed top that the checks and hand-off read
 # ============================================================================
 
-# TOP_RESULT=$(BUILD)/bfrm_top selects release 1.0. Any other folder
-# $(BUILD)/bfrm_top_NAME is the routed top after ECO NAME, with its patched
-# constraints and its own sign-off run. Nothing here makes an ECO's final
-# files, so a missing one stops make rather than falling back on release 1.0.
-TOP_RESULT ?= $(BUILD)/bfrm_top_b1_block
+# TOP_RESULT=$(BUILD)/bfrm_top_NAME selects the routed top after ECO NAME
+# (make eco ECO=NAME), with its patched constraints and its own sign-off
+# run. Nothing here makes an ECO's final files, so a missing one stops make
+# rather than falling back on the top of the flow.
+TOP_RESULT ?= $(BUILD)/bfrm_top
 TOP_LEVEL  := $(notdir $(TOP_RESULT))
 TOP_ECO    := $(patsubst bfrm_top_%,%,$(filter bfrm_top_%,$(TOP_LEVEL)))
 
@@ -32,11 +32,11 @@ TOP_SIGNOFF        ?= $(BUILD)/signoff/bfrm_top-$(TOP_ECO)
 TOP_SIGNOFF_CONFIG ?= signoff/bfrm_top_$(TOP_ECO).toml
 endif
 
-# The release top's own report rules read constraints/, so it is checked on
+# The flow's own report rules read constraints/, so its top is checked on
 # those alone
 ifeq ($(TOP_LEVEL),bfrm_top)
 ifneq ($(TOP_CONSTRAINTS),constraints)
-$(error release 1.0's top is checked on constraints/, not $(TOP_CONSTRAINTS))
+$(error the flow's top is checked on constraints/, not $(TOP_CONSTRAINTS))
 endif
 endif
 
@@ -75,7 +75,7 @@ top-result-inserted:      $(TOP_RESULT)/reports/inserted.rpt
 top-result-picture:       $(TOP_RESULT)/final.png
 top-result-reports:       top-result-routed-timing top-result-inserted top-result-picture
 
-# Release 1.0's top has these rules in its own flow
+# The flow's top has these rules in its own flow
 ifneq ($(TOP_LEVEL),bfrm_top)
 
 # Extracted timing and the core clock tree, one corner a session

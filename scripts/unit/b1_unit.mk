@@ -1,19 +1,18 @@
 # ============================================================================
-# unit.mk : unit testbench of the changed B1 counter
+# b1_unit.mk : unit testbench of the B1 counter
 # ============================================================================
 
 include tools/unit_sim.mk
 
 # The counter is driven at its own ports with frames of 2 to 16 words, so
-# both count modes reach saturation in a few million cycles. The bench and
-# the RTL are the patched copies. The bench runs on the simulator and on
-# Verilator, which the sign-off's bench check uses.
-B1_UNIT       := $(ECO_BUILD)/b1_unit
-B1_UNIT_BENCH := $(ECO_SRC)/tb/bfrm_b1_tb.sv
-B1_UNIT_RTL   := $(ECO_SRC)/rtl/bfrm_b1.sv
+# both count modes reach saturation in a few million cycles. The bench runs
+# on the simulator and on Verilator, which the sign-off's bench check uses.
+B1_UNIT       := $(BUILD)/b1_unit
+B1_UNIT_BENCH := tb/bfrm_b1_tb.sv
+B1_UNIT_RTL   := rtl/bfrm_b1.sv
 B1_UNIT_SEED  ?= 1
 
-.PHONY: eco-b1-unit eco-b1-unit-faults
+.PHONY: b1-unit b1-unit-faults
 
 # A run passes when its last lines are BENCH PASS and exit 0, with no
 # BENCH FAIL before them
@@ -33,14 +32,14 @@ b1_unit_verilator = rm -rf $(1) && mkdir -p $(1) && \
     || { tail -n 20 $(1)/build.log; exit 1; }; } && \
   { timeout 120 $(1)/obj/unit +seed=$(B1_UNIT_SEED) > $(1)/run.log 2>&1; echo "exit $$?" >> $(1)/run.log; }
 
-eco-b1-unit: $(ECO_SRC)/applied
+b1-unit:
 	@$(call b1_unit_sim,$(B1_UNIT)/sim,$(B1_UNIT_RTL))
 	@grep -v '^-' $(B1_UNIT)/sim/run.log
 	@$(call b1_unit_verdict,$(B1_UNIT)/sim/run.log)
 	@$(call b1_unit_verilator,$(B1_UNIT)/verilator,$(B1_UNIT_RTL))
 	@grep -v '^-' $(B1_UNIT)/verilator/run.log
 	@$(call b1_unit_verdict,$(B1_UNIT)/verilator/run.log)
-	@echo "eco-b1-unit: PASS on both simulators"
+	@echo "b1-unit: PASS on both simulators"
 
 # ----------------------------------------------------------------------------
 # The unit bench seen to fail
@@ -68,10 +67,10 @@ b1_unit_expect_fail = mkdir -p $(B1_UNIT_FAULTS)/$(1) && \
   then echo "$(1): failed as expected"; \
   else echo "$(1): not found"; tail -n 20 $(B1_UNIT_FAULTS)/$(1)/sim/run.log; exit 1; fi
 
-eco-b1-unit-faults: $(ECO_SRC)/applied
+b1-unit-faults:
 	@rm -rf $(B1_UNIT_FAULTS)
 	@$(call b1_unit_expect_fail,no_saturation,into saturation)
 	@$(call b1_unit_expect_fail,block_ignored,block count)
 	@$(call b1_unit_expect_fail,block_partial,block count)
 	@$(call b1_unit_expect_fail,clear_passed,clear)
-	@echo "eco-b1-unit-faults: PASS"
+	@echo "b1-unit-faults: PASS"

@@ -1,157 +1,0 @@
-# ============================================================================
-# bfrm_top_b1_block.toml : sign-off of the top after the B1 block ECO
-# ============================================================================
-
-include = "signoff/bfrm_top.limits.toml"
-name    = "bfrm_top-b1_block"
-design  = "designs/bfrm_top_b1_block.json"
-
-[vars]
-partition_views = "build/bfrm_lane_pair/abstract"
-eco_src         = "build/eco/b1_block/src"
-
-[files]
-synth = "build/eco/b1_block/full/bfrm_top/synth.v"
-def   = "build/bfrm_top_b1_block/final.def"
-gds   = "build/bfrm_top_b1_block/final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen layout of release 1.0
-# ----------------------------------------------------------------------------
-
-[frozen]
-start  = "build/bfrm_top/final.def"
-keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "the change is placed into the routed top of release 1.0, whose cells, pins and outline stay"
-
-# The ECO's own bounds: no start cell moved or removed, the 20 cells of the
-# change list and at most as many again from repair, and no more nets
-# routed again than the changed ones and those that repair splits
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_added"
-max    = 40
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 100
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["$eco_src/constraints/func/bfrm_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["$eco_src/constraints/shift/bfrm_top.sdc"]
-
-# ----------------------------------------------------------------------------
-# Port budgets
-# ----------------------------------------------------------------------------
-
-# Scan ports, idle in this mode; the budget keeps the stitched chains timed
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-# ----------------------------------------------------------------------------
-# Clock crossings
-# ----------------------------------------------------------------------------
-
-# Reset synchronizers are bypassed by scan_mode in shift, and the tester
-# drives the resets there, so that mode takes the reset ports on reason.
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["core_rst_n", "hresetn"]
-reason = "shift bypasses every reset synchronizer; the tester holds the resets"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_host_if.u_cfg_hclk.request*", "u_host_if.u_cfg_core.acknowledge*"]
-reason = "four-phase request and acknowledge of the configuration"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_host_if.u_sts_hclk.request*", "u_host_if.u_sts_core.acknowledge*"]
-reason = "four-phase request and acknowledge of the status snapshot"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_host_if.u_cfg_hclk.hold_*"]
-reason = "configuration holding register, stable while the synchronized request is high"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_host_if.u_sts_core.snap_*"]
-reason = "status snapshot, held from its capture until the next request"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["core_rst_n", "hresetn"]
-reason = "asynchronous core and fabric resets, each released by a reset synchronizer of its domain"
-
-# The partitions' reset synchronizers are proved by the partition's own
-# sign-off, where these pins are its lane resets and core reset
-[[crossing]]
-scheme = "other"
-from   = ["lane_rst_n_*"]
-to     = ["u_lane_pair_*.lane_rst_n_*"]
-reason = "lane resets go straight to the partitions, whose sign-off proves their reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_sync_n"]
-to     = ["u_lane_pair_*.core_rst_n"]
-reason = "synchronized core reset; inside the partition only its reset synchronizers take it into the lane clocks"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-# Deskew SRAM, one per lane pair; its model has the Liberty's ports
-[[macro]]
-name  = "fakeregfile_64x64"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["sim/fakeregfile_64x64.sv"]
-
-# Lane-pair partition, hardened once and placed eight times
-[[macro]]
-name = "bfrm_lane_pair"
-lef  = "$partition_views/bfrm_lane_pair.lef"
-gds  = "build/bfrm_lane_pair/final.gds"
-lib  = { slow = "$partition_views/bfrm_lane_pair_ss.lib", typical = "$partition_views/bfrm_lane_pair_tt.lib", fast = "$partition_views/bfrm_lane_pair_ff.lib" }
-
-# AHB inputs that the slave has no use for
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
-          "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
-          "ahb_hwdata[31]"]
-reason = "single transfers only, so htrans[0] (SEQ against NONSEQ) changes nothing, and no register is wider than 22 bits"
