@@ -85,7 +85,8 @@ $(TOP_RESULT)/reports/routed_%.rpt: $(TOP_RESULT)/final.odb $(TOP_RESULT)/final.
 	$(call run_layout,$(TOP_LEVEL),flow/bfrm_top/report_routed.tcl,$<,$@,CORNER=$*)
 
 # Cells added after synthesis, by class and by the path they sit on
-$(TOP_RESULT)/reports/inserted.rpt: $(TOP_RESULT)/final.odb flow/scripts/report_inserted.tcl
+$(TOP_RESULT)/reports/inserted.rpt: $(TOP_RESULT)/final.odb flow/scripts/report_inserted.tcl \
+    flow/scripts/inserted_classes.tcl
 	@mkdir -p $(@D)
 	$(call run_layout,$(TOP_LEVEL),flow/scripts/report_inserted.tcl,$<,$@)
 
