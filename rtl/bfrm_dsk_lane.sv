@@ -11,6 +11,7 @@ module bfrm_dsk_lane (
   input  logic        lw_sof,
   input  logic        lw_valid,
   input  logic        lw_flush,
+  input  logic        scan_en,
   output logic        wr_en,
   output logic [5:0]  wr_addr,
   output logic        mark_error,
@@ -28,6 +29,8 @@ module bfrm_dsk_lane (
   logic        position_last;
   logic        position_zero;
   logic        flushed;
+  logic        position_enable;
+  logic        position_clk;
 
   // ---------------------------------------------------------------------------
   // Placement and write address
@@ -39,7 +42,19 @@ module bfrm_dsk_lane (
   assign wr_en   = (placed & lw_valid) | place;
   assign wr_addr = row;
 
-  always_ff @(posedge clk) begin
+  // The position moves once a lane word, about one core cycle in sixteen,
+  // so its registers take a gated clock. The enable covers every cycle in
+  // which either block below loads, the resets included.
+  assign position_enable = wr_en | position_carry | !rst_n | !arm;
+
+  bfrm_clk_gate u_clk_gate (
+    .clk     (clk),
+    .enable  (position_enable),
+    .scan_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
     if (!rst_n || !arm) begin
       placed       <= 1'b0;
       row          <= 6'd0;
@@ -57,7 +72,7 @@ module bfrm_dsk_lane (
 
   // The upper bits take their carry in the cycle after the word. Words come
   // 16 cycles apart, so this keeps the counter short at no cost.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge position_clk) begin
     if (!rst_n || !arm) begin
       position_low   <= 5'd0;
       position_high  <= 10'd0;

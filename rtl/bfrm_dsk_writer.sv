@@ -5,6 +5,7 @@
 module bfrm_dsk_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Deskew control
   input  logic        arm,
@@ -98,6 +99,7 @@ module bfrm_dsk_writer (
     .lw_sof       (lw_sof_0),
     .lw_valid     (lw_valid_0),
     .lw_flush     (lw_flush_0),
+    .scan_en      (scan_en),
     .wr_en        (wr_en_0),
     .wr_addr      (wr_addr_0),
     .mark_error   (mark_error_0),
@@ -115,6 +117,7 @@ module bfrm_dsk_writer (
     .lw_sof       (lw_sof_1),
     .lw_valid     (lw_valid_1),
     .lw_flush     (lw_flush_1),
+    .scan_en      (scan_en),
     .wr_en        (wr_en_1),
     .wr_addr      (wr_addr_1),
     .mark_error   (mark_error_1),

@@ -423,6 +423,7 @@ module bfrm_top (
   bfrm_dsk_writer u_dsk_writer_0 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .arm               (arm),
     .refill            (refill),
     .frame_last        (frame_last),
@@ -469,6 +470,7 @@ module bfrm_top (
   bfrm_dsk_writer u_dsk_writer_1 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .arm               (arm),
     .refill            (refill),
     .frame_last        (frame_last),
@@ -515,6 +517,7 @@ module bfrm_top (
   bfrm_dsk_writer u_dsk_writer_2 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .arm               (arm),
     .refill            (refill),
     .frame_last        (frame_last),
@@ -561,6 +564,7 @@ module bfrm_top (
   bfrm_dsk_writer u_dsk_writer_3 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .arm               (arm),
     .refill            (refill),
     .frame_last        (frame_last),
@@ -607,6 +611,7 @@ module bfrm_top (
   bfrm_dsk_writer u_dsk_writer_4 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .arm               (arm),
     .refill            (refill),
     .frame_last        (frame_last),
@@ -653,6 +658,7 @@ module bfrm_top (
   bfrm_dsk_writer u_dsk_writer_5 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .arm               (arm),
     .refill            (refill),
     .frame_last        (frame_last),
@@ -699,6 +705,7 @@ module bfrm_top (
   bfrm_dsk_writer u_dsk_writer_6 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .arm               (arm),
     .refill            (refill),
     .frame_last        (frame_last),
@@ -745,6 +752,7 @@ module bfrm_top (
   bfrm_dsk_writer u_dsk_writer_7 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .arm               (arm),
     .refill            (refill),
     .frame_last        (frame_last),
