@@ -70,7 +70,8 @@ proc core_clock_groups {partition_liberty late_derate} {
   foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set name [get_full_name $cell]
-    if {[get_property $cell is_macro]} {
+    # The SRAM's view does not mark it as a macro
+    if {[get_property $cell is_macro] || [get_property $cell ref_name] eq $::sram_master} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set_wire_rc -clock -layer $cts_wire_layer
+set_wire_rc -signal -layers $signal_wire_layers
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -60,9 +61,8 @@ proc register_leaves {} {
   return $leaves
 }
 
-# Each SRAM gets a buffer of its own just west of its keep-out, driven from
-# the net that feeds the nearest leaf buffer, so that its clock pins sit at
-# the depth of the registers around it
+# Each SRAM gets a buffer of its own just west of its keep-out, first driven
+# from the net that feeds the nearest leaf buffer
 set leaves [register_leaves]
 foreach inst [instances_of $sram_master] {
   set wclk [$inst findITerm wclk]
@@ -92,6 +92,117 @@ foreach inst [instances_of $sram_master] {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM branches moved up the tree
+# ----------------------------------------------------------------------------
+
+# Output pin of the cell that drives a net, or "" for a port
+proc net_driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+# The SRAMs are clocked sram_clock_offset ahead of the top's mean arrival, a
+# scheduled offset that the core clock's skew limit counts. It covers most
+# of the SRAM's 63 ps of hold at FF and adds to the column read. Each branch
+# taps the path from the root to its leaf at the latest net whose arrival,
+# with the branch's delay as measured at its first tap, meets that arrival,
+# but at no net that would clock the SRAM more than sram_clock_window
+# before the latest register. A level near the root is some 40 ps earlier
+# than the next, and the longer branch from a higher tap lands the SRAM up
+# to about 15 ps after the aim.
+estimate_parasitics -placement
+set groups [core_clock_groups $partition_views/bfrm_lane_pair_ss.lib 1.05]
+set top_mean [mean [concat [dict get $groups registers] [dict get $groups slices]]]
+set latest [tcl::mathfunc::max {*}[dict get $groups registers] {*}[dict get $groups slices]]
+set sram_target [expr {$top_mean - $sram_clock_offset}]
+set sram_floor [expr {$latest - $sram_clock_window}]
+puts [format "SRAM branch target %.1f ps, %.1f ps ahead of the top's mean, no earlier than %.1f ps" \
+  $sram_target $sram_clock_offset $sram_floor]
+
+foreach inst [instances_of $sram_master] {
+  set name [$inst getName]
+  set branch_net [[$inst findITerm wclk] getNet]
+  set buffer [[$branch_net getFirstOutput] getInst]
+  set buffer_input [$buffer findITerm A]
+  set net [$buffer_input getNet]
+  set leaf_parent [$net getName]
+  set driver [net_driver_pin $net]
+  set before [get_property [get_pins $name/wclk] arrival_max_rise]
+  set branch_delay [expr {$before - [get_property [get_pins $driver] arrival_max_rise]}]
+
+  while {[get_property [get_pins $driver] arrival_max_rise] + $branch_delay > $sram_target} {
+    set driver_inst [$block findInst [file dirname $driver]]
+    set upper [[$driver_inst findITerm A] getNet]
+    set upper_driver [net_driver_pin $upper]
+    if {$upper_driver eq "" || \
+        [get_property [get_pins $upper_driver] arrival_max_rise] + $branch_delay < $sram_floor} {
+      break
+    }
+    set net $upper
+    set driver $upper_driver
+  }
+
+  $buffer_input disconnect
+  $buffer_input connect $net
+  estimate_parasitics -placement
+  puts [format "%s branch from %s to %s, clock arrival %.1f to %.1f ps" $name \
+    $leaf_parent [$net getName] $before [get_property [get_pins $name/wclk] arrival_max_rise]]
+}
+
+# ----------------------------------------------------------------------------
+# Partition clock pins delayed
+# ----------------------------------------------------------------------------
+
+# The tree clocks the partitions' registers well ahead of the top's, so
+# nearly every lane word into a writer register needed hold cells. Clock
+# buffers on each partition's core_clk pin bring its registers to
+# partition_clock_lead ahead of the mean arrival at the top's own registers.
+proc partition_arrival {name table} {
+  set pin [get_pins $name/core_clk]
+  expr {[get_property $pin arrival_max_rise] + \
+    1.05 * [interpolate $table [get_property $pin slew_max]]}
+}
+
+set partition_table [partition_clock_table $partition_views/bfrm_lane_pair_ss.lib]
+set groups [core_clock_groups $partition_views/bfrm_lane_pair_ss.lib 1.05]
+set top_mean [mean [concat [dict get $groups registers] [dict get $groups slices]]]
+set partition_target [expr {$top_mean - $partition_clock_lead}]
+puts [format "partition clock target %.1f ps, %.1f ps ahead of the top's mean %.1f ps" \
+  $partition_target $partition_clock_lead $top_mean]
+
+foreach inst [instances_of $partition_master] {
+  set name [$inst getName]
+  lassign [[$inst findITerm core_clk] getAvgXY] -> pin_x pin_y
+  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + $keepout_y}]]
+  set before [partition_arrival $name $partition_table]
+  set arrival $before
+  set step $partition_clock_step
+  set count 0
+  while {$count < $partition_clock_buffers_max && $arrival + $step / 2.0 < $partition_target} {
+    insert_buffer -buffer_cell $partition_clock_buffer -load_pins [list $name/core_clk] \
+      -location $location -buffer_name partition_clock_buffer -net_name partition_clock
+    estimate_parasitics -placement
+    set later [partition_arrival $name $partition_table]
+    set step [expr {$later - $arrival}]
+    set arrival $later
+    incr count
+  }
+  puts [format "%s registers from %.1f to %.1f ps, %d buffers" $name $before $arrival $count]
+}
+
+set groups [core_clock_groups $partition_views/bfrm_lane_pair_ss.lib 1.05]
+set arrivals {}
+foreach group {partitions srams registers slices} {
+  lappend arrivals {*}[dict get $groups $group]
+}
+puts [format "core clock skew before repair %.1f ps over every core sink" \
+  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+
+# ----------------------------------------------------------------------------
 # Repair against the trees
 # ----------------------------------------------------------------------------
 
@@ -103,9 +214,11 @@ estimate_parasitics -placement
 
 report_scenes
 
+# Hold waits for the global routes: the clock wires' estimates here put
+# arrivals several picoseconds off the routed ones, and hold cells added
+# now were followed by as many again after global routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 optimize_mirroring

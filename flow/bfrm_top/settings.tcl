@@ -22,10 +22,13 @@ set macro_libs(tt)          [list $partition_views/bfrm_lane_pair_tt.lib $sram_l
 set typical_only_cells      {fakeregfile_64x64}
 
 # Flops without a scan twin and the platform's weak cells stay out of
-# repair; scan flops and clock gates stay free for the swap and the tree
+# repair; scan flops and clock gates stay free for the swap and the tree.
+# Repair may not size a scan flop past x2: an x4 takes 2.4 times the x1's
+# power, where a buffer on its net takes a tenth of that.
 set dont_use_cells {
   DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* SDFL*
   *x1p*_ASAP7* *xp*_ASAP7*
+  SDFHx3_* SDFHx4_*
 }
 
 # ----------------------------------------------------------------------------
@@ -166,6 +169,10 @@ set place_density           0.60
 set place_seed              1
 set port_buffer             BUFx4_ASAP7_75t_R
 set setup_margin            0.0
+# Nets longer than this, about a pair's pitch, route on the upper layers
+set long_net_span           50.0
+set long_net_layers         M4-M7
+set signal_wire_layers      {M4 M5}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair behind it
@@ -190,6 +197,23 @@ set cts_wire_layer          M5
 
 # Buffer of each SRAM's own clock branch, hung on the register tree
 set sram_clock_buffer       BUFx12f_ASAP7_75t_L
+
+# Partitions' registers go to the top's mean arrival at SS, by clock
+# buffers of about the first step's delay on their pins
+set partition_clock_lead        0.0
+set partition_clock_buffer      BUFx4f_ASAP7_75t_L
+set partition_clock_step        15.0
+set partition_clock_buffers_max 4
+
+# SRAM clock pins ahead of the top's mean arrival at SS, and never more than
+# the window before the latest core sink, which leaves 15 ps of the skew
+# limit for routing
+set sram_clock_offset       45.0
+set sram_clock_window       85.0
+
+# Scan flops that repair sized to x2 go back to x1 on the global routes
+# where every path through them keeps this much setup slack
+set flop_recover_margin     20.0
 
 # Sign-off's extraction read fast-corner hold 3 ps worse than the flow's
 # own, so the repair keeps 10 ps in hand

@@ -50,7 +50,7 @@ $(BUILD)/$(T)/$(3): $(BUILD)/$(T)/$(2) $(BUILD)/$(T)/stamps/$(basename $(3)).sha
 	$$(call run_layout,$(T),$(1),$(BUILD)/$(T)/$(2),$$@)
 
 $(BUILD)/$(T)/stamps/$(basename $(3)).sha: $($(T)_VIEW_MISSING)
-$(call stamp_rule,$(BUILD)/$(T)/stamps/$(basename $(3)).sha,$(1) flow/scripts/load.tcl $(wildcard flow/$(T)/*.tcl) $($(T)_SDC_FILES) $($(T)_VIEW_FILES) $(4),$(layout_words))
+$(call stamp_rule,$(BUILD)/$(T)/stamps/$(basename $(3)).sha,$(1) flow/scripts/load.tcl $(wildcard flow/$(T)/*.tcl) $(LAYOUT_HOOKS) $($(T)_SDC_FILES) $($(T)_VIEW_FILES) $(4),$(layout_words))
 endef
 
 # Through placement, in this order:
@@ -61,7 +61,7 @@ endef
 #   pdn           rails, M5 to M7 straps, partition and SRAM connections
 #   global_place  timing-driven global placement
 #   scan_stitch   the top's own chains by placement
-#   detail_place  port buffers, repair, legal placement
+#   detail_place  repair, legal placement
 $(eval $(call top_step,flow/$(T)/floorplan.tcl,synth.v,floorplan.odb))
 $(eval $(call top_step,flow/$(T)/pins.tcl,floorplan.odb,pins.odb))
 $(eval $(call top_step,flow/scripts/scan_swap.tcl,pins.odb,scan_swap.odb))
@@ -69,7 +69,7 @@ $(eval $(call top_step,flow/scripts/tapcell.tcl,scan_swap.odb,taps.odb))
 $(eval $(call top_step,flow/$(T)/pdn.tcl,taps.odb,grid.odb))
 $(eval $(call top_step,flow/scripts/global_place.tcl,grid.odb,global_place.odb))
 $(eval $(call top_step,flow/scripts/scan_stitch.tcl,global_place.odb,scan_stitch.odb))
-$(eval $(call top_step,flow/scripts/detail_place.tcl,scan_stitch.odb,placed.odb))
+$(eval $(call top_step,flow/$(T)/detail_place.tcl,scan_stitch.odb,placed.odb))
 
 # After placement, in this order:
 #   cts           core tree with the SRAMs on its register tree, AHB tree,
@@ -78,7 +78,7 @@ $(eval $(call top_step,flow/scripts/detail_place.tcl,scan_stitch.odb,placed.odb)
 #   detail_route  detailed routes, none of the router's violations left
 #   finish        filler cells; the final database
 $(eval $(call top_step,flow/$(T)/cts.tcl,placed.odb,cts.odb,flow/scripts/load_corners.tcl))
-$(eval $(call top_step,flow/scripts/global_route.tcl,cts.odb,global_route.odb,flow/scripts/load_corners.tcl))
+$(eval $(call top_step,flow/$(T)/global_route.tcl,cts.odb,global_route.odb,flow/scripts/load_corners.tcl))
 $(eval $(call top_step,flow/scripts/detail_route.tcl,global_route.odb,routed.odb))
 $(eval $(call top_step,flow/$(T)/finish.tcl,routed.odb,final.odb))
 
@@ -122,19 +122,21 @@ $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb flow/scripts/extract.tcl
 
 # Extracted timing and the core clock tree, one corner a session
 $(BUILD)/$(1)/reports/routed_%.rpt: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
-    flow/$(1)/report_routed.tcl flow/$(1)/clock_report.tcl
+    flow/$(1)/report_routed.tcl flow/$(1)/clock_report.tcl | $($(1)_VIEWS)/bfrm_lane_pair_tt.lib
 	@mkdir -p $$(@D)
 	$$(call run_layout,$(1),flow/$(1)/report_routed.tcl,$$<,$$@,CORNER=$$*)
 
 # Cells added after synthesis, by class and by the path they sit on
-$(BUILD)/$(1)/reports/inserted.rpt: $(BUILD)/$(1)/final.odb flow/scripts/report_inserted.tcl
+$(BUILD)/$(1)/reports/inserted.rpt: $(BUILD)/$(1)/final.odb flow/scripts/report_inserted.tcl \
+  flow/scripts/inserted_classes.tcl
 	@mkdir -p $$(@D)
 	$$(call run_layout,$(1),flow/scripts/report_inserted.tcl,$$<,$$@)
 
 # GDS of the final DEF with the partition's layout and the kit's cells. The
 # SRAM ships no layout and stays an empty cell. The partition's GDS enters by
 # its content only, so that no run of the top remakes it.
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/stamps/gds.sha
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/stamps/gds.sha \
+  | $($(1)_BLOCK_GDS)
 	klayout -zz -r flow/$(1)/gds.py -rd def_file=$$< -rd gds_file=$$@ \
 	  -rd technology_file=$(gds_technology) \
 	  -rd lef_files="$(cell_lef_files) $($(1)_MACRO_LEFS)" \

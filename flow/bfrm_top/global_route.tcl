@@ -1,0 +1,62 @@
+# ============================================================================
+# global_route.tcl : global routes of the top, repair on their wires
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/scripts/load_corners.tcl
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Global routes
+# ----------------------------------------------------------------------------
+
+# A route that ends with overflow stops the step
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair on the routed wires
+# ----------------------------------------------------------------------------
+
+# No repair of slew and load here: the placement's repair leaves no net
+# over a limit on the routed wires, and a second pass only sharpened the
+# edges of nets into and over the blocks, which no limit asks for
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+
+# Placement's repair sized about half the scan flops to x2, which draws 1.6
+# times the x1's power. Each goes back to x1 where the paths into and out of
+# it keep flop_recover_margin of setup slack.
+set recovered 0
+set flops [get_cells -quiet -filter "ref_name =~ SDFHx2_*"]
+foreach flop $flops {
+  set name [get_full_name $flop]
+  set master [get_property $flop ref_name]
+  regsub {^SDFHx2_} $master SDFHx1_ smaller
+  replace_cell $flop $smaller
+  set slack [tcl::mathfunc::min [get_property [get_pins $name/QN] slack_max] \
+    [get_property [get_pins $name/D] slack_max]]
+  if {$slack < $flop_recover_margin} {
+    replace_cell $flop $master
+  } else {
+    incr recovered
+  }
+}
+puts "scan flops back to x1: $recovered of [llength $flops]"
+
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+estimate_parasitics -global_routing
+report_design_area
+report_scenes
+puts "limits broken on the global routes: slew [sta::max_slew_violation_count],\
+  capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(STAGE_OUT)
