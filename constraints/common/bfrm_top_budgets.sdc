@@ -10,14 +10,19 @@ source /opt/signoff/sdc.tcl
 
 # Timed through the partitions' views, the top sees none of their
 # registers, only their clock pins. The mean arrival then leaves out the
-# partitions' core registers, which sit about 14 ps (SS) and 8.5 ps (FF)
-# below the top's own, and every lane register.
+# partitions' core registers and every lane register.
 set partition_registers_hidden \
   [expr {[llength [get_cells -quiet u_lane_pair_0/*]] == 0}]
 
 # Core port budgets lose this much on the sides that a late mean flatters:
-# output setup and input hold
+# output setup and input hold. It covers partitions clocked up to 14 ps
+# ahead of the top's registers.
 set core_view_allowance [expr {$partition_registers_hidden ? 15.0 : 0.0}]
+
+# The partitions' clock buffers put their registers a few picoseconds after
+# the top's own (4.6 ps at SS), so the mean without them comes early, which
+# flatters input setup and output hold. Those sides lose this much.
+set core_view_allowance_early [expr {$partition_registers_hidden ? 5.0 : 0.0}]
 
 # Lane registers behind a view count at the partition's pin, as the
 # sign-off command counts them in mode func. Mode shift sets the earliest
@@ -69,7 +74,8 @@ proc budget_input {clock max_ps min_ps ports} {
   lassign [budget_edge $clock late] late_options late_mean
   lassign [budget_edge $clock early] early_options early_mean
   set allowance [expr {$clock eq "core_clk" ? $::core_view_allowance : 0.0}]
-  set_input_delay {*}$late_options -max [expr {$late_mean + $max_ps}] $ports
+  set allowance_early [expr {$clock eq "core_clk" ? $::core_view_allowance_early : 0.0}]
+  set_input_delay {*}$late_options -max [expr {$late_mean + $max_ps + $allowance_early}] $ports
   set_input_delay {*}$early_options -min [expr {$early_mean + $min_ps - $allowance}] $ports
 }
 
@@ -78,6 +84,7 @@ proc budget_output {clock max_ps min_ps ports} {
   lassign [budget_edge $clock early] early_options early_mean
   lassign [budget_edge $clock late] late_options late_mean
   set allowance [expr {$clock eq "core_clk" ? $::core_view_allowance : 0.0}]
+  set allowance_early [expr {$clock eq "core_clk" ? $::core_view_allowance_early : 0.0}]
   set_output_delay {*}$early_options -max [expr {$max_ps - $early_mean + $allowance}] $ports
-  set_output_delay {*}$late_options -min [expr {$min_ps - $late_mean}] $ports
+  set_output_delay {*}$late_options -min [expr {$min_ps - $late_mean - $allowance_early}] $ports
 }
