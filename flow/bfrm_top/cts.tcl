@@ -133,6 +133,7 @@ foreach inst [instances_of $sram_master] {
   set driver [net_driver_pin $net]
   set before [get_property [get_pins $name/wclk] arrival_max_rise]
   set branch_delay [expr {$before - [get_property [get_pins $driver] arrival_max_rise]}]
+  dict set sram_taps $name [list $net]
 
   while {[get_property [get_pins $driver] arrival_max_rise] + $branch_delay > $sram_target} {
     set driver_inst [$block findInst [file dirname $driver]]
@@ -144,6 +145,7 @@ foreach inst [instances_of $sram_master] {
     }
     set net $upper
     set driver $upper_driver
+    dict lappend sram_taps $name $net
   }
 
   $buffer_input disconnect
@@ -192,6 +194,37 @@ foreach inst [instances_of $partition_master] {
     incr count
   }
   puts [format "%s registers from %.1f to %.1f ps, %d buffers" $name $before $arrival $count]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM branches held inside the window
+# ----------------------------------------------------------------------------
+
+# A branch buffer on a net near the root slows that net's driver, so every
+# register below it, and the partitions aimed at their mean, come later
+# than the taps were chosen for. An SRAM that now lies more than
+# sram_clock_window before the latest core sink steps back down its taps.
+proc latest_core_arrival {} {
+  set groups [core_clock_groups $::partition_views/bfrm_lane_pair_ss.lib 1.05]
+  tcl::mathfunc::max {*}[dict get $groups partitions] {*}[dict get $groups registers] \
+    {*}[dict get $groups slices]
+}
+
+foreach inst [instances_of $sram_master] {
+  set name [$inst getName]
+  set buffer_input [[[[$inst findITerm wclk] getNet] getFirstOutput] getInst]
+  set buffer_input [$buffer_input findITerm A]
+  set taps [dict get $sram_taps $name]
+  set before [get_property [get_pins $name/wclk] arrival_max_rise]
+  while {[llength $taps] > 1 && \
+      [get_property [get_pins $name/wclk] arrival_max_rise] < [latest_core_arrival] - $sram_clock_window} {
+    set taps [lrange $taps 0 end-1]
+    $buffer_input disconnect
+    $buffer_input connect [lindex $taps end]
+    estimate_parasitics -placement
+  }
+  puts [format "%s clock arrival %.1f to %.1f ps, tap %s" $name $before \
+    [get_property [get_pins $name/wclk] arrival_max_rise] [[$buffer_input getNet] getName]]
 }
 
 set groups [core_clock_groups $partition_views/bfrm_lane_pair_ss.lib 1.05]
