@@ -16,7 +16,7 @@ from pathlib import Path
 # flow/scripts/report_inserted.tcl
 INSERTED = [
     ("hold", r"^hold\d"),
-    ("clock tree", r"^(clkbuf|clkload|sram_clock_buffer|cts_)"),
+    ("clock tree", r"^(clkbuf|clkload|sram_clock_buffer|partition_clock_buffer|cts_)"),
     ("port buffers", r"^(input|output)\d"),
     ("slew and load", r"^(load_slew|max_length|max_cap|fanout)\d"),
     ("timing repair", r"^(rebuffer|split|remap|gate_clone|clone|sizeup)\d"),
