@@ -76,3 +76,41 @@ ended at one of two times and wander printed the same log for every seed.
 Runs inservice, workload, rowlen and b1_bypass gave five distinct logs over
 the 20 seeds, and the other runs a distinct log for most seeds. No netlist
 was run.
+
+Release 1.2
+===========
+
+Release 1.2 takes the change of the specification, section 15.1, into the
+RTL and the bench, and puts the deskew lanes' write positions on clock
+gates. ``make regress SEEDS=20 REGRESS_JOBS=4`` was run on the RTL, SRAM
+and clock gate models and bench of commit 54f17fd, from a working tree
+whose other changes were layout scripts. Every run passed.
+
+::
+
+   4 runs side by side, each held to one CPU (0 1 2 3)
+   limits: 120 s of wall time, 1e+06 ns of simulated time; +period_ns=0.80376 added to every run
+   REGRESS PASS: 240 of 240 runs passed
+
+.. table:: Runs over seeds 1 to 20 on the RTL of commit 54f17fd
+
+   ==========  ===================  ==============  ========================
+   Run         Seeds passed of 20   Failing seeds   Simulated time (us)
+   ==========  ===================  ==============  ========================
+   workload    20                   none            28.7
+   inservice   20                   none            390.8
+   skew        20                   none            57.0 to 61.6
+   rowlen      20                   none            53.0
+   los_lof     20                   none            61.1
+   clock_stop  20                   none            51.9
+   b1_bypass   20                   none            182.2
+   reset_lane  20                   none            33.4 to 33.5
+   reset_core  20                   none            47.3 to 47.5
+   reset_ahb   20                   none            44.6
+   wander      20                   none            38.7
+   slip        20                   none            93.7 to 93.9
+   ==========  ===================  ==============  ========================
+
+Runs b1_bypass and reset_ahb are longer than in the first table, because
+the bench now holds the block-mode cases of section 15.1.
+

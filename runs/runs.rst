@@ -40,16 +40,29 @@ runs and is written by ``signoff run --record``.
    e88a34b  top, ECO   sign-off       +77.4     0         +9.3       0         0    52,259      2026-12-21_b1_block_eco.rst
    3f45ca6  partition  release        +48.7     0         +9.6       0         0    3,245       2026-12-21_release_1_1.rst
    3f45ca6  top, ECO   release        +77.4     0         +9.3       0         0    52,259      2026-12-21_release_1_1.rst
+   (none)   top        final          +69.7     0         +10.4      0         n/a  52,259      2026-12-21_top_recovery.rst
+   (none)   top        final          +70.3     0         +6.6       0         n/a  52,259      2026-12-21_top_recovery.rst
+   eaa7705  partition  sign-off       +48.7     0         +9.6       0         0    3,245       2026-12-21_top_recovery.rst
+   eaa7705  top        sign-off       +95.9     0         +7.3       0         0    52,259      2026-12-21_top_recovery.rst
+   (none)   top        final          +84.7     0         +7.9       0         n/a  52,259      2026-12-21_top_recovery.rst
+   802419a  partition  sign-off       +48.7     0         +9.6       0         0    3,245       2026-12-21_top_recovery.rst
+   802419a  top        sign-off       +58.8     0         +6.2       0         0    52,259      2026-12-21_top_recovery.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
-The run marked "(none)" was a trial of the layout constraints that was not
-committed. The top's area is its die, 420.768 x 119.88 um until commit
+The first run marked "(none)" was a trial of the layout constraints that
+was not committed. The other three are attempts 4, 7 and 9 of the
+recovery, whose flow settings were not committed. Attempts 4 and 9 give the
+flow's routed report, and attempt 7 a partial sign-off run. The sign-off
+run at commit eaa7705 passed both levels, but its own check of the views
+against flat timing failed, and the run at commit 802419a is the one
+recorded in ``runs/signoff.csv``. The top's area is its die, 420.768 x 119.88 um until commit
 5a731f9 and 420.768 x 124.2 um from then on.
 
-Three records of the same day have no row, because they change no layout
+Four records of the same day have no row, because they change no layout
 and no figure of the table: the seed regression of every bench run over 20
 draws (Run record: seed regression of the testbench), the breakdown of the
 top's cells added after synthesis (Run record: cells added to the top after
-synthesis) and the drivers that flat timing leaves without parasitics on
+synthesis), the drivers that flat timing leaves without parasitics on
 release 1.0's layouts (Run record: drivers without parasitics in flat
-timing).
+timing) and the analysis of release 1.1's top (Run record: power, clock
+tree and inserted cells of release 1.1's top).

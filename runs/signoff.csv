@@ -16,19 +16,19 @@ bfrm_lane_pair,timed_endpoints,11663
 bfrm_lane_pair,wire_length_um,50251
 bfrm_top,bench_cycles,35741
 bfrm_top,bench_out_bits_per_cycle,32
-bfrm_top,cell_area_um2,2258.34
+bfrm_top,cell_area_um2,1892.97
 bfrm_top,core_area_um2,51086.9
 bfrm_top,die_area_um2,52259.4
-bfrm_top,excepted_endpoints,612
+bfrm_top,excepted_endpoints,616
 bfrm_top,exceptions,26
-bfrm_top,hold_slack_ns,0.009303
+bfrm_top,hold_slack_ns,0.006196
 bfrm_top,max_delays_ns,1.27
 bfrm_top,period_ns,0.80376
-bfrm_top,power_mw,93.7587
-bfrm_top,setup_slack_ns,0.077399
-bfrm_top,synth_cells,8168
-bfrm_top,timed_endpoints,15278
-bfrm_top,wire_length_um,164760
+bfrm_top,power_mw,92.7594
+bfrm_top,setup_slack_ns,0.058829
+bfrm_top,synth_cells,8207
+bfrm_top,timed_endpoints,15322
+bfrm_top,wire_length_um,159923
 bfrm_top-b1_block,bench_cycles,35741
 bfrm_top-b1_block,bench_out_bits_per_cycle,32
 bfrm_top-b1_block,cell_area_um2,2261.59
