@@ -9,9 +9,11 @@ Bathindar-FRM design review
 The architecture was reviewed against the requirements by working concrete
 cases through it, and each finding below was shown by a failing case. SR-1
 to SR-4 come from a second review of the changed architecture, TB-1 and
-TB-2 were found by the top-level testbench, and R-1 to R-4 by a reading of
-the signed-off design. The table gives each finding with
-its severity, its fix and the test or run that covers it.
+TB-2 were found by the top-level testbench, R-1 to R-4 by a reading of
+the signed-off design, R-5 to R-8 in the ECO of release 1.1, and CR-1 to
+CR-7 in the review of the changed clock plan of release 1.2, whose cases
+were worked through the new plan and its layout runs. The table gives each
+finding with its severity, its fix and the test or run that covers it.
 
 .. table:: Design review findings
 
@@ -114,7 +116,7 @@ its severity, its fix and the test or run that covers it.
           inside the command.                                        are kept and the check is listed as pending
                                                                      with a reason that starts with ``tool:``.
    R-5    The interface said that a change of              low       The interface names the cycle in which a         the unit bench of the B1 counter (``make
-          ``B1_BLOCK`` reaching the core with a                      comparison's mode is read, one core cycle after  eco-b1-unit``), which sweeps the mode and the
+          ``B1_BLOCK`` reaching the core with a                      comparison's mode is read, one core cycle after  b1-unit``), which sweeps the mode and the
           comparison leaves that comparison counted the              the comparison, and gives the mode and the       clear across a comparison cycle by cycle
           old way, and that the mode changes a cycle                 clear in the same cycle (section 15.1).
           ahead of ``B1_CLEAR``. The RTL reads the mode a
@@ -133,4 +135,42 @@ its severity, its fix and the test or run that covers it.
    R-8    A net and an instance of the change list bore    low       Nets are named after their function, without     the sign-off command's netlist, equivalence
           the same name, and the netlist reader of the               the cells' ``eco_`` prefix.                      and frozen checks on the ECO
           sign-off command refused the ECO's netlist.
+   CR-1   An SRAM branch moved up the tree with its        medium    The branch buffer stays beside its SRAM and is   the tree step's log of each branch's tap and
+          buffer placed beside the tap's driver took the              driven from the tap, and the branch's delay is   arrival, the routed clock report and sign-off's
+          long wire at the tap's end, and put the SRAMs               taken as measured at its first tap.              clocks check (SRAMs 199.2 to 222.4 ps at SS)
+          at 305 to 311 ps, after the registers, with
+          108 ps of skew.
+   CR-2   A level near the root is some 40 ps earlier      medium    No tap may clock an SRAM more than 85 ps         routed clock report, core_clk skew 74.8 ps at
+          than the next, and a higher tap's branch is                 before the latest core sink, which leaves        SS and 44.6 ps at FF over partitions, top and
+          longer than the one measured, so an SRAM aimed              15 ps of the 100 ps skew limit for routing.      SRAMs; the same layout without the second
+          at 45 ps ahead of the top's mean could land                 The bound is checked again once every branch     check reached 101.6 ps at SS
+          well before it. A branch buffer near the root               and the partitions' buffers are in place, and
+          also slows its net's driver, so every register              an SRAM outside it steps back down its taps.
+          below it came later than the taps were chosen
+          for, and the skew reached 101.6 ps after
+          routing.
+   CR-3   The clock report counted the SRAMs' clock pins   low       The register group leaves out the SRAM's         the routed clock report, whose groups are
+          as top registers, so the mean that the SRAM                 master.                                          disjoint
+          and partition aims count from moved toward the
+          SRAMs.
+   CR-4   The partitions' clock buffers were set on the    medium    The partitions aim at the top's mean with no     routed clock report: partitions 269.4 ps mean
+          placement's wire estimates with a lead on the               lead, and the result is judged on the routed     against 262.5 ps for the top's registers at SS
+          top's mean, and the lead they set was not kept              report.
+          once the clock wires were routed.
+   CR-5   The specification, the integration notes and     low       The Bathindar-FRM specification, sections 10,    the documents of release 1.2
+          the README gave the balanced SRAM branches,                 11.1, 11.4 and 15.2, the integration notes'
+          the SRAM hold estimate and the insertion                    clock tables and the README give the release's
+          figures of release 1.0.                                     plan and figures.
+   CR-6   A gate on the write position enabled by the      medium    The gate's enable is the lane word, the carry    every bench run (reset_core, reset_lane,
+          lane word alone missed the cycle after a word,              and both resets. Each lane's gate stands         inservice, rowlen and skew among them), the
+          in which the carry enters the upper bits, and               beside its writer, so no gated branch crosses    equivalence of the netlists with the RTL, and
+          the cycles of a synchronous reset or a fallen               the die (DR-10).                                 the routed clock report
+          ``arm``, so the position would keep a stale
+          value.
+   CR-7   With the partitions clocked a few picoseconds    medium    The ``core_clk`` input setup and output hold     ``make check-views``, which failed at commit
+          after the top's mean, the mean without their               budgets give up 5 ps behind the views, as        eaa7705 and passes at commit 802419a
+          registers came early on the views, and the                 input hold and output setup give up 15 ps for
+          paths from ``scan_in[16]`` and ``scan_in[17]``             the opposite case (R-1).
+          into the partitions had 1.5 ps more setup on
+          the views than flat.
    =====  ===============================================  ========  ===============================================  ==============================================

@@ -20,14 +20,14 @@ the Bathindar-FRM interface, and the structure, clocking and floorplan in
 the Bathindar-FRM specification. The outline is derived in the Bathindar-FRM
 specification, section 9.
 
-Every measured figure in these notes comes from the closure sign-off run at
-commit 9e1f7f1 unless it names another source. That run took the sign-off
-command through the partition and then the top, followed by the project's
-own netlist, timing and drop checks on the same layouts. Each figure names
-the report it was taken from. Release 1.1 changed the top by an ECO
-(specification, section 15.1), and its run recorded at commit e88a34b gave
-the same figures for every table of these notes, the scan chain lengths of
-section 4 and the ``core_clk`` sink count aside (4,630 at release 1.1).
+These notes describe release 1.2. Its top is laid out again from RTL that
+holds the change of the Bathindar-FRM specification, section 15.1, with the
+area and power recovery of section 15.2, and its partition is that of
+release 1.0. Every measured figure in these notes comes from the sign-off
+run recorded at commit 802419a (release 1.2) unless it names another
+source. That run took the sign-off command through the partition and then
+the top, followed by the project's own netlist, timing and drop checks on
+the same layouts. Each figure names the report it was taken from.
 
 2 Clocks and resets
 ===================
@@ -72,7 +72,7 @@ the clock. The budget edge is the mean arrival midway between early and
 late, which is the edge that the port budgets of section 3 count from.
 
 The table gives the insertion at SS and FF, from the clock tables of
-``make check-clocks`` in the closure sign-off run at commit 9e1f7f1, which
+``make check-clocks`` in the sign-off run recorded at commit 802419a, which
 times both routed netlists flat with their parasitics.
 
 .. table:: Clock insertion from the block's clock ports (ps)
@@ -80,20 +80,28 @@ times both routed netlists flat with their parasitics.
    =================================  ======  ==========  ========  ======  ==============  ==============
    Clock                              Corner  Sinks       Earliest  Latest  Mean            Budget edge
    =================================  ======  ==========  ========  ======  ==============  ==============
-   ``core_clk``                       SS      4,629       208.8     277.1   232.4           215.4
-   ``core_clk``                       FF      4,629       122.3     163.7   137.6           128.2
-   ``hclk``                           SS      250         89.7      94.1    92.6            84.5
-   ``hclk``                           FF      250         52.3      54.7    53.6            49.5
+   ``core_clk``                       SS      4,630       206.5     281.3   264.8           245.3
+   ``core_clk``                       FF      4,630       121.3     165.8   156.3           145.6
+   ``hclk``                           SS      252         91.0      94.8    92.8            84.8
+   ``hclk``                           FF      252         51.6      55.3    53.4            49.3
    ``lane_clk_0`` to ``lane_clk_15``  SS      1,319 each  126.9     131.3   128.8 to 129.3  117.8 to 118.2
    ``lane_clk_0`` to ``lane_clk_15``  FF      1,319 each  73.1      78.9    75.8 to 76.0    70.1 to 70.2
    =================================  ======  ==========  ========  ======  ==============  ==============
 
+The earliest ``core_clk`` arrival is at an SRAM clock pin. The SRAMs are
+clocked ahead of the top's registers on purpose (the Bathindar-FRM
+specification, section 10), by 48.2 ps at SS and 28.0 ps at FF against the
+mean late arrival at the top's own registers in the same tables. Clock
+buffers on the partitions' ``core_clk`` pins bring the partitions' core
+registers to 3.8 ps (SS) and 4.0 ps (FF) after that mean.
+
 The sign-off command times the top through the partition's views, so it
 takes the mean over the top's own registers alone. Its sign-off report of
-the top in the same run gives a mean ``core_clk`` arrival of 235.7 ps at SS
-and 140.9 ps at FF, and 83.9 ps and 49.2 ps for ``hclk``. The top's
-constraints take 15 ps off output setup and input hold behind the views for
-this reason.
+the top in the same run gives a mean ``core_clk`` arrival of 245.6 ps at SS
+and 145.7 ps at FF, and 83.9 ps and 48.9 ps for ``hclk``. The top's
+constraints take 15 ps off output setup and input hold, and 5 ps off input
+setup and output hold, behind the views for this reason (the Bathindar-FRM
+specification, section 12.3).
 
 2.3 Resets
 ----------
@@ -221,11 +229,12 @@ table gives the chains, with the flops of each.
    19       ``scan_in[19]``, ``scan_out[19]``  ``hclk``        245         the top's ``hclk`` flops
    =======  =================================  ==============  ==========  ================================================
 
-The lengths are counted from the chain tables of both levels' layouts as
-released. The scan stitch wrote them for release 1.0, and the ECO of
-release 1.1 (specification, section 15.1) added its three flops to chains
-18 and 19, each right behind the ``CTRL[0]`` flop of the same handshake
-stage (2,537 and 243 flops in release 1.0).
+The lengths are counted from the chain tables of both levels' layouts in
+release 1.2, which the scan stitch wrote for that release. The top's RTL
+holds the three flops of the change of the specification, section 15.1,
+so chains 18 and 19 keep the lengths of release 1.1 (2,537 and 243 flops
+in release 1.0). ``make check-scan-shift`` in the sign-off run recorded at
+commit 802419a shifted through all 20 chains at these lengths.
 
 Every ``scan_out`` is held low by ``scan_en``, so the scan outputs are
 constant whenever the chains do not shift, in mode ``func`` among others.
@@ -259,27 +268,30 @@ should feed the block's M7 straps at as many points along its 420.768 um
 width as its grid allows.
 
 The table gives the static drop of each rail, from the sign-off reports of
-both levels in the closure sign-off run at commit 9e1f7f1. ``make check-ir``
-in the same run adds the two levels per rail and gave PASS.
+both levels in the sign-off run recorded at commit 802419a.
+``make check-ir`` in the same run adds the two levels per rail and gave
+PASS.
 
 .. table:: Static IR drop per rail (%)
 
    ====  =========  ====  ====  ======
    Rail  Partition  Top   Sum   Budget
    ====  =========  ====  ====  ======
-   VDD   0.14       1.32  1.45  3.00
+   VDD   0.14       1.31  1.45  3.00
    VSS   0.13       1.52  1.65  3.00
    ====  =========  ====  ====  ======
 
 5.3 Power
 ---------
 
-The block draws 93.8 mW on the sustained workload (bench run ``workload``,
-mode ``func``, TT), from the sign-off report of the top in the closure
-sign-off run at commit 9e1f7f1, which counts each partition at the 1.028 mW
-of its own run. The activity comes from a run without cell delays, so glitch
-power is left out, and the SRAMs' share rests on the 3 mW setting and the
-typical view, so the figure is an estimate.
+The block draws 92.8 mW on the sustained workload (bench run ``workload``,
+mode ``func``, TT), from the sign-off report of the top in the sign-off run
+recorded at commit 802419a, which counts each partition at the 1.028 mW
+that the partition's sign-off in the same run gives. The top's own cells
+draw 5.9 mW of it, and the partitions and SRAMs the rest. The activity
+comes from a run without cell delays, so glitch power is left out, and the
+SRAMs' share rests on the 3 mW setting and the typical view, so the figure
+is an estimate.
 
 6 Hand-off views
 ================
@@ -421,41 +433,36 @@ allow for each:
 
 * DRC ran the deck on 112 of the top's 559 windows and 36 of the partition's
   40, and does not judge the markers of rules that stock ASAP7 blocks also
-  break (65,201 at the top and 12,385 in the partition), as the sign-off
-  reports of both levels in the closure sign-off run at commit 9e1f7f1 give
-  them.
+  break (70,488 at the top and 12,385 in the partition), as the sign-off
+  reports of both levels in the sign-off run recorded at commit 802419a
+  give them.
 
 8 Status
 ========
 
-The hand-off is release 1.1, the top of release 1.0 with the ECO of the
-specification, section 15.1, and the partition of release 1.0, whose files
-are byte-identical to that release's. ``make handoff`` builds the views
-from the ECO's result by default, with the ECO's constraints, and its
-manifest names the top it lists. The sign-off run recorded at commit
-e88a34b gave SIGNOFF PASS on the partition (27 checks) and on the top's ECO
-configuration (30 checks, the frozen check among them), with the worst
-slacks of release 1.0, and ``make check-handoff`` compared all 723 clocked
-ports of the changed top's views with flat timing at SS, TT and FF, with
-the same largest difference as below.
+The hand-off is release 1.2, whose commit is given in the table of releases
+in the README. Its top is laid out from RTL that holds the change of the
+specification, section 15.1, with the recovery of section 15.2, and its
+partition is that of release 1.0, whose files are byte-identical to that
+release's. ``make handoff`` builds the views from the routed top of the
+flow and the top's constraints by default, and its manifest names the top
+it lists.
 
-Release 1.0 is commit d4501f6. A fresh clone of that commit
-was built to GDS and signed off with the release bars, and gave SIGNOFF PASS
-on both levels with the same netlists and figures as the closure run at
-commit 9e1f7f1. The table gives the outcome of the closure run for each
-level, from its sign-off report and the verdict line that the command
-printed.
+The sign-off run recorded at commit 802419a gave SIGNOFF PASS on the
+partition with 27 checks passed and on the top with 29. The table gives the
+outcome for each level, from its sign-off report and the verdict line that
+the command printed.
 
-.. table:: Closure sign-off run
+.. table:: Release 1.2 sign-off run
 
    =================  =========  ========
    Figure             Partition  Top
    =================  =========  ========
    Verdict            PASS       PASS
    Checks passed      27         29
-   Worst setup slack  +48.7 ps   +77.4 ps
-   Worst hold slack   +9.6 ps    +9.3 ps
-   Placed cells       11,898     15,812
+   Worst setup slack  +48.7 ps   +58.8 ps
+   Worst hold slack   +9.6 ps    +6.2 ps
+   Placed cells       11,898     11,779
    =================  =========  ========
 
 The project's own checks that follow sign-off in the same run gave the
@@ -471,12 +478,18 @@ results below, from the run's log.
    ``check-four-state`` bfrm_lane_pair  PASS
    ``check-four-state`` bfrm_top        PASS
    ``check-slvt`` bfrm_lane_pair        PASS (0.10% SLVT, limit 25%)
-   ``check-slvt`` bfrm_top              PASS (7.05% SLVT, limit 25%)
+   ``check-slvt`` bfrm_top              PASS (4.68% SLVT, limit 25%)
    ``check-flat``                       PASS
    ``check-gray``                       PASS
    ``check-clocks``                     PASS
-   ``check-views``                      PASS
+   ``check-views``                      PASS (no compared path kinder on the
+                                        views by more than 1.0 ps)
    ``check-ir``                         PASS (limit 3% per rail)
    ``check-netlist-faults``             PASS
    ``check-timing-faults``              PASS (every check failed on its bad input)
+   ``eco-start-faults``                 the start check stopped on a missing
+                                        commit and on a changed hash
+   ``b1-unit``                          PASS on both simulators
+   ``b1-unit-faults``                   PASS
    ===================================  ==========================================
+

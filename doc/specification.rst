@@ -136,7 +136,10 @@ The top runs on ``core_clk`` from here on.
    because a lane frame is not a whole number of 64 rows (section 3.2). At
    acquisition every address starts at row 0 on the start-of-frame mark of
    one common frame. The writer keeps each lane's frame position from then
-   on and checks every later mark against it.
+   on and checks every later mark against it. A lane's position moves
+   about once in 16 core cycles, so its registers run on a clock gate of
+   their own, open for a lane word, the position's carry and either
+   synchronous reset.
 9. Deskew reader. Once every lane is placed, row ``r`` is read from all
    eight SRAMs at one address when the last lane has written row ``r + 4``.
    One row is read every 16 core cycles, and the reader keeps its own frame
@@ -742,9 +745,16 @@ The top's pins are placed by edge as follows:
 ``core_clk`` enters at the centre of the top edge and drives a placed H-tree
 of three levels. Its eight ends sit at the partitions' ``core_clk`` pins and
 at the SRAM and slice group above each partition. A partition's own core
-tree is short because its core side lies along its top edge, and the top's
-taps are balanced to the partition's clock latency from its Liberty view.
-The SRAM clock pins hang on the register tree, not on a tree of their own.
+tree is short because its core side lies along its top edge. Clock buffers
+on each partition's ``core_clk`` pin, up to four, bring the partition's
+registers, counted with the clock latency of its Liberty view, to the mean
+arrival at the top's registers. Each SRAM's clock pins hang on a buffer of
+their own, driven from the register tree at the level whose arrival puts
+the SRAM about 45 ps ahead of that mean, and never more than 85 ps before
+the latest core sink once every branch is in place. This scheduled offset
+covers close to half of the SRAM's hold at FF (section 11.4), and the bound
+leaves 15 ps of the skew limit for routing. The skew limit counts the
+offset.
 Each ``lane_clk_k`` enters under its lane and drives a tree inside its half
 of the partition. ``hclk`` drives only the AHB block. The table gives the
 targets.
@@ -796,8 +806,9 @@ gives the sum, which rests on the SRAM's typical view and is an estimate.
    **Left for clock skew and the local wire**  **509.9**
    ==========================================  ==========
 
-Each slice stands beside its SRAM's pins and shares its clock branch, so
-the skew between them is local and the wire is short.
+Each slice stands beside its SRAM's pins, so the wire is short. The SRAM
+is clocked about 45 ps ahead of the slice registers (section 10), which
+adds that time to the read path.
 
 11.2 Serializer merge
 ---------------------
@@ -837,10 +848,12 @@ on clock taps balanced to the mean as section 10 requires.
 
 At FF the SRAM's 50 ps hold becomes 55 ps with its 10% derate, and 63 ps
 with the hold uncertainty. A launching flop and a short wire at FF give
-less than that, so each SRAM input needs about two to three hold cells.
-Each macro has 142 input pins (64 data, 64 mask, two addresses of 6 bits
-and two enables), 1,136 in all, so the top needs at most about 3,400 hold
-cells. They sit in the strip's spare room. The figure rests on the SRAM's
+less than that. Each macro has 142 input pins (64 data, 64 mask, two
+addresses of 6 bits and two enables), 1,136 in all. With the SRAM clocked
+on the registers' own branches, each input needed about two hold cells
+(1,951 at release 1.1). The scheduled offset of section 10 clocks the SRAM
+ahead of the registers that drive it, about 28 ps at FF, which covers
+close to half of the 63 ps, and release 1.2 needs 165 hold cells there. The figure rests on the SRAM's
 typical view and is an estimate.
 
 11.5 Lane input hold
@@ -968,8 +981,9 @@ top are bounded at 800 ps, one core period rounded down.
 The top is signed off with each partition as its timing view, which shows
 the partition's clock pins but none of its registers. The mean arrival that
 the top's port budgets count from then leaves out the partitions' core
-registers, which sit about 14 ps (SS) and 8.5 ps (FF) below the top's own,
-and every lane register, which the lane trees reach 70.2 ps (FF) to
+registers, which sat about 14 ps (SS) and 8.5 ps (FF) below the top's own
+until release 1.1 and sit 3.8 ps (SS) and 4.0 ps (FF) above it from release
+1.2 on (section 10), and every lane register, which the lane trees reach 70.2 ps (FF) to
 118.2 ps (SS) after the top's pin. The view's reset arc at ``core_rst_n``
 also has the lane tree's insertion (up to 124.7 ps at SS) taken off, while
 the bound on that crossing ignores clock latency. The top's constraints
@@ -984,6 +998,8 @@ above.
    ======================================  ===========================  ====================================
    ``core_clk`` output setup, input hold   15 ps less                   the top's own mean lies up to 14 ps
                                                                         late
+   ``core_clk`` input setup, output hold   5 ps less                    the top's own mean lies about 2 ps
+                                                                        early
    Lane ports in mode ``shift``            from 60 ps (input hold) and  the lane registers' arrival, 70.2 to
                                            300 ps (input setup, output  118.2 ps, and the sign-off command's
                                            hold) after the lane pin     measure of up to 223.5 ps
@@ -1097,8 +1113,11 @@ synchronizer and the output register.
 -----------------------
 
 The table gives the mutants of the sign-off command's draw that no run
-catches, by their numbers in that draw, with the reason that no check at
-the top's ports can tell them from the design in a short run.
+catches, by their numbers in the draw of release 1.2, with the reason that
+no check at the top's ports can tell them from the design in a short run.
+Three mutants of that draw land on the write positions' clock gates of
+section 2.3, and every run catches them. None lands on the B1 count mode of
+section 15.1, whose cases the B1 counter's unit bench covers.
 
 .. table:: Mutants that no run catches
 
@@ -1110,22 +1129,18 @@ the top's ports can tell them from the design in a short run.
                                                        older one. Only a snapshot torn while hclk copies
                                                        it would be wrong, and zero-delay simulation
                                                        cannot show that.
-   Top        28       Clock of column slice 5's       The slice loads half a cycle early. Its bytes are
-                       clock gate inverted             picked for output words 2, 6, 10 and 14 only,
-                                                       never in the cycle in which the early column
-                                                       differs.
-   Top        102      Write enable of lane 12's       The read side flushes at a fill of 28, before the
+   Top        103      Write enable of lane 12's       The read side flushes at a fill of 28, before the
                        elastic buffer stuck at 1       lane's copy of the read pointer can show a full
                                                        buffer. Entries written in reset are written again
                                                        before the read side reaches them.
-   Top        105      Lane 15's flush request held    lw_flush stays high while the lane reset or clock
+   Top        106      Lane 15's flush request held    lw_flush stays high while the lane reset or clock
                        for the whole hold              loss lasts. The lane is out of frame in that time,
                                                        and the hunting deskew ignores flushes.
    Partition  19       Reset value of lane 1's         It shapes only words aligned before the first find
                        shifter 8, not 0                loads the shifter. These carry in-frame low, and
                                                        the core holds the lane flushed until it is in
                                                        frame.
-   Partition  97       Full term of lane 1's write     As for mutant 102 of the top, no buffer is full
+   Partition  97       Full term of lane 1's write     As for mutant 103 of the top, no buffer is full
                        enable stuck at 1               while its read side runs.
    Partition  99, 102  Lane 0's configuration capture  The lane takes the core's holding register in
                        inverted                        every cycle but one. The register changes only
@@ -1138,19 +1153,25 @@ the top's ports can tell them from the design in a short run.
 15 Changes after release 1.0
 ============================
 
-Release 1.0 is the layout signed off at its release commit. A change of
-requirement after it is made as an engineering change order on the routed
-top of that release, so that every placed cell stays where it is. The RTL,
-testbench and constraints of release 1.0 stay in place, which lets the
-flow rebuild the release's layout, and each change stands beside them as a
-patch. The table lists the changes.
+Release 1.0 is the layout signed off at its release commit. Release 1.1
+made the change of section 15.1 as an engineering change order on the
+routed top of release 1.0, so that every placed cell stayed where it was,
+with the change beside release 1.0's RTL, testbench and constraints as
+patches. Release 1.2 takes that change into the RTL, testbench and
+constraints and lays the top out again from RTL with the recovery of
+section 15.2. The partition is release 1.0's in every release. A later
+change of requirement starts again as an ECO on the routed top of the
+latest release. The table lists the changes.
 
 .. table:: Changes after release 1.0
 
    ======  ==============================  ================================================
    Change  Title                           Levels
    ======  ==============================  ================================================
-   15.1    Errored-block counting of B1    top only, as an ECO of the routed top
+   15.1    Errored-block counting of B1    top only; an ECO in release 1.1, in the RTL
+                                           from release 1.2
+   15.2    Area and power recovery         top only, laid out again from RTL in release
+                                           1.2
    ======  ==============================  ================================================
 
 15.1 Errored-block counting of B1
@@ -1194,3 +1215,45 @@ release 1.0, and the worst slacks of the top are those of release 1.0
 (Run record: ECO of errored-block counting of B1). Release 1.1 is this
 layout with the partition of release 1.0.
 
+From release 1.2 the change is part of the RTL, the testbench and the
+constraints, and the top is laid out with it from synthesis on.
+
+15.2 Area and power recovery
+----------------------------
+
+Release 1.1's top placed 15,841 cells after 8,251 from synthesis, in
+2,261.6 um2 of cells, and its own cells drew 6.931 mW at the sustained
+workload. Release 1.2 does the same function with the same limits, and
+recovers area and power by the changes below. Each rests on a finding of
+the analysis of release 1.1's routed top (Run record: power, clock tree
+and inserted cells of release 1.1's top).
+
+- The write positions of each deskew lane run on a clock gate of their
+  own (section 2.3), which takes 384 registers off the free-running core
+  clock.
+- The SRAMs are clocked ahead of the top's registers and the partitions
+  at the top's mean (section 10), which removes most of the SRAM input and
+  lane word hold cells.
+- Nets longer than 50 um are routed on M4 to M7, and repair spaces their
+  repeaters by the wire figures of M4 and M5.
+- Global routing keeps the placement's slew and load repair and adds
+  none of its own. Hold is repaired once, on the global routes.
+- Scan flops that repair sized to x2 go back to x1 where every path
+  through them keeps 20 ps of setup, and x3 and x4 scan flops are not used.
+
+The table gives the recovery's goals, which the top's sign-off judges,
+against both releases (Run record: area and power recovery of the top).
+
+.. table:: Recovery goals of release 1.2
+
+   ====================================  ===========  ===========  ==========
+   Figure                                Release 1.1  Release 1.2  Goal
+   ====================================  ===========  ===========  ==========
+   Cell area of the top (um2)            2,261.6      1,893.0      1,950
+   Placed cells of the top               15,841       11,779       12,500
+   Power of the top's own cells (mW)     6.931        5.927        6.238
+   ====================================  ===========  ===========  ==========
+
+The power of the top's own cells is ``power_mw`` less ``macro_power_mw``,
+with the SRAMs and partitions taken as in release 1.1. The testbench, the
+interface and the partition are unchanged.

@@ -1,0 +1,294 @@
+.. ===========================================================================
+.. releases.rst : releases of Bathindar-FRM and their figures
+.. ===========================================================================
+
+==========================================
+Bathindar-FRM releases
+==========================================
+
+Bathindar-FRM is the receive deskew and frame aligner of a 40G SONET/SDH
+(OC-768/STM-256) line port in ASAP7, built as eight copies of the hardened
+lane-pair partition ``bfrm_lane_pair`` under the top ``bfrm_top``. A
+release is a commit from which ``make signoff`` rebuilds both levels to GDS
+and the sign-off command gives SIGNOFF PASS on each with the release bars
+(``SIGNOFF_FLAGS=--release``).
+
+1 Release 1.0
+=============
+
+1.1 Sign-off
+------------
+
+Release 1.0 is commit d4501f6, the first signed-off layout of both levels
+to be released. The limits hold the outline fixed at RTL freeze and the corrected cell
+plans, 22,000 cells for the partition and 16,400 for the top. The figures
+were recorded by the closure run at commit 9e1f7f1 (Run record: closure
+sign-off of both levels). Commit d4501f6 then made the lane budgets behind
+the partition views count from the pin until a core tree exists, because
+CI's early sign-off of the synthesized top has no clock insertion and
+failed without it. The layouts did not change with it.
+
+A fresh clone of d4501f6 with an empty build folder was taken through
+``make signoff SIGNOFF_FLAGS=--release`` (Run record: release 1.0). Both
+levels gave SIGNOFF PASS, the rebuilt netlists are byte-identical to those
+of the closure run, every figure lay within 2% of the recorded ones, and
+every own check passed and failed on its broken input. The clone lay
+outside the project's folder, where the lock check has nothing to compare
+and prints N/A, so the counts are 27 and 29. Beside the locked limits they
+are 28 and 30, and ``signoff lock`` at the same commit gave LOCK PASS.
+
+The table gives the figures of both levels. The run column names the
+commit of the run that made each figure: d4501f6 for the release run, and
+9e1f7f1 for the closure run, whose netlists the release run reproduced.
+
+.. table:: Release 1.0 figures
+
+   ======================================  ====================  =======================  ========
+   Figure                                  ``bfrm_lane_pair``    ``bfrm_top``             Run
+   ======================================  ====================  =======================  ========
+   Checks passed, release bars             27                    29                       d4501f6
+   Setup slack, worst mode, SS             +48.7 ps              +77.4 ps                 d4501f6
+   Hold slack, worst mode, FF              +9.6 ps               +9.3 ps                  d4501f6
+   Flat setup (SS) and hold (FF)                                 +79.2 ps, +10.2 ps       d4501f6
+   Cells, synthesized and placed           10,956, 11,898        8,168, 15,812            d4501f6
+   Die                                     40.608 x 79.92 um     420.768 x 124.2 um       d4501f6
+   Die area                                3,245.4 um2           52,259.4 um2             d4501f6
+   Cell area                               1,886.5 um2           2,258.3 um2              9e1f7f1
+   Power at the sustained workload         1.03 mW               93.8 mW                  d4501f6
+   Static drop                             0.14%                 1.52%                    d4501f6
+   ``core_clk`` insertion and skew, SS                           277.1 ps, 68.3 ps        d4501f6
+   Lane clock insertion and skew, SS       124.7 ps, 4.3 ps                               9e1f7f1
+   Port registers from the mean clock      2.7 ps                13.4 ps                  9e1f7f1
+   Gray buses, delay and spread, SS                              125.2 ps, 62.8 ps        d4501f6
+   Gray buses, delay and spread, FF                              57.4 ps, 30.3 ps         d4501f6
+   SLVT share                              0.10%                 7.05%                    d4501f6
+   Mutants caught, drawn and control       29 of 30, 16 of 20    28 of 30, 18 of 20       d4501f6
+   Lines and branches covered              100%, 95.1%           99.6%, 97.8%             d4501f6
+   ======================================  ====================  =======================  ========
+
+The top's power takes each SRAM at 3 mW beside its typical Liberty power,
+and each partition at its own run's 1.03 mW. The lane clock is measured
+from the partition pin. The static drop of both levels added is 1.65% on
+VSS and 1.45% on VDD.
+
+``make handoff`` built the hand-off folder in the same clone (54 manifest
+lines, 414 MB), and its abstract and GDS checks passed. ``make
+check-handoff`` timed all 723 clocked ports of the top's Liberty views
+against flat timing at SS, TT and FF, and none differed by more than its
+tolerance. The largest difference was the shortest delay of
+``scan_out[16]``, 10.06 ps at SS, with the view the faster.
+
+1.2 What it closed
+------------------
+
+Release 1.0 closed the items below, each with its run record.
+
+- Both levels are signed off against the fixed outline and the corrected
+  cell limits.
+- The partition views are no longer kinder than the joined netlists. The
+  top's port budgets count from the mean clock arrival as a number, and
+  the core reset's bound into the lanes is tightened behind the views
+  (Run record: partition views against flat timing).
+- The seed regression ran every bench run with seeds 1 to 20 and then 21
+  to 100, and all 1,200 runs passed (Run record: seed regression of the
+  testbench).
+- The top's cells added after synthesis are accounted for by class. The
+  2,333 hold cells that a shift budget asked of the lane inputs went, and
+  the top's placed cells fell from 18,537 to 15,812 (Run record: cells
+  added to the top after synthesis).
+- The hand-off views have checks of their own, the Gray-bus datasheet
+  covers both corners, and the integration notes give what the chip must
+  provide.
+
+The Bathindar-FRM design review lists the faults behind these items as R-1
+to R-4. The RTL was frozen at commit a7460c6, and one change was made
+before the release: commit 8be2544 raises the deskew alarm only at the
+second missed window in a row (design review TB-2), because bench run skew
+with seed 3 raised it at a legal 1,280 UI of skew.
+
+1.3 Rebuild
+-----------
+
+The release is rebuilt with the command below. ``make pictures`` at the
+same commit draws its placed and routed top and its routed partition.
+
+::
+
+   git checkout d4501f6 && make signoff
+
+The partition below is that of every later release, byte for byte.
+
+.. image:: images/bfrm_lane_pair_final.png
+   :width: 30%
+
+2 Release 1.1
+=============
+
+2.1 Change
+----------
+
+Release 1.1 is commit 3f45ca6. It adds errored-block counting of B1
+(``CTRL[1]``, ``B1_BLOCK``), the first change of requirement after release
+1.0 (Bathindar-FRM specification, section 15.1). With ``B1_BLOCK`` at 0
+the block behaves as release 1.0. The change was laid into release 1.0's
+routed top by a scripted ECO, so no placed cell of that release moved, and
+the partition is release 1.0's, byte for byte. Release 1.0's RTL, bench and
+constraints stayed frozen at this commit, and the change stood beside them
+as the patch set ``eco/b1_block/``, which make applied to a copy.
+
+The table gives the ECO as the run at commit e88a34b made it (Run record:
+ECO of errored-block counting of B1). The ECO's own sign-off configuration
+bounded it to no cell moved or removed, at most 40 cells added and at most
+100 nets routed again.
+
+.. table:: ECO of release 1.1 on release 1.0's routed top
+
+   ======================================  ======================================================
+   Figure                                  Value
+   ======================================  ======================================================
+   Start                                   release 1.0's top, rebuilt from the frozen sources and
+                                           checked against the hashes of its hand-off manifest
+   Cells added                             29: 20 of the change list (3 scan flops, 17 gates)
+                                           and 9 repair buffers on the mode nets
+   Cells moved, removed, resized           0, 0, 0
+   Nets routed again                       77
+   Fillers                                 125 gave way, 23 new ones in the gaps
+   Scan chains                             chain 18 from 2,537 to 2,538 flops, chain 19 from
+                                           243 to 245
+   Equivalence                             the ECO's netlist proved equal to the top synthesized
+                                           from the changed RTL
+   ======================================  ======================================================
+
+The first picture is the routed top with the 29 ECO cells ringed, and the
+second the host interface with them marked.
+
+.. image:: images/bfrm_top_eco.png
+   :width: 100%
+
+.. image:: images/bfrm_top_eco_zoom.png
+   :width: 100%
+
+2.2 Sign-off
+------------
+
+A fresh clone of 3f45ca6 beside the locked limits, with an empty build
+folder, was taken through ``make signoff SIGNOFF_FLAGS=--release`` (Run
+record: release 1.1). It built release 1.0's levels, checked the top
+against release 1.0's manifest, ran the ECO and gave SIGNOFF PASS on the
+partition and on the ECO's top, whose configuration adds the frozen check
+on release 1.0's layout and the ECO's bounds. Every routed netlist and DEF
+was identical to those of the recorded run at e88a34b, which counted one
+check fewer at each level because its record check wrote the figures and
+printed N/A. The table gives the figures, each with the commit of its run.
+The own power of the top is from the analysis of release 1.1's sign-off
+run (Run record: power, clock tree and inserted cells of release 1.1's
+top).
+
+.. table:: Release 1.1 figures
+
+   ======================================  ====================  =======================  ========
+   Figure                                  ``bfrm_lane_pair``    ``bfrm_top``             Run
+   ======================================  ====================  =======================  ========
+   Checks passed, release bars             28                    31                       3f45ca6
+   Setup slack, worst mode, SS             +48.7 ps              +77.4 ps                 3f45ca6
+   Hold slack, worst mode, FF              +9.6 ps               +9.3 ps                  3f45ca6
+   Flat setup (SS) and hold (FF)                                 +79.2 ps, +10.2 ps       3f45ca6
+   Cells, synthesized and placed           10,956, 11,898        8,251, 15,841            3f45ca6
+   Die area                                3,245.4 um2           52,259.4 um2             3f45ca6
+   Cell area                               1,886.5 um2           2,261.6 um2              e88a34b
+   Power at the sustained workload         1.03 mW               93.8 mW                  3f45ca6
+   Power of the top's own cells                                  6.931 mW                 analysis
+   ``core_clk`` insertion and skew, SS                           277.1 ps, 68.3 ps        e88a34b
+   Static drop, both levels added                                1.65% VSS, 1.45% VDD     3f45ca6
+   SLVT share                              0.10%                 7.05%                    e88a34b
+   Mutants caught, drawn and control       29 of 30, 16 of 20    28 of 30, 18 of 20       e88a34b
+   Lines and branches covered              100%, 95.1%           99.6%, 97.8%             e88a34b
+   ======================================  ====================  =======================  ========
+
+No worst path of the top changed, and none runs through an ECO cell. The
+``core_clk`` tree gained one sink, the capture register, on an existing
+leaf (4,630 in all). No Gray bus changed, so the figures and datasheet of
+release 1.0 stand.
+``make handoff`` built and checked the changed top's views in the same
+clone (55 manifest lines), with all 723 clocked ports within tolerance of
+flat timing at SS, TT and FF.
+
+The bench passed all twelve runs on the patched sources, with the new cases
+in runs b1_bypass and reset_ahb, and the seed regression passed 240 of 240
+runs on the changed RTL at commit 49cdde9. A unit bench of the B1 counter
+reaches saturation in both modes and fails on four broken counters.
+
+2.3 Known weaknesses
+--------------------
+
+The release left the weaknesses below.
+
+- The top's bench does not reach the B1 counter's saturation in a short
+  run. The unit bench covers it, outside the sign-off's coverage and
+  mutant counts.
+- The mutant draw landed on none of the new logic. Of nine mutants of it
+  tried by hand in the simulator, seven were caught and one survivor was
+  equivalent. The other, a reset value of 1 on the core's capture
+  register, is overwritten by the first handshake round before any
+  comparison and shows at no port.
+- The full flow that the ECO was compared with placed the changed RTL with
+  release 1.0's shift constraints, which do not name the new capture
+  register.
+- The top's inserted-cell report counts the ``eco_*`` cells as synthesized
+  cells, and the hand-off manifest names the commit of the hand-off run
+  rather than that of the ECO's build.
+- CI ran the top's bench, coverage and mutants on the ECO's patched sources
+  only. Release 1.0's top sources were frozen, and the ECO's start check
+  held them and its layout to that release.
+
+2.4 Rebuild
+-----------
+
+The release is rebuilt with the command below. At this commit
+``TOP_RESULT=build/bfrm_top`` signs off release 1.0 instead, and ``make
+eco-pictures`` draws the two pictures above.
+
+::
+
+   git checkout 3f45ca6 && make signoff
+
+3 Release 1.2
+=============
+
+Release 1.2 is the commit of its release run (Run record: release 1.2). The change of the Bathindar-FRM
+specification, section 15.1, is folded into the RTL, constraints and
+testbench (commits e1eca4b and daa25c3) with no change of function, and the
+testbench is that of release 1.1. The top was laid out again from the RTL
+with the area and power recovery of the specification, section 15.2, which
+also puts the write positions of each deskew lane on a clock gate of their
+own (commit 54f17fd). The partition is byte-identical to release 1.0's. The
+analysis behind the recovery and its attempts are in two run records (Run
+record: power, clock tree and inserted cells of release 1.1's top; Run
+record: area and power recovery of the top).
+
+The table compares the top of release 1.1, from the runs named in section
+2.2, with that of release 1.2 from its sign-off run recorded at commit
+802419a.
+
+.. table:: Top of release 1.1 against release 1.2
+
+   ====================================================  ===========  ===========
+   Figure                                                Release 1.1  Release 1.2
+   ====================================================  ===========  ===========
+   Cell area (um2)                                       2,261.6      1,893.0
+   Placed cells                                          15,841       11,779
+   Own-cell power, power_mw less macro_power_mw (mW)     6.931        5.927
+   Setup worst slack, SS (ps)                            +77.4        +58.8
+   Hold worst slack, FF (ps)                             +9.3         +6.2
+   ``core_clk`` insertion, SS (ps)                       277.1        281.3
+   ``core_clk`` skew, SS (ps)                            68.3         74.8
+   ====================================================  ===========  ===========
+
+The setup slack is smaller and the skew larger than in release 1.1, both
+with the same limits, derates and margins. The skew holds the SRAMs'
+scheduled offset, which the limit counts. The release is rebuilt at its
+commit with the command below.
+
+::
+
+   make signoff
