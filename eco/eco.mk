@@ -21,14 +21,20 @@ ECO_FROZEN   := $(sort $(wildcard rtl/*.sv tb/*.sv constraints/*/*.sdc))
 # A start is the top that make builds from the release's frozen sources,
 # proved to be the release by its commit and the hashes of its hand-off
 # manifest. Release 1.1's top was itself an ECO on release 1.0, so it is
-# rebuilt from its own commit and is no start here.
+# rebuilt from its own commit and is no start here. Release 1.0 starts only
+# from a checkout of its own commit, whose sources main no longer holds.
 RELEASE_COMMIT.1.0 := d4501f692c78de5b928fb349c959b17da1d51bc8
 RELEASE_HASHES.1.0 := eco/release_1_0.sha256
+RELEASE_FROZEN.1.0 := rtl constraints flow tools/synth.tcl design.json designs/bfrm_lane_pair.json tb
 
-ECO_RELEASE    ?= 1.0
+RELEASE_COMMIT.1.2 := 8dba27c470ce40468374329e0b110a025af2f5fc
+RELEASE_HASHES.1.2 := eco/release_1_2.sha256
+RELEASE_FROZEN.1.2 := $(RELEASE_FROZEN.1.0) tools/layout_hooks.tcl
+
+ECO_RELEASE    ?= 1.2
 RELEASE_COMMIT := $(RELEASE_COMMIT.$(ECO_RELEASE))
 RELEASE_HASHES := $(RELEASE_HASHES.$(ECO_RELEASE))
-RELEASE_FROZEN := rtl constraints flow tools/synth.tcl design.json designs/bfrm_lane_pair.json tb
+RELEASE_FROZEN := $(RELEASE_FROZEN.$(ECO_RELEASE))
 
 ifeq ($(RELEASE_COMMIT),)
 $(error ECO_RELEASE=$(ECO_RELEASE) names no release that an ECO can start from)
