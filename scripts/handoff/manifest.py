@@ -139,7 +139,7 @@ def main():
         f"# tree\t{'clean' if not changed else 'dirty, ' + str(len(changed)) + ' files differ from the commit: ' + ' '.join(changed)}",
         f"# top\t{relative(args.top_result)}, "
         + (f"release 1.0's routed top after ECO {args.eco}, with the constraints of "
-           f"{relative(top_constraints)}" if args.eco else "the routed top of release 1.0"),
+           f"{relative(top_constraints)}" if args.eco else "the routed top of the flow, with the constraints of constraints/"),
         "# GDS\tbfrm_top/bfrm_top.gds holds the eight partitions merged, as read back by scripts/handoff/check_gds.py:",
     ]
     lines += [f"#\t{line}" for line in gds_lines]
