@@ -376,7 +376,7 @@ than 5 ps or 2% of the flat figure, whichever is larger, or if either side
 has no figure for it. The 2% is needed because the view's delay tables have
 few points on their load axis. At the 10 fF load of section 3.1 the early
 falling delay of ``scan_out[16]`` lies between points at 5.76 and 46.08 fF,
-and the view reads it up to 1.5% short, which is on the safe side for hold.
+and the view reads it up to 1.1% short, which is on the safe side for hold.
 The table gives the largest difference of each corner.
 
 .. table:: Views against flat timing, largest difference, view less flat
@@ -384,14 +384,15 @@ The table gives the largest difference of each corner.
    ======  =======================================  ==================================  ===============
    Corner  Port and figure                          Difference                          Every other
    ======  =======================================  ==================================  ===============
-   SS      ``scan_out[16]``, shortest delay         -10.06 ps of 666.84 ps (1.5%)       within 3.5 ps
-   TT      ``scan_out[16]``, shortest delay         -6.72 ps of 459.94 ps (1.5%)        within 1.3 ps
-   FF      ``scan_out[16]``, shortest delay         -4.81 ps of 344.47 ps (1.4%)        within 0.8 ps
+   SS      ``scan_out[3]``, longest delay           +2.21 ps of 1,205.72 ps (0.2%)      within 1.0 ps
+   TT      ``scan_out[16]``, shortest delay         -4.13 ps of 475.66 ps (0.9%)        within 1.7 ps
+   FF      ``scan_out[16]``, shortest delay         -4.02 ps of 357.55 ps (1.1%)        within 1.2 ps
    ======  =======================================  ==================================  ===============
 
-The figures come from ``make check-handoff`` on the layout that the closure
-run at commit 9e1f7f1 signed off, with all 723 clocked ports compared at
-each corner.
+The figures come from ``make check-handoff`` in the release run of release
+1.2 (commit 8dba27c), on the layout that the sign-off run recorded at
+commit 802419a signed off, with all 723 clocked ports compared at each
+corner.
 
 The reset ports and ``scan_en`` carry no clocked budget in mode ``func`` and
 are not compared. ``make check-handoff-faults`` sees the check fail on an SS
@@ -440,16 +441,19 @@ allow for each:
 8 Status
 ========
 
-The hand-off is release 1.2, whose commit is given in the table of releases
-in the README. Its top is laid out from RTL that holds the change of the
+The hand-off is release 1.2, commit 8dba27c. Its top is laid out from RTL that holds the change of the
 specification, section 15.1, with the recovery of section 15.2, and its
 partition is that of release 1.0, whose files are byte-identical to that
 release's. ``make handoff`` builds the views from the routed top of the
 flow and the top's constraints by default, and its manifest names the top
 it lists.
 
-The sign-off run recorded at commit 802419a gave SIGNOFF PASS on the
-partition with 27 checks passed and on the top with 29. The table gives the
+A fresh clone of commit 8dba27c was built to GDS and signed off with the
+release bars, and gave SIGNOFF PASS on the partition (28 checks) and the top
+(30 checks) with the same netlists as the sign-off run recorded at commit
+802419a (Run record: release 1.2). That recorded run gave SIGNOFF PASS on
+the partition with 27 checks passed and on the top with 29, its record
+check writing the figures. The table gives the
 outcome for each level, from its sign-off report and the verdict line that
 the command printed.
 

@@ -255,7 +255,7 @@ eco-pictures`` draws the two pictures above.
 3 Release 1.2
 =============
 
-Release 1.2 is the commit of its release run (Run record: release 1.2). The change of the Bathindar-FRM
+Release 1.2 is commit 8dba27c (Run record: release 1.2). The change of the Bathindar-FRM
 specification, section 15.1, is folded into the RTL, constraints and
 testbench (commits e1eca4b and daa25c3) with no change of function, and the
 testbench is that of release 1.1. The top was laid out again from the RTL
@@ -286,9 +286,11 @@ The table compares the top of release 1.1, from the runs named in section
 
 The setup slack is smaller and the skew larger than in release 1.1, both
 with the same limits, derates and margins. The skew holds the SRAMs'
-scheduled offset, which the limit counts. The release is rebuilt at its
-commit with the command below.
+scheduled offset, which the limit counts. A fresh clone of commit
+8dba27c gave SIGNOFF PASS on both levels with the release bars, with the
+netlists of the recorded run, and its hand-off passed its checks. The
+release is rebuilt with the command below.
 
 ::
 
-   make signoff
+   git checkout 8dba27c && make signoff

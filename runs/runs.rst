@@ -47,6 +47,8 @@ runs and is written by ``signoff run --record``.
    (none)   top        final          +84.7     0         +7.9       0         n/a  52,259      2026-12-21_top_recovery.rst
    802419a  partition  sign-off       +48.7     0         +9.6       0         0    3,245       2026-12-21_top_recovery.rst
    802419a  top        sign-off       +58.8     0         +6.2       0         0    52,259      2026-12-21_top_recovery.rst
+   8dba27c  partition  release        +48.7     0         +9.6       0         0    3,245       2026-12-21_release_1_2.rst
+   8dba27c  top        release        +58.8     0         +6.2       0         0    52,259      2026-12-21_release_1_2.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The first run marked "(none)" was a trial of the layout constraints that

@@ -24,7 +24,7 @@ changes.
 |---|---|---|---|
 | 1.0 | d4501f6 | `git checkout d4501f6 && make signoff` | first signed-off layout of both levels |
 | 1.1 | 3f45ca6 | `git checkout 3f45ca6 && make signoff` | errored-block counting of B1 (specification, section 15.1) as an ECO on release 1.0's routed top |
-| 1.2 | the commit of its release run (runs/) | `make signoff` at that commit | the same function with the section 15.1 change in the RTL, the top laid out again with an area and power recovery |
+| 1.2 | 8dba27c | `git checkout 8dba27c && make signoff` | the same function with the section 15.1 change in the RTL, the top laid out again with an area and power recovery |
 
 ## Targets and results
 
