@@ -137,7 +137,7 @@ finding with its severity, its fix and the test or run that covers it.
           sign-off command refused the ECO's netlist.
    CR-1   An SRAM branch moved up the tree with its        medium    The branch buffer stays beside its SRAM and is   the tree step's log of each branch's tap and
           buffer placed beside the tap's driver took the              driven from the tap, and the branch's delay is   arrival, the routed clock report and sign-off's
-          long wire at the tap's end, and put the SRAMs               taken as measured at its first tap.              clocks check (SRAMs 199.2 to 222.4 ps at SS)
+          long wire at the tap's end, and put the SRAMs               taken as measured at its first tap.              clocks check (SRAMs 206.5 to 222.4 ps at SS)
           at 305 to 311 ps, after the registers, with
           108 ps of skew.
    CR-2   A level near the root is some 40 ps earlier      medium    No tap may clock an SRAM more than 85 ps         routed clock report, core_clk skew 74.8 ps at
