@@ -1159,9 +1159,12 @@ routed top of release 1.0, so that every placed cell stayed where it was,
 with the change beside release 1.0's RTL, testbench and constraints as
 patches. Release 1.2 takes that change into the RTL, testbench and
 constraints and lays the top out again from RTL with the recovery of
-section 15.2. The partition is release 1.0's in every release. A later
-change of requirement starts again as an ECO on the routed top of the
-latest release. The table lists the changes.
+section 15.2. The partition is release 1.0's up to release 1.2. Release
+1.3 lays out both levels again from the same RTL with the spare cells of
+section 15.3, so its partition is new. A later change of requirement
+starts again as an ECO on the routed top of the latest release, and from
+release 1.3 it can be made in metal and vias alone with those spares. The
+table lists the changes.
 
 .. table:: Changes after release 1.0
 
@@ -1172,6 +1175,8 @@ latest release. The table lists the changes.
                                            from release 1.2
    15.2    Area and power recovery         top only, laid out again from RTL in release
                                            1.2
+   15.3    Spare cells                     both levels, laid out again from RTL in release
+                                           1.3; no change of function
    ======  ==============================  ================================================
 
 15.1 Errored-block counting of B1
@@ -1257,3 +1262,194 @@ against both releases (Run record: area and power recovery of the top).
 The power of the top's own cells is ``power_mw`` less ``macro_power_mw``,
 with the SRAMs and partitions taken as in release 1.1. The testbench, the
 interface and the partition are unchanged.
+
+15.3 Spare cells
+----------------
+
+Up to release 1.2 neither level holds a spare cell, so any change of
+function means a new layout from RTL and a full mask set. From release 1.3
+both levels carry islands of unused gates and scan flops beside the logic
+that a later change is most likely to touch. Such a change is then made by
+reconnecting spares in metal and via layers, and the cells, their places
+and the fill stay as they are. The function does not change: the RTL, the
+testbench and the interface are those of release 1.2.
+
+15.3.1 Islands
+~~~~~~~~~~~~~~
+
+The logic most likely to change is the logic that carries configuration,
+status and frame decisions, as the one change so far did (section 15.1
+touched the register file, the configuration handshake and the B1
+counter). Data storage and the per-lane data path are regular and wide: a
+change there touches all 16 lanes or a whole memory and is not a metal
+fix. Each island serves the registers of the units below, found by their
+instance names, and takes the clock of those registers.
+
+.. table:: Spare islands of the top
+
+   ===============  ==============================  ============  =====================================
+   Island           Registers served                Clock         Reason
+   ===============  ==============================  ============  =====================================
+   ``host``         ``u_host_if.u_regfile``,        ``hclk``      register fields and decode, changed
+                    ``u_host_if.u_ahb_slave``                     in section 15.1
+   ``cfg_hclk``     ``u_host_if.u_cfg_hclk``,       ``hclk``      holding registers of the handshake,
+                    ``u_host_if.u_sts_hclk``                      changed in section 15.1
+   ``cfg_core``     ``u_host_if.u_cfg_core``,       ``core_clk``  capture side of the handshake and
+                    ``u_host_if.u_sts_core``                      the status snapshot
+   ``defect``       ``u_defect``, ``u_lof``         ``core_clk``  LOS, OOF, LOF and clock-loss
+                                                                  registers and the LOF timer
+   ``b1``           ``u_b1``                        ``core_clk``  B1 comparison and count, changed in
+                                                                  section 15.1
+   ``frame_pos``    ``u_frame_pos``                 ``core_clk``  frame position and its J0,
+                                                                  scrambler and B1 marks
+   ``output``       ``u_serializer``,               ``core_clk``  serializer merge, descrambler and
+                    ``u_descrambler``                             the ``pp_`` output registers
+   ``deskew``       ``u_dsk_ctrl``,                 ``core_clk``  deskew control, alarm and read
+                    ``u_dsk_reader``                              position
+   ===============  ==============================  ============  =====================================
+
+.. table:: Spare islands of the partition
+
+   ================  =================================  ================  ===============================
+   Island            Registers served                   Clock             Reason
+   ================  =================================  ================  ===============================
+   ``aligner_k``     ``u_lane_side_k.u_aligner``        ``lane_clk_k``    bit-aligner control and offset
+   ``framer_k``      ``u_lane_side_k.u_framer``,        ``lane_clk_k``    framer state, row length and
+                     ``u_lane_side_k.u_cfg_receive``                      configuration copy
+   ``eb_write_k``    pointers and pointer               ``lane_clk_k``    write pointer and flush on the
+                     synchronizer of                                      lane side
+                     ``u_lane_side_k.u_eb_write``,
+                     ``u_lane_side_k.u_sync_*``
+   ``eb_read_k``     ``u_lane_core_k``                  ``core_clk``      read pointer, fill, flush,
+                                                                          clock loss and status on the
+                                                                          core side
+   ================  =================================  ================  ===============================
+
+Each partition island is laid out once for each lane (``k`` is 0 and 1),
+so the partition holds eight islands. The elastic buffer's entries and the
+deskew writers and column slices of the top get no island of their own,
+because a change there would touch every lane.
+
+15.3.2 Spare set of an island
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every island of a level holds the same 24 cells, chosen from what that
+level's synthesized netlist is made of (``scripts/spares/plan_spares.py``,
+which writes each level's spare plan from its netlist):
+
+* 4 scan flops ``SDFHx1_ASAP7_75t_R``, the flop that the flow uses in every
+  clock domain of both levels. The change of section 15.1 took three flops,
+  one in each stage of its path, and 17 gates.
+* 5 inverters ``INVx1_ASAP7_75t_R``. The inverter is the most common cell of
+  both netlists, and the scan flop has only ``QN``, so a used spare flop
+  usually needs one.
+* 2 ``NAND2x1`` and 2 ``NOR2x1``, from which any function can be built.
+* 1 ``XOR2x2``, for parity, scrambler and Gray code logic.
+* One each of the level's eight most common other functions, at the drive
+  strength that synthesis used most: at the top ``AO32x1``, ``AND2x2``,
+  ``OA22x2``, ``AND4x1``, ``OA331x1``, ``OR3x1``, ``AO33x2`` and
+  ``AO21x1``, and in the partition ``AO32x1``, ``OA332x1``, ``AND2x2``,
+  ``AND5x1``, ``AND4x1``, ``AND3x1``, ``OR2x2`` and ``OA211x2``.
+* 2 tie cells ``TIELOx1_ASAP7_75t_R``, each holding about half of the
+  island's 60 or so inputs low. Every spare input, the flops' ``D``, ``SI``
+  and ``SE`` among them, is tied low, and every spare output is left open.
+
+All spares are RVT, so the SLVT share can only fall. An island takes about
+3.2 um\ :sup:`2` of cells.
+
+15.3.3 Total
+~~~~~~~~~~~~
+
+Each level holds 8 islands of 24 cells, 192 cells, which is 1.6% of
+release 1.2's placed cells at the top (11,779) and in the partition
+(11,898). The share is below 2% because the islands leave out the per-lane
+logic, which a metal change would not touch. At the top, 2,024 of the 2,788
+registers are in the deskew writers and column slices, and in the
+partition 2,176 of 2,882 are the elastic buffer's entries. Against the
+rest of each level the spares come to about 3%. The cell area is about
+26 um\ :sup:`2` at the top, inside the 57 um\ :sup:`2` between release 1.2
+and the recovery goal of section 15.2, and 25 um\ :sup:`2` in the
+partition, 0.8% of its core.
+
+Spares serve a later change and not the function. They are added after
+synthesis, so the synthesized sizes of section 1.1 never count them, and
+every project report that counts placed cells gives them apart. The
+sign-off's placed-cell and cell-area figures, and the recovery goals of
+section 15.2, count them.
+
+15.3.4 Placement and distance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare is only useful close to the logic that it joins. At SS, an x1
+spare with a 20 ps input slew driving one 0.6 fF pin through M2 (46 ohm
+and 0.185 fF per um, the platform's wire figures) is 12.2 to 12.5 ps
+slower for every 10 um and 25.6 to 25.8 ps slower at 20 um (INVx1, AND5x1
+and OA331x1). The bound is 20 um, Manhattan, from the island's centre to
+the median point of the registers that it serves. The 26 ps that it may
+cost is about half of release 1.2's smaller worst setup slack (+48.7 ps,
+partition) and 3% of the core period. Lane-clock islands keep the same
+bound, though their period would allow more.
+
+The islands are created after global placement. Each is put as a compact
+block at the served register nearest the median point of its served
+registers, found by a query of their names, so it never lands inside a
+macro or a keep-out. Legal placement moves the spares to free sites with
+the rest of the cells, and from then on they are held in place.
+
+15.3.5 Clock and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Spare flops are clocked from the tree from the start. Their clock pins
+join their island's clock before the tree is built, so the tree builder
+balances them like any other sink, and the clock checks count them. A
+later change connects only ``D`` and ``QN``, and leaves the clock pin, its
+net and the tree as they are, so the insertion delay and skew after the
+change are those of the base. The other choice, a tied clock pin reached
+from a leaf in metal later, saves clock power now. It puts a new wire and
+pin on a leaf net at the time of the change, which moves that leaf's
+arrival and needs the skew to be checked again, and the nearest leaf may
+be far from the island. It was not taken.
+
+The cost is clock power. A scan flop at the core clock draws about 1.1 uW
+of internal power on its clock pin at TT, and a little more in the tree.
+The chip holds 24 spare flops on ``core_clk`` at the top, 64 in the
+partitions (8 copies of 8), 8 on ``hclk`` and 192 on the lane clocks at
+77.76 MHz. Together they are expected to add about 0.15 mW, inside the
+0.31 mW between release 1.2's ``power_mw`` and its goal. Skew is not
+expected to change, since every spare flop sits within 20 um of registers
+of its own clock.
+
+Spare flops are not in the scan chains, so the chains and their lengths
+stay as section 13 gives them. Their ``SE`` is tied low, so they load their
+tied ``D`` in every mode. A used spare flop stays out of the chains, which
+leaves untested the faults that only it observes, unless the change also
+splices it into the chain of its clock beside a nearby flop (``SI`` from
+that flop's ``QN``, its own ``QN`` to the next ``SI``, ``SE`` to
+``scan_en``). That is a metal change too, and it lengthens the chain by one.
+
+15.3.6 Connecting a spare
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares' pins are on M1, as in every cell of the kit. Tie nets are
+routed on M2 and M3 only, inside their island. A change frees an input by
+removing the tie net's wire and via to that pin, and routes its own net to
+the pin. Outputs are open and are reached by a new wire. Only metal and
+via layers change, and cells, places and fill stay as they are.
+
+15.3.7 Layout and checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are created by a step of the flow after the scan stitch, from
+the level's spare plan. A spare is named ``spare_<island>_<function>_<n>``
+and a tie net ``spare_<island>_lo<n>``, so a query of ``spare_*`` finds
+them all. Repair is kept away from the spare gates, the tie cells and the
+tie nets, so that it neither uses, resizes nor removes them. The spare
+flops are left free for the tree builder, which cannot clock a cell that
+repair may not touch. After legal placement every spare is held in place.
+
+The spare check (``make check-spares``) reads each level's final layout
+against its plan and the positions after legal placement. It fails where
+a planned spare is missing, moved, of another cell or size, connected to
+anything but its island's ties and clock, or farther from its logic than
+the bound, and it reports each island's place, cells, ties, distance and
+the free sites around it.
