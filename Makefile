@@ -58,6 +58,20 @@ endef
 # $(call script_stamp,LEVEL,SCRIPT)
 script_stamp = $(call stamp_rule,$(BUILD)/$(1)/stamps/$(2).sha,$(call layout_inputs,$(1),$(2)),$(layout_words))
 
+# Spare plan of a level: its islands, with the cells that its synthesized
+# netlist is mostly made of
+# $(call spare_plan_rule,LEVEL)
+define spare_plan_rule
+$(BUILD)/$(1)/spares.tsv: $(BUILD)/$(1)/synth.v flow/$(1)/spare_islands.tsv scripts/spares/plan_spares.py
+	python3 scripts/spares/plan_spares.py --netlist $$< --islands flow/$(1)/spare_islands.tsv \
+	  --bound $(SPARE_BOUND_UM) --out $$@
+
+$(BUILD)/$(1)/stamps/spares.sha: $(BUILD)/$(1)/spares.tsv
+endef
+
+# Distance from an island to the logic it serves (specification, section 15.3)
+SPARE_BOUND_UM := 20.0
+
 # Through placement, in this order:
 #   floorplan    die, rows, tracks, pins and regions
 #   scan_swap    scan flops in place of plain ones
@@ -65,7 +79,8 @@ script_stamp = $(call stamp_rule,$(BUILD)/$(1)/stamps/$(2).sha,$(call layout_inp
 #   pdn          rails and straps
 #   global_place placement inside the regions, then free
 #   scan_stitch  chains by placement, one clock each
-#   detail_place port buffers, repair, legal placement
+#   spares       spare islands beside the logic they serve
+#   detail_place port buffers, repair, legal placement; spares held
 # $(call placement_rules,LEVEL)
 define placement_rules
 $(call layout_step,$(1),floorplan,synth.v,floorplan.odb)
@@ -74,7 +89,9 @@ $(call layout_step,$(1),tapcell,scan_swap.odb,taps.odb)
 $(call layout_step,$(1),pdn,taps.odb,grid.odb)
 $(call layout_step,$(1),global_place,grid.odb,global_place.odb)
 $(call layout_step,$(1),scan_stitch,global_place.odb,scan_stitch.odb)
-$(call layout_step,$(1),detail_place,scan_stitch.odb,placed.odb)
+$(call layout_step,$(1),spares,scan_stitch.odb,spares.odb,$(BUILD)/$(1)/spares.tsv $(LAYOUT_HOOKS))
+$(call spare_plan_rule,$(1))
+$(call layout_step,$(1),detail_place,spares.odb,placed.odb)
 
 # DEF and netlist of a saved step
 $(BUILD)/$(1)/%.def $(BUILD)/$(1)/%.v: $(BUILD)/$(1)/%.odb $(BUILD)/$(1)/stamps/export.sha
@@ -204,3 +221,4 @@ include scripts/timing/timing.mk
 include scripts/handoff/handoff.mk
 include eco/eco.mk
 include scripts/unit/b1_unit.mk
+include scripts/spares/spares.mk

@@ -32,7 +32,7 @@ $(eval $(call equivalence_rules,$(L),$(BUILD)/$(L)/scan_stitch.v,$($(L)_CLOCKS))
 # ----------------------------------------------------------------------------
 
 .PHONY: $(addprefix $(L)-,synth floorplan scan-swap taps pdn global-place \
-  scan-stitch detail-place def timing image check cts global-route \
+  scan-stitch spares detail-place def timing image check cts global-route \
   detail-route finish gds routed-timing abstract final equiv report ci)
 
 $(L)-synth:         $(BUILD)/$(L)/synth.v
@@ -42,6 +42,7 @@ $(L)-taps:          $(BUILD)/$(L)/taps.odb
 $(L)-pdn:           $(BUILD)/$(L)/grid.odb
 $(L)-global-place:  $(BUILD)/$(L)/global_place.odb
 $(L)-scan-stitch:   $(BUILD)/$(L)/scan_stitch.odb
+$(L)-spares:        $(BUILD)/$(L)/spares.odb
 $(L)-detail-place:  $(BUILD)/$(L)/placed.odb
 $(L)-def:           $(BUILD)/$(L)/placed.def
 $(L)-timing:        $(BUILD)/$(L)/reports/timing_ss.rpt $(BUILD)/$(L)/reports/timing_ff.rpt

@@ -61,7 +61,8 @@ endef
 #   pdn           rails, M5 to M7 straps, partition and SRAM connections
 #   global_place  timing-driven global placement
 #   scan_stitch   the top's own chains by placement
-#   detail_place  repair, legal placement
+#   spares        spare islands beside the logic they serve
+#   detail_place  repair, legal placement; spares held
 $(eval $(call top_step,flow/$(T)/floorplan.tcl,synth.v,floorplan.odb))
 $(eval $(call top_step,flow/$(T)/pins.tcl,floorplan.odb,pins.odb))
 $(eval $(call top_step,flow/scripts/scan_swap.tcl,pins.odb,scan_swap.odb))
@@ -69,7 +70,9 @@ $(eval $(call top_step,flow/scripts/tapcell.tcl,scan_swap.odb,taps.odb))
 $(eval $(call top_step,flow/$(T)/pdn.tcl,taps.odb,grid.odb))
 $(eval $(call top_step,flow/scripts/global_place.tcl,grid.odb,global_place.odb))
 $(eval $(call top_step,flow/scripts/scan_stitch.tcl,global_place.odb,scan_stitch.odb))
-$(eval $(call top_step,flow/$(T)/detail_place.tcl,scan_stitch.odb,placed.odb))
+$(eval $(call top_step,flow/scripts/spares.tcl,scan_stitch.odb,spares.odb,$(BUILD)/$(T)/spares.tsv))
+$(eval $(call spare_plan_rule,$(T)))
+$(eval $(call top_step,flow/$(T)/detail_place.tcl,spares.odb,placed.odb))
 
 # After placement, in this order:
 #   cts           core tree with the SRAMs on its register tree, AHB tree,
@@ -176,7 +179,7 @@ $(eval $(call top_reports,$(T)))
 # ----------------------------------------------------------------------------
 
 .PHONY: $(addprefix $(T)-,synth floorplan pins scan-swap taps pdn global-place \
-  scan-stitch detail-place def timing image check early report cts global-route \
+  scan-stitch spares detail-place def timing image check early report cts global-route \
   detail-route finish gds routed-timing routed-check inserted final)
 
 $(T)-synth:         $(BUILD)/$(T)/synth.v
@@ -187,6 +190,7 @@ $(T)-taps:          $(BUILD)/$(T)/taps.odb
 $(T)-pdn:           $(BUILD)/$(T)/grid.odb
 $(T)-global-place:  $(BUILD)/$(T)/global_place.odb
 $(T)-scan-stitch:   $(BUILD)/$(T)/scan_stitch.odb
+$(T)-spares:        $(BUILD)/$(T)/spares.odb
 $(T)-detail-place:  $(BUILD)/$(T)/placed.odb
 $(T)-def:           $(BUILD)/$(T)/placed.def
 $(T)-timing:        $(BUILD)/$(T)/reports/timing_ss.rpt $(BUILD)/$(T)/reports/timing_ff.rpt
