@@ -238,7 +238,7 @@ def check_utilization(design, macros, settings, netlist, report):
     height = site_height(design)
     core_area = sum(row[2] * row[4] * height for row in rows)
     synthesized = netlist_instances(netlist) if netlist else None
-    area_before, area_all = 0.0, 0.0
+    area_before, area_all, area_spares = 0.0, 0.0, 0.0
     for name, component in design['components'].items():
         macro = macros.get(component['master'])
         if macro is None:
@@ -246,6 +246,8 @@ def check_utilization(design, macros, settings, netlist, report):
         width, tall = macro['size']
         area = width * tall
         area_all += area
+        if name.startswith('spare_'):
+            area_spares += area
         if synthesized is None or name in synthesized or 'WELLTAP' in macro['class']:
             area_before += area
     target = float(settings['target_utilization'])
@@ -254,7 +256,7 @@ def check_utilization(design, macros, settings, netlist, report):
     after = 100.0 * area_all / core_area
     report.line('utilization', abs(before - target) <= band,
                 f'{before:.1f}% of {core_area:.0f} um2 before repair, {after:.1f}% with repair '
-                f'(target {target:.0f} +/- {band:.0f})')
+                f'and {area_spares:.1f} um2 of spares (target {target:.0f} +/- {band:.0f})')
 
 
 def check_keepouts(design, macros, report):
@@ -410,8 +412,11 @@ def check_chains(design, macros, settings, report):
     scan_in = settings['scan_in_port']
     scan_out = settings['scan_out_port']
     enable = settings['scan_enable_port']
+    # Spare flops stay off the chains with SE tied, as the spare check holds
     scan_cells = {name for name, component in design['components'].items()
-                  if component['master'].startswith('SDFH')}
+                  if component['master'].startswith('SDFH') and not name.startswith('spare_')}
+    spare_flops = sum(1 for name, component in design['components'].items()
+                      if component['master'].startswith('SDFH') and name.startswith('spare_'))
     stitched = set()
     for index, clock in zip(chain_spec[0::2], chain_spec[1::2]):
         start = f'{scan_in}[{index}]'
@@ -449,7 +454,8 @@ def check_chains(design, macros, settings, report):
     loose = scan_cells - stitched
     report.line('scan flops', not loose and scan_cells <= enable_loads and scan_cells,
                 f'{len(scan_cells)} scan flops, {len(loose)} on no chain, '
-                f'{len(scan_cells - enable_loads)} without {enable} on SE')
+                f'{len(scan_cells - enable_loads)} without {enable} on SE; '
+                f'{spare_flops} spare flops apart')
 
 
 # ----------------------------------------------------------------------------

@@ -15,6 +15,7 @@ set classes {
   "slew and load"    {^(load_slew|max_length|max_cap|fanout)\d}
   "timing repair"    {^(rebuffer|split|remap|gate_clone|clone|sizeup)\d}
   "scan"             {^scan_}
+  spares             {^spare_}
 }
 set physical {^(FILLER|TAP|PHY_EDGE|DECAP|TAPCELL)}
 

@@ -88,16 +88,18 @@ def is_flop(cell):
 def left_out(netlist, chains, prefix=''):
     """Flops of a netlist that sit on no chain, by kind."""
     on_chain = {instance for members in chains.values() for instance in members}
-    loose = {'synchronizer first stage': [], 'reset synchronizer': [], 'other': []}
+    loose = {'synchronizer first stage': [], 'reset synchronizer': [], 'spare': [], 'other': []}
     scan_flops = 0
     for cell, name, pins in instances(netlist):
         if not is_flop(cell):
             continue
-        if cell.startswith('SDF'):
+        if cell.startswith('SDF') and not name.startswith('spare_'):
             scan_flops += 1
         if name in on_chain:
             continue
-        if cell.startswith('DFFASRHQN'):
+        if name.startswith('spare_'):
+            kind = 'spare'
+        elif cell.startswith('DFFASRHQN'):
             kind = 'reset synchronizer'
         elif re.search(r'\.meta(\[[0-9]+\])?(\$|$)', name):
             kind = 'synchronizer first stage'
@@ -123,6 +125,9 @@ def scan_enable_faults(netlist, port='scan_en'):
     faults = []
     checked = 0
     for cell, name, pins in cells:
+        # Spare flops hold SE on a tie, which the spare check verifies
+        if name.startswith('spare_'):
+            continue
         pin = 'SE' if re.match(r'^(SDF|ICG)', cell) else 'scan_en' if 'scan_en' in pins else None
         if not pin:
             continue
