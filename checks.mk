@@ -104,7 +104,7 @@ test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pa
 	grep -q "cannot read 'drop not computed'" $(CHECKS)/ir/top_garbled.rpt
 	grep -q "VSS    measured at one level only" $(CHECKS)/ir/top_one_rail.rpt
 	@echo "IR sum check fails on a sum over 3%, an unreadable drop and a missing rail, as it must"
-	$(MAKE) --no-print-directory eco-start-faults b1-unit b1-unit-faults
+	$(MAKE) --no-print-directory eco-start-faults b1-unit b1-unit-faults check-spares-faults
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed top and both routed levels
@@ -112,7 +112,8 @@ test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pa
 
 .PHONY: pictures
 pictures: doc/images/bfrm_top_placed.png doc/images/bfrm_top_final.png \
-  doc/images/bfrm_lane_pair_final.png
+  doc/images/bfrm_lane_pair_final.png doc/images/bfrm_top_spares.png \
+  doc/images/bfrm_lane_pair_spares.png
 
 doc/images/bfrm_top_placed.png: $(BUILD)/bfrm_top/placed.png
 	@mkdir -p $(@D)
@@ -139,7 +140,7 @@ TOP_SIGNOFF_INPUTS := $(if $(TOP_ECO),eco top-result-reports eco-synth)
 # the release's top built as its frozen start.
 # Then the project's own checks of what the command does not measure: the
 # netlist checks, flat timing, Gray buses and clock trees, and the static
-# drop of both levels added per rail, and each of those checks seen failing
+# drop of both levels added per rail, the spares, and each of those checks seen failing
 # on a broken input. Every step runs; any failure fails.
 # SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
 .PHONY: signoff check-ir
@@ -152,7 +153,8 @@ signoff: final $(TOP_SIGNOFF_INPUTS)
 	$(MAKE) check-netlist || status=1; \
 	$(MAKE) check-timing || status=1; \
 	$(MAKE) check-ir || status=1; \
-	$(MAKE) check-netlist-faults check-timing-faults || status=1; \
+	$(MAKE) check-spares || status=1; \
+	$(MAKE) check-netlist-faults check-timing-faults check-spares-faults || status=1; \
 	$(MAKE) eco-start-faults b1-unit b1-unit-faults || status=1; \
 	exit $$status
 
