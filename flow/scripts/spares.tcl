@@ -173,9 +173,11 @@ global_connect
 # repair may not touch
 set held_cells [get_cells -quiet -filter "ref_name !~ SDFH*" spare_*]
 set tie_nets   [get_nets -quiet spare_*_lo*]
-set_dont_touch $held_cells
-set_dont_touch $tie_nets
-route_on_layers $tie_nets $spare_tie_layers
+if {$created > 0} {
+  set_dont_touch $held_cells
+  set_dont_touch $tie_nets
+  route_on_layers $tie_nets $spare_tie_layers
+}
 
 puts "spare cells: $created in [dict size $islands] islands,\
   [llength $held_cells] held from repair, [llength $tie_nets] tie nets"
