@@ -41,7 +41,12 @@ puts "long nets on $long_net_layers: [llength $long_nets]"
 
 buffer_ports -buffer_cell $port_buffer
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+
+# Setup is repaired here by sizes and swaps alone. Under ideal clocks these
+# meet every path, and a buffering pass once added a thousand buffers for a
+# few picoseconds of estimated slack; the tree and global routing repair
+# still buffer where a path needs it.
+repair_timing -setup -setup_margin $setup_margin -sequence "size,swap,vt_swap"
 
 # ----------------------------------------------------------------------------
 # Legal placement

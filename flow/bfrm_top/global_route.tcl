@@ -47,7 +47,11 @@ foreach flop $flops {
 }
 puts "scan flops back to x1: $recovered of [llength $flops]"
 
+# Hold repair may use the kit's hold cells, which give several times a
+# buffer's delay for their area; every other repair keeps them barred
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt

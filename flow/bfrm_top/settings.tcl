@@ -219,6 +219,9 @@ set partition_clock_buffers_max 4
 set sram_clock_offset       45.0
 set sram_clock_window       85.0
 
+# Delay cells that only hold repair may use
+set hold_cells              {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Scan flops that repair sized to x2 go back to x1 on the global routes
 # where every path through them keeps this much setup slack
 set flop_recover_margin     20.0
