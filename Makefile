@@ -59,13 +59,15 @@ endef
 script_stamp = $(call stamp_rule,$(BUILD)/$(1)/stamps/$(2).sha,$(call layout_inputs,$(1),$(2)),$(layout_words))
 
 # Spare plan of a level: its islands, with the cells that its synthesized
-# netlist is mostly made of
+# netlist is mostly made of, and the clocks whose spare flops hang on the
+# tree ($(LEVEL)_SPARE_TREE_CLOCKS); the others have their clock pins tied
 # $(call spare_plan_rule,LEVEL)
 define spare_plan_rule
-$(BUILD)/$(1)/spares.tsv: $(BUILD)/$(1)/synth.v flow/$(1)/spare_islands.tsv scripts/spares/plan_spares.py
+$(BUILD)/$(1)/spares.tsv: $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/stamps/spare_plan.sha
 	python3 scripts/spares/plan_spares.py --netlist $$< --islands flow/$(1)/spare_islands.tsv \
-	  --bound $(SPARE_BOUND_UM) --out $$@
+	  --bound $(SPARE_BOUND_UM) --clocked-by-tree "$($(1)_SPARE_TREE_CLOCKS)" --out $$@
 
+$(call stamp_rule,$(BUILD)/$(1)/stamps/spare_plan.sha,flow/$(1)/spare_islands.tsv scripts/spares/plan_spares.py,$(SPARE_BOUND_UM) $($(1)_SPARE_TREE_CLOCKS))
 $(BUILD)/$(1)/stamps/spares.sha: $(BUILD)/$(1)/spares.tsv
 endef
 

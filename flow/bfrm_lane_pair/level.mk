@@ -21,6 +21,10 @@ $(L)_VIEW_SDC   := constraints/views/$(L).sdc
 $(L)_SDC_FILES  := $(sort $(wildcard constraints/*/$(L)*.sdc))
 $(L)_CLOCKS     := core_clk lane_clk_0 lane_clk_1
 
+# Spare flops on the lane clocks hang on the tree, which costs little at
+# 77.76 MHz; those on core_clk have their clock tied
+$(L)_SPARE_TREE_CLOCKS := lane_clk_0 lane_clk_1
+
 $(eval $(call synth_rules,$(L)))
 $(eval $(call placement_rules,$(L)))
 $(eval $(call routing_rules,$(L)))

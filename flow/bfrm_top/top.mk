@@ -17,6 +17,9 @@ $(T)_FLOW_SDC   := constraints/flow/$(T).sdc
 $(T)_SDC_FILES  := $(sort $(wildcard constraints/*/$(T)*.sdc))
 $(T)_CLOCKS     := core_clk hclk
 
+# Spare flops of the top have their clock pins tied
+$(T)_SPARE_TREE_CLOCKS :=
+
 # The partition's abstract, which the top is built on. Make builds the
 # views only where they are missing; their content enters every stamp of
 # the top, so a new abstract (make bfrm_lane_pair-abstract) reruns the top,

@@ -16,8 +16,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # Written by the build from the synthesized netlist
 set spare_plan $build_dir/spares.tsv
 set islands {}
+set tree_clocks ""
 set plan [open $spare_plan]
 while {[gets $plan line] >= 0} {
+  if {[regexp {^# clocked_by_tree (.*)$} $line -> clocks]} {
+    set tree_clocks [lsearch -all -inline -not -exact $clocks -]
+  }
   if {[string match "#*" $line] || [string trim $line] eq ""} {
     continue
   }
@@ -137,12 +141,14 @@ dict for {island plan} $islands {
     error "island $island has no tie cell"
   }
 
-  # Every input on a tie, in turn; flop clocks on the island's clock
+  # Every input on a tie, in turn. Flop clocks join the island's clock
+  # where it is listed for the tree, and are tied like any input elsewhere.
   set clock_bterm [$block findBTerm [dict get $plan clock]]
   if {$clock_bterm eq "NULL" || [$clock_bterm getNet] eq "NULL"} {
     error "island $island: no clock [dict get $plan clock]"
   }
   set clock_net [$clock_bterm getNet]
+  set on_tree [expr {[dict get $plan clock] in $tree_clocks}]
   set next 0
   foreach inst $spares {
     foreach iterm [$inst getITerms] {
@@ -153,7 +159,7 @@ dict for {island plan} $islands {
       if {$pin in $outputs} {
         continue
       }
-      if {$pin eq "CLK"} {
+      if {$pin eq "CLK" && $on_tree} {
         $iterm connect $clock_net
         continue
       }
