@@ -62,7 +62,7 @@ class Island:
 
 
 def read_plan(path):
-    islands, bound = {}, None
+    islands, bound, tree_clocks = {}, None, None
     with open_text(path) as source:
         for number, line in enumerate(source, 1):
             text = line.rstrip('\r\n')
@@ -76,6 +76,8 @@ def read_plan(path):
                         bound = float(words[1])
                     except (IndexError, ValueError):
                         raise InputError(f'{where}: cannot read the bound in {text!r}')
+                if words[:1] == ['clocked_by_tree']:
+                    tree_clocks = {word for word in words[1:] if word != '-'}
                 continue
             fields = [field.strip() for field in text.split('\t')]
             if len(fields) != 5 or not all(fields):
@@ -104,6 +106,10 @@ def read_plan(path):
                 island.instances[name] = (kind, master)
                 numbers[kind] += 1
         island.ties = numbers['TIELO']
+    if tree_clocks is None:
+        raise InputError(f'{path} has no "# clocked_by_tree" line')
+    for island in islands.values():
+        island.tree = island.clock in tree_clocks
     return islands, bound
 
 
@@ -423,7 +429,7 @@ def check_island(island, layout, sizes, placed, planned, failures):
             elif pin in OUTPUT_PINS:
                 if net is not None:
                     failures.add(island.name, instance, f'connected to function ({pin} on {net})')
-            elif pin == 'CLK':
+            elif pin == 'CLK' and island.tree:
                 port, fault = clock_source(layout, net) if net else (None, 'CLK on no net')
                 if port != island.clock:
                     failures.add(island.name, instance,
@@ -467,6 +473,20 @@ def measure_island(island, found, layout, sizes, registers, bound):
         result['distance'] = (abs(centre[0] - median[0]) + abs(centre[1] - median[1])) / layout.units
         result['within'] = sum(1 for x, y in served
                                if (abs(centre[0] - x) + abs(centre[1] - y)) / layout.units <= bound)
+
+    # A flop with a tied clock reaches a leaf of its clock in a later change:
+    # the farthest of them from a served register on that clock
+    result['leaf'] = None
+    if not island.tree and pattern:
+        clocked = [point for name, point in registers.items() if pattern.match(name)
+                   and clock_source(layout, layout.net_of.get((name, 'CLK')))[0] == island.clock]
+        reach = []
+        for instance, (master, status, x, y, orient) in found.items():
+            if island.instances[instance][0].startswith(CLOCKED_KINDS) and x is not None:
+                cx, cy = sizes.centre(master, x, y, orient)
+                reach.append(min((abs(cx - px) + abs(cy - py) for px, py in clocked),
+                                 default=float('inf')) / layout.units)
+        result['leaf'] = max(reach, default=None)
     return result
 
 
@@ -476,7 +496,7 @@ def measure_island(island, found, layout, sizes, registers, bound):
 
 def table(rows):
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
-    right = {2, 3, 5, 6, 7, 8, 9}
+    right = {2, 3, 5, 6, 7, 8, 9, 10}
     return [('  '.join(cell.rjust(widths[column]) if column in right else cell.ljust(widths[column])
                        for column, cell in enumerate(row))).rstrip() for row in rows]
 
@@ -484,7 +504,7 @@ def table(rows):
 def write_report(args, layout, islands, results, failures, bound, area):
     lines = [f'spare check of {layout.design}: DEF {args.def_path}, plan {args.plan}, positions {args.placed}']
     rows = [('island', 'clock', 'centre x', 'centre y', 'cells', 'ties', 'distance', 'bound', 'within',
-             'free sites')]
+             'leaf', 'free sites')]
     spares = ties = 0
     for island in islands.values():
         found, result = results[island.name]
@@ -499,6 +519,8 @@ def write_report(args, layout, islands, results, failures, bound, area):
                      f'{result["distance"]:.2f}' if result['distance'] is not None else '-',
                      f'{bound:.2f}',
                      f'{result["within"]}/{result["registers"]}',
+                     'tree' if island.tree else
+                     (f'{result["leaf"]:.2f}' if result['leaf'] is not None else '-'),
                      str(result['free']) if result['free'] is not None else '-'))
         spares += len(found)
         ties += kinds['TIELO']
@@ -520,7 +542,8 @@ def write_list(path, def_path, layout, islands, results):
         found, _ = results[island.name]
         for instance, (master, status, x, y, orient) in found.items():
             kind = island.instances[instance][0]
-            clock = island.clock if kind.startswith(CLOCKED_KINDS) else '-'
+            clock = ((island.clock if island.tree else f'tied:{island.clock}')
+                     if kind.startswith(CLOCKED_KINDS) else '-')
             position = ((f'{x / layout.units:.3f}', f'{y / layout.units:.3f}', orient) if x is not None
                         else ('-', '-', '-'))
             lines.append('\t'.join((instance, island.name, kind, master) + position + (clock,)))
@@ -561,6 +584,9 @@ def run(args):
         elif result['centre'] is not None and 2 * result['within'] < result['registers']:
             failures.add(island.name, '-', f'serves too few within the bound ({result["within"]} of '
                                             f'{result["registers"]} registers within {bound:.2f} um)')
+        if result['leaf'] is not None and result['leaf'] > bound:
+            failures.add(island.name, '-', f'no leaf within the bound (a spare flop {result["leaf"]:.2f} um '
+                                            f'from the nearest served register on {island.clock})')
         results[island.name] = (found, result)
 
     for name in sorted(layout.components):
