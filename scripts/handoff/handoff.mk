@@ -57,7 +57,8 @@ HANDOFF_INPUTS := \
   $(BUILD)/bfrm_lane_pair/abstract/bfrm_lane_pair.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/bfrm_lane_pair/abstract/bfrm_lane_pair_$(corner).lib) \
   $(HANDOFF_VIEWS)/bfrm_top.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/bfrm_top_$(corner).lib)
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/bfrm_top_$(corner).lib) \
+  $(foreach level,bfrm_top bfrm_lane_pair,$(BUILD)/$(level)/spares_list.tsv $(BUILD)/$(level)/reports/spares.rpt)
 
 # The abstract and the merged GDS are checked before anything is copied.
 # Both reports are remade on every run, because the folder they share

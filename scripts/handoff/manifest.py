@@ -68,6 +68,16 @@ def views(build, top, top_constraints, eco):
     ]
     rows += [(f"{PARTITION}/{PARTITION}_{corner}.lib", part / "abstract" / f"{PARTITION}_{corner}.lib",
               f"{PARTITION}-abstract", "flow/scripts/abstract.tcl") for corner in CORNERS]
+    rows += [
+        (f"{TOP}/{TOP}_spares.tsv", build / TOP / "spares_list.tsv", "check-spares",
+         "scripts/spares/check_spares.py"),
+        (f"{PARTITION}/{PARTITION}_spares.tsv", part / "spares_list.tsv", "check-spares",
+         "scripts/spares/check_spares.py"),
+        (f"reports/{TOP}_spares.rpt", build / TOP / "reports" / "spares.rpt", "check-spares",
+         "scripts/spares/check_spares.py"),
+        (f"reports/{PARTITION}_spares.rpt", part / "reports" / "spares.rpt", "check-spares",
+         "scripts/spares/check_spares.py"),
+    ]
     for name, source in sdc_files(top_constraints):
         if source.is_relative_to(DESIGN_HOME / "constraints"):
             rows.append((name, source, "committed", "project source"))
@@ -143,6 +153,12 @@ def main():
         "# GDS\tbfrm_top/bfrm_top.gds holds the eight partitions merged, as read back by scripts/handoff/check_gds.py:",
     ]
     lines += [f"#\t{line}" for line in gds_lines]
+    for level in (TOP, PARTITION):
+        spares = [line.split("\t") for line in (args.out / level / f"{level}_spares.tsv").read_text().splitlines()
+                  if line and not line.startswith("#")]
+        islands = sorted({row[1] for row in spares})
+        lines.append(f"# spares\t{level}: {len(spares)} spare cells in {len(islands)} islands, named spare_*, "
+                     f"listed with their places in {level}/{level}_spares.tsv; keep them for metal-only changes")
     lines += [
         "# SPEF\tASAP7 has one extraction rule set, so each level has one SPEF, which serves every corner",
         f"# SDC\tcopied from {sdc_origin} with the files they source; they also source {SDC_HELPER}, "
