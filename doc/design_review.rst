@@ -10,9 +10,13 @@ The architecture was reviewed against the requirements by working concrete
 cases through it, and each finding below was shown by a failing case. SR-1
 to SR-4 come from a second review of the changed architecture, TB-1 and
 TB-2 were found by the top-level testbench, R-1 to R-4 by a reading of
-the signed-off design, R-5 to R-8 in the ECO of release 1.1, and CR-1 to
+the signed-off design, R-5 to R-8 in the ECO of release 1.1, CR-1 to
 CR-7 in the review of the changed clock plan of release 1.2, whose cases
-were worked through the new plan and its layout runs. The table gives each
+were worked through the new plan and its layout runs, and SP-1 to SP-10 in
+the review of the spare cell plan of release 1.3 (Bathindar-FRM
+specification, section 15.3). SP-1 to SP-6 were worked through the plan
+against release 1.2's layouts before the first spare was placed, and
+SP-7 to SP-10 came from the first layout runs with spares. The table gives each
 finding with its severity, its fix and the test or run that covers it.
 
 .. table:: Design review findings
@@ -173,4 +177,59 @@ finding with its severity, its fix and the test or run that covers it.
           paths from ``scan_in[16]`` and ``scan_in[17]``             the opposite case (R-1).
           into the partitions had 1.5 ps more setup on
           the views than flat.
+   SP-1   The plan's defect, B1 and deskew islands sat at  high      Islands serve register clusters: lof, b1_count,  ``make check-spares`` (share within the bound
+          the median of units whose registers lie in two             b1_parity, dsk_alarm and deskew in place of      for each island), ``make check-spares-faults``
+          or three places. Only 12 of the 75 defect                  defect, b1 and deskew. The spare check fails an  (the bound cut to 4 um)
+          registers, 43 of 94 of B1 and 47 of 75 of the              island that has fewer than half of its served
+          deskew control lay within 20 um, and a change              registers within the bound.
+          to the LOF counter, B1 saturation or the deskew
+          alarm would have run 50 to 95 um out and back
+          (release 1.2's layout).
+   SP-2   The bound was derived from one wire, where a     high      The bound is derived from the round trip, a      the Bathindar-FRM specification, section
+          spare put into a net adds two and sees the                 tenth of the core period, and section 15.3.4     15.3.4; no trial change was laid out (open)
+          slower slew of the first. An INVx1 put in this             gives the slack of served paths that it leaves
+          way adds 82 ps at 20 um at SS, more than either            (79.4 to 315.9 ps). Each island holds a BUFx2
+          level's worst setup slack.                                 for a longer net.
+   SP-3   A metal-only change cannot add a cell, since     high      Every island holds a BUFx2 and an HB1xp67.       the spare check (cells by kind); the ECO flow
+          fill covers every free site, yet the change of             Section 15.3.6 requires a later change to keep   is open in the README
+          section 15.1 needed 9 repair buffers, and the              the base layers (sign-off's ``[frozen]`` with
+          spare set had no buffer or hold cell. The ECO              ``base_layers``). A spare-mapping ECO flow and
+          scripts place new cells, and the partition has             a partition ECO are left open.
+          no ECO path.
+   SP-4   A used spare keeps its ``spare_`` name, so a     medium    A change renames each used spare to the name     open until the first change
+          new register file bit taken from spares would              that its register or gate has in the changed
+          escape the crossing constraints and the sign-              RTL (section 15.3.6).
+          off crossing and equivalence checks, which
+          match registers by name.
+   SP-5   The plan took a spare flop on ``core_clk`` at    medium    Section 15.3.5 gives the measured figures. The   top sign-off, power and goals; spare power in
+          1.1 uW. Release 1.2's power run gives 1.52 uW              top's sign-off counts its own 40 spare flops.    the run record
+          and 0.67 uW of tree for each sink, about 0.23
+          mW for the chip.
+   SP-6   Section 13 did not name the spare flops among    low       Section 13 names the spare flops, section        ``make check-netlist`` and the placement
+          those off the chains, the chains shift through             15.3.5 the inversion, the island tables hold     check, which count spare flops apart from the
+          QN so a spliced spare inverts every later bit,             the exact name patterns, and a change routes     chains
+          the partition's ``eb_write`` row read as a                 the whole tie net again.
+          query found the buffer's entries, and cutting
+          one branch of a tie net can float the pins
+          behind it.
+   SP-7   The first spare step connected only pins of      high      The step connects clock pins to the island's     sign-off structure; the spare check's clock
+          signal type, so the spare flops' clock pins                clock.                                           test
+          stayed open. Sign-off's structure check failed
+          on 32 undriven clock pins in the partition.
+   SP-8   With the new partition's views the top's         high      Setup repair at placement sizes and swaps cells  top sign-off goals
+          placement repair added 1,027 buffers for 9 ps              and adds no buffers, and hold repair on the
+          of estimated slack under ideal clocks, and the             global routes may use the kit's hold cells
+          top came to 13,470 cells and 2,038.5 um2 of                (HB1xp67 to HB4xp67), which give several times
+          cells, over both recovery goals. Without those             a buffer's delay for their area. The top then
+          buffers it still came to 1,974.9 um2, 25 um2 of            came to 12,142 cells and 1,944.8 um2.
+          it in more and larger hold cells.
+   SP-9   A committed spare plan went stale when the new   low       The build writes each level's plan from its      the spare check reads the plan of the build
+          partition's views changed the top's synthesis              synthesized netlist before the spare step.
+          (8,207 to 8,222 cells), so the top's own
+          functions were read from an older netlist.
+   SP-10  With every spare flop on the tree the top's      high      Spare flops on ``core_clk`` and ``hclk`` have    top sign-off power and goals; the spare
+          ``power_mw`` came to 93.296 mW against the goal            their clock pin tied, and a later change         check's leaf reach for each island
+          of 93.070 mW. The core tree had 23 more leaf               reaches a leaf within the bound (section
+          buffers than release 1.2's, and each partition             15.3.5). Spare flops on the lane clocks stay on
+          drew 0.036 mW more (1.064 mW).                             the tree.
    =====  ===============================================  ========  ===============================================  ==============================================

@@ -1020,8 +1020,9 @@ Every register is a scan flop (``SDFH*``, which has only a QN output),
 except the first stage of each synchronizer and both flops of each reset
 synchronizer. Those stay plain, so no chain starts or ends on a
 synchronizer's first stage. In each partition 34 synchronizer first stages
-and 16 reset-synchronizer flops stay out of the chains. Chains never cross
-a clock domain. The table gives the chains as stitched.
+and 16 reset-synchronizer flops stay out of the chains, and from release
+1.3 so do the spare flops of section 15.3, with ``SE`` tied low. Chains
+never cross a clock domain. The table gives the chains as stitched.
 
 .. table:: Scan chains
 
@@ -1282,8 +1283,11 @@ status and frame decisions, as the one change so far did (section 15.1
 touched the register file, the configuration handshake and the B1
 counter). Data storage and the per-lane data path are regular and wide: a
 change there touches all 16 lanes or a whole memory and is not a metal
-fix. Each island serves the registers of the units below, found by their
-instance names, and takes the clock of those registers.
+fix. Each island serves a cluster of registers of the units below, found
+by their instance names, and takes the clock of those registers. A unit
+whose registers lie in two places gets an island in each, so the B1
+counter and the deskew control have two islands each. The exact name
+patterns are in each level's island table (``flow/<level>/spare_islands.tsv``).
 
 .. table:: Spare islands of the top
 
@@ -1296,16 +1300,18 @@ instance names, and takes the clock of those registers.
                     ``u_host_if.u_sts_hclk``                      changed in section 15.1
    ``cfg_core``     ``u_host_if.u_cfg_core``,       ``core_clk``  capture side of the handshake and
                     ``u_host_if.u_sts_core``                      the status snapshot
-   ``defect``       ``u_defect``, ``u_lof``         ``core_clk``  LOS, OOF, LOF and clock-loss
-                                                                  registers and the LOF timer
-   ``b1``           ``u_b1``                        ``core_clk``  B1 comparison and count, changed in
-                                                                  section 15.1
+   ``lof``          ``u_lof``, ``dfct_line_oof``,   ``core_clk``  line OOF, the LOF timer and its
+                    ``cfg_lof_time``                              setting
+   ``b1_count``     B1 count and sum                ``core_clk``  B1 count, changed in section 15.1
+   ``b1_parity``    B1 parity, fold and             ``core_clk``  BIP-8 and the comparison
+                    difference
    ``frame_pos``    ``u_frame_pos``                 ``core_clk``  frame position and its J0,
                                                                   scrambler and B1 marks
    ``output``       ``u_serializer``,               ``core_clk``  serializer merge, descrambler and
                     ``u_descrambler``                             the ``pp_`` output registers
-   ``deskew``       ``u_dsk_ctrl``,                 ``core_clk``  deskew control, alarm and read
-                    ``u_dsk_reader``                              position
+   ``dsk_alarm``    deskew count, alarm and state   ``core_clk``  deskew acquisition and alarm
+   ``deskew``       deskew row length, frame end,   ``core_clk``  deskew settings and read position
+                    refill and ``u_dsk_reader``
    ===============  ==============================  ============  =====================================
 
 .. table:: Spare islands of the partition
@@ -1316,26 +1322,27 @@ instance names, and takes the clock of those registers.
    ``aligner_k``     ``u_lane_side_k.u_aligner``        ``lane_clk_k``    bit-aligner control and offset
    ``framer_k``      ``u_lane_side_k.u_framer``,        ``lane_clk_k``    framer state, row length and
                      ``u_lane_side_k.u_cfg_receive``                      configuration copy
-   ``eb_write_k``    pointers and pointer               ``lane_clk_k``    write pointer and flush on the
-                     synchronizer of                                      lane side
-                     ``u_lane_side_k.u_eb_write``,
-                     ``u_lane_side_k.u_sync_*``
+   ``eb_write_k``    write pointers and read pointer    ``lane_clk_k``    write pointer and flush on the
+                     synchronizer of the elastic                          lane side
+                     buffer, lane-side resets
    ``eb_read_k``     ``u_lane_core_k``                  ``core_clk``      read pointer, fill, flush,
                                                                           clock loss and status on the
                                                                           core side
    ================  =================================  ================  ===============================
 
 Each partition island is laid out once for each lane (``k`` is 0 and 1),
-so the partition holds eight islands. The elastic buffer's entries and the
-deskew writers and column slices of the top get no island of their own,
-because a change there would touch every lane.
+so the partition holds eight islands. The elastic buffer's entries, the
+deskew writers and column slices and the per-lane defect flags of the top
+get no island of their own, because a change there would touch every
+lane.
 
 15.3.2 Spare set of an island
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every island of a level holds the same 24 cells, chosen from what that
-level's synthesized netlist is made of (``scripts/spares/plan_spares.py``,
-which writes each level's spare plan from its netlist):
+Every island of a level holds the same 26 cells, chosen from what that
+level's synthesized netlist is made of. The build writes each level's
+spare plan from its netlist (``scripts/spares/plan_spares.py``), so the
+plan follows the netlist that is laid out:
 
 * 4 scan flops ``SDFHx1_ASAP7_75t_R``, the flop that the flow uses in every
   clock domain of both levels. The change of section 15.1 took three flops,
@@ -1347,29 +1354,31 @@ which writes each level's spare plan from its netlist):
 * 1 ``XOR2x2``, for parity, scrambler and Gray code logic.
 * One each of the level's eight most common other functions, at the drive
   strength that synthesis used most: at the top ``AO32x1``, ``AND2x2``,
-  ``OA22x2``, ``AND4x1``, ``OA331x1``, ``OR3x1``, ``AO33x2`` and
-  ``AO21x1``, and in the partition ``AO32x1``, ``OA332x1``, ``AND2x2``,
+  ``OA22x2``, ``OA331x1``, ``AND4x1``, ``AO33x2``, ``OA211x2`` and
+  ``AND3x1``, and in the partition ``AO32x1``, ``OA332x1``, ``AND2x2``,
   ``AND5x1``, ``AND4x1``, ``AND3x1``, ``OR2x2`` and ``OA211x2``.
+* A ``BUFx2`` and a hold cell ``HB1xp67``, for the repair that a change may
+  need on a long net or a short path.
 * 2 tie cells ``TIELOx1_ASAP7_75t_R``, each holding about half of the
   island's 60 or so inputs low. Every spare input, the flops' ``D``, ``SI``
   and ``SE`` among them, is tied low, and every spare output is left open.
 
 All spares are RVT, so the SLVT share can only fall. An island takes about
-3.2 um\ :sup:`2` of cells.
+3.3 um\ :sup:`2` of cells.
 
 15.3.3 Total
 ~~~~~~~~~~~~
 
-Each level holds 8 islands of 24 cells, 192 cells, which is 1.6% of
-release 1.2's placed cells at the top (11,779) and in the partition
-(11,898). The share is below 2% because the islands leave out the per-lane
-logic, which a metal change would not touch. At the top, 2,024 of the 2,788
-registers are in the deskew writers and column slices, and in the
-partition 2,176 of 2,882 are the elastic buffer's entries. Against the
-rest of each level the spares come to about 3%. The cell area is about
-26 um\ :sup:`2` at the top, inside the 57 um\ :sup:`2` between release 1.2
-and the recovery goal of section 15.2, and 25 um\ :sup:`2` in the
-partition, 0.8% of its core.
+The top holds 10 islands, 260 cells, which is 2.2% of release 1.2's 11,779
+placed cells. The partition holds 8 islands, 208 cells, which is 1.7% of
+its 11,898. The partition's share is lower because its islands leave out
+the elastic buffer's 2,176 entry flops and their load multiplexers, about
+half of its cells, which a metal change would not touch. Against the rest
+of the partition the spares come to about 3%. At the top the islands leave
+out the deskew writers and column slices (2,024 of the 2,788 registers)
+for the same reason. The cell area is about 33 um\ :sup:`2` at the top,
+inside the 57 um\ :sup:`2` between release 1.2 and the recovery goal of
+section 15.2, and 27 um\ :sup:`2` in the partition, 0.9% of its core.
 
 Spares serve a later change and not the function. They are added after
 synthesis, so the synthesized sizes of section 1.1 never count them, and
@@ -1380,44 +1389,57 @@ section 15.2, count them.
 15.3.4 Placement and distance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A spare is only useful close to the logic that it joins. At SS, an x1
-spare with a 20 ps input slew driving one 0.6 fF pin through M2 (46 ohm
-and 0.185 fF per um, the platform's wire figures) is 12.2 to 12.5 ps
-slower for every 10 um and 25.6 to 25.8 ps slower at 20 um (INVx1, AND5x1
-and OA331x1). The bound is 20 um, Manhattan, from the island's centre to
-the median point of the registers that it serves. The 26 ps that it may
-cost is about half of release 1.2's smaller worst setup slack (+48.7 ps,
-partition) and 3% of the core period. Lane-clock islands keep the same
-bound, though their period would allow more.
+A spare is only useful close to the logic that it joins. A spare put into
+an existing net adds two wires, from the net's driver out to the island
+and from the spare back to the load, and it sees the slower slew at the
+end of the first. At SS, with M2's wire figures of the platform (46 ohm
+and 0.185 fF per um), an ``INVx1`` put in this way adds 21, 42 and 82 ps
+at 5, 10 and 20 um. The bound is 20 um, Manhattan, from the island's centre
+to a served register, where the round trip costs about a tenth of the core
+period. Release 1.2's control paths into the served registers mostly have
+more slack than that (into the LOF count 140.5 ps, the B1 count 154.0 ps
+and the LOF compare 315.9 ps at SS), but not all (into the deskew alarm
+count 79.4 ps). A change on such a path takes the island's ``BUFx2`` or
+spares nearer the path. Lane-clock islands keep the same bound, though
+their period would allow far more.
 
 The islands are created after global placement. Each is put as a compact
 block at the served register nearest the median point of its served
 registers, found by a query of their names, so it never lands inside a
 macro or a keep-out. Legal placement moves the spares to free sites with
-the rest of the cells, and from then on they are held in place.
+the rest of the cells, and from then on they are held in place. The
+spare check requires at least half of an island's served registers to lie
+within the bound, and reports the share.
 
 15.3.5 Clock and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
-Spare flops are clocked from the tree from the start. Their clock pins
-join their island's clock before the tree is built, so the tree builder
-balances them like any other sink, and the clock checks count them. A
-later change connects only ``D`` and ``QN``, and leaves the clock pin, its
-net and the tree as they are, so the insertion delay and skew after the
-change are those of the base. The other choice, a tied clock pin reached
-from a leaf in metal later, saves clock power now. It puts a new wire and
-pin on a leaf net at the time of the change, which moves that leaf's
-arrival and needs the skew to be checked again, and the nearest leaf may
-be far from the island. It was not taken.
+A spare flop joins its clock in one of two ways. Clocked from the tree
+from the start, its clock pin is a sink that the tree builder balances,
+and a later change connects only ``D`` and ``QN``, so the insertion delay
+and skew after the change are those of the base. With its clock pin tied
+low, it draws no clock power, and a later change reaches a leaf of its
+clock in metal, which adds one pin and a short wire to that leaf net.
 
-The cost is clock power. A scan flop at the core clock draws about 1.1 uW
-of internal power on its clock pin at TT, and a little more in the tree.
-The chip holds 24 spare flops on ``core_clk`` at the top, 64 in the
-partitions (8 copies of 8), 8 on ``hclk`` and 192 on the lane clocks at
-77.76 MHz. Together they are expected to add about 0.15 mW, inside the
-0.31 mW between release 1.2's ``power_mw`` and its goal. Skew is not
-expected to change, since every spare flop sits within 20 um of registers
-of its own clock.
+The first costs clock power at every cycle. Release 1.2's sign-off power
+run puts an idle scan flop on ``core_clk`` at 1.52 uW and an ``hclk`` flop
+at 0.61 uW at TT, and the core tree at about 0.67 uW a sink. The first
+layouts with every spare flop on the tree (SP-10) came to 93.30 mW of
+``power_mw`` against the goal of 93.07 mW of section 15.2. The top's core
+tree there had 23 more leaf buffers than release 1.2's, and each partition
+drew 0.036 mW more. So the levels take each way where it costs least:
+
+* The spare flops on the lane clocks hang on the tree from the start. At
+  77.76 MHz each costs about a sixteenth of a core-clock flop.
+* The spare flops on ``core_clk`` and ``hclk``, at the top and in the
+  partition's core islands, have their clock pin tied low. A later change
+  connects the pin to the leaf net of the nearest served register, which
+  the spare check requires within the bound. At SS a leaf buffer of the
+  tree (``BUFx4f``) is slowed by about 1.4 ps for each femtofarad, so the
+  pin and up to 20 um of M2 (some 4 fF) move that leaf's registers by about
+  6 ps, against the 25 ps between the release's ``core_clk`` skew and its
+  limit of 100 ps (section 10). A change of two flops on one leaf doubles
+  that. The clock check is run again on the changed layout.
 
 Spare flops are not in the scan chains, so the chains and their lengths
 stay as section 13 gives them. Their ``SE`` is tied low, so they load their
@@ -1425,16 +1447,29 @@ tied ``D`` in every mode. A used spare flop stays out of the chains, which
 leaves untested the faults that only it observes, unless the change also
 splices it into the chain of its clock beside a nearby flop (``SI`` from
 that flop's ``QN``, its own ``QN`` to the next ``SI``, ``SE`` to
-``scan_en``). That is a metal change too, and it lengthens the chain by one.
+``scan_en``). That is a metal change too. It lengthens the chain by one,
+and since the chains shift through ``QN`` it inverts every later bit of
+that chain, which the test patterns must allow for.
 
 15.3.6 Connecting a spare
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spares' pins are on M1, as in every cell of the kit. Tie nets are
 routed on M2 and M3 only, inside their island. A change frees an input by
-removing the tie net's wire and via to that pin, and routes its own net to
-the pin. Outputs are open and are reached by a new wire. Only metal and
-via layers change, and cells, places and fill stay as they are.
+taking it off its tie net and routes its own net to the pin, and it routes
+the whole tie net again, since cutting one branch of a routed tree can
+leave the pins behind it floating. Outputs are open and are reached by a
+new wire. Only metal and via layers change. No cell is added, moved or
+resized and the fill stays, which sign-off's ``[frozen]`` table checks
+with ``base_layers`` kept. A used spare is renamed to the name of the
+register or gate that it becomes in the changed RTL, so that the crossing
+constraints and the sign-off's crossing and equivalence checks, which
+match registers by name, find it.
+
+The ECO scripts of section 15.1 place new cells on free sites and repair
+by buffering, so they are not a metal-only flow. A flow that maps a change
+list onto named spares, and an ECO of the partition with new views for the
+top, are not part of release 1.3.
 
 15.3.7 Layout and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1450,6 +1485,22 @@ repair may not touch. After legal placement every spare is held in place.
 The spare check (``make check-spares``) reads each level's final layout
 against its plan and the positions after legal placement. It fails where
 a planned spare is missing, moved, of another cell or size, connected to
-anything but its island's ties and clock, or farther from its logic than
-the bound, and it reports each island's place, cells, ties, distance and
-the free sites around it.
+anything but its island's ties and clock, farther than the bound from the
+median point of its served registers, or within the bound of fewer than
+half of them. It reports each island's place, cells, ties, distance, the
+share of served registers within the bound and the free sites around it.
+
+15.3.8 Top layout with spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition laid out again with its spares gives the top new views, so
+the top is synthesized and repaired against slightly different boundary
+timing, and its repairs came out differently (SP-8). Two changes of the
+top's flow keep it within the recovery goals of section 15.2:
+
+- Setup repair at placement changes sizes and swaps pins and adds no
+  buffers. Under ideal clocks that meets every path, and the tree and
+  global routing repairs still buffer where a path needs it.
+- Hold repair on the global routes may use the kit's hold cells
+  (``HB1xp67`` to ``HB4xp67``), which give several times a buffer's delay
+  for their area. Every other repair keeps them barred.
