@@ -230,7 +230,8 @@ table gives the chains, with the flops of each.
    =======  =================================  ==============  ==========  ================================================
 
 The lengths are counted from the chain tables of both levels' layouts in
-release 1.2, which the scan stitch wrote for that release. The top's RTL
+release 1.3, which the scan stitch wrote for that release. They are those
+of release 1.2, since the spare flops of section 5.4 stay off the chains. The top's RTL
 holds the three flops of the change of the specification, section 15.1,
 so chains 18 and 19 keep the lengths of release 1.1 (2,537 and 243 flops
 in release 1.0). ``make check-scan-shift`` in the sign-off run recorded at
@@ -293,6 +294,38 @@ comes from a run without cell delays, so glitch power is left out, and the
 SRAMs' share rests on the 3 mW setting and the typical view, so the figure
 is an estimate.
 
+5.4 Spare cells
+---------------
+
+Both levels carry spare cells for later changes in metal and via layers
+alone (the Bathindar-FRM specification, section 15.3). They are standard
+cells of the kit, placed and held, with every input tied low by a tie cell
+of their island and every output open, so they have no function. The chip
+flow must keep them: it must not remove, resize, move or reconnect them,
+and it must not take their tie cells as spare logic of its own. The table
+gives the islands of each level.
+
+.. table:: Spare islands
+
+   ===========  =======  =====================================  ============================================
+   Level        Islands  Cells                                  Clock pins of the spare flops
+   ===========  =======  =====================================  ============================================
+   Partition    8        208 (26 an island), in each of the     on the tree of ``lane_clk_0`` and
+                         eight copies                           ``lane_clk_1`` in the lane islands, tied low
+                                                                in the two ``core_clk`` islands
+   Top          10       260 (26 an island)                     tied low
+   ===========  =======  =====================================  ============================================
+
+Each island holds 4 scan flops ``SDFHx1``, 5 ``INVx1``, 2 ``NAND2x1``,
+2 ``NOR2x1``, an ``XOR2x2``, one cell of each of the level's eight most
+used functions, a ``BUFx2``, an ``HB1xp67`` and 2 ``TIELOx1``. A spare is
+named ``spare_<island>_<function>_<n>`` and a tie net
+``spare_<island>_lo<n>``. The hand-off folder lists every spare with its
+island, cell, place and clock (``bfrm_top/bfrm_top_spares.tsv`` and
+``bfrm_lane_pair/bfrm_lane_pair_spares.tsv``), and holds the spare report
+of each level. The spare flops are not in the scan chains, and their
+``SE`` is tied low, so the chain lengths of section 4 stand.
+
 6 Hand-off views
 ================
 
@@ -322,6 +355,7 @@ in the folder.
                for ``tt`` and ``ff``                     ``tt`` and ``ff``
    SDC         ``constraints/func/`` and                 ``constraints/func/`` and                 chip constraints and their check
                ``constraints/shift/``                    ``constraints/shift/``
+   Spares      ``bfrm_lane_pair_spares.tsv``             ``bfrm_top_spares.tsv``                   the spare cells to keep (section 5.4)
    ==========  ========================================  ========================================  ========================================
 
 The SRAM has no layout in the kit and stays an empty cell in the top's GDS,

@@ -73,4 +73,5 @@ $(BUILD)/%/spares_die.png: $(BUILD)/%/final.def scripts/analysis/inserted_image.
 doc/images/%_spares.png: $(BUILD)/%/spares_die.png $(BUILD)/%/spares_list.tsv \
     scripts/spares/spare_image.py
 	python3 scripts/spares/spare_image.py --image $< --spares $(BUILD)/$*/spares_list.tsv \
-	  --def $(BUILD)/$*/final.def --bound $(SPARE_BOUND_UM) --out $@
+	  --def $(BUILD)/$*/final.def --bound $(SPARE_BOUND_UM) \
+	  --width $(if $(filter bfrm_lane_pair,$*),700,1600) --out $@
