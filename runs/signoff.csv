@@ -1,34 +1,34 @@
 name,figure,value
 bfrm_lane_pair,bench_cycles,35741
 bfrm_lane_pair,bench_out_bits_per_cycle,32
-bfrm_lane_pair,cell_area_um2,1886.49
+bfrm_lane_pair,cell_area_um2,1927.84
 bfrm_lane_pair,core_area_um2,3056.9
 bfrm_lane_pair,die_area_um2,3245.39
 bfrm_lane_pair,excepted_endpoints,668
 bfrm_lane_pair,exceptions,25
-bfrm_lane_pair,hold_slack_ns,0.009631
+bfrm_lane_pair,hold_slack_ns,0.009577
 bfrm_lane_pair,max_delays_ns,0.6
 bfrm_lane_pair,period_ns,0.80376
-bfrm_lane_pair,power_mw,1.02828
-bfrm_lane_pair,setup_slack_ns,0.048741
+bfrm_lane_pair,power_mw,1.04287
+bfrm_lane_pair,setup_slack_ns,0.048413
 bfrm_lane_pair,synth_cells,10956
 bfrm_lane_pair,timed_endpoints,11663
-bfrm_lane_pair,wire_length_um,50251
+bfrm_lane_pair,wire_length_um,49986.4
 bfrm_top,bench_cycles,35741
 bfrm_top,bench_out_bits_per_cycle,32
-bfrm_top,cell_area_um2,1892.97
+bfrm_top,cell_area_um2,1902.27
 bfrm_top,core_area_um2,51086.9
 bfrm_top,die_area_um2,52259.4
 bfrm_top,excepted_endpoints,616
 bfrm_top,exceptions,26
-bfrm_top,hold_slack_ns,0.006196
+bfrm_top,hold_slack_ns,0.008957
 bfrm_top,max_delays_ns,1.27
 bfrm_top,period_ns,0.80376
-bfrm_top,power_mw,92.7594
-bfrm_top,setup_slack_ns,0.058829
-bfrm_top,synth_cells,8207
+bfrm_top,power_mw,92.8961
+bfrm_top,setup_slack_ns,0.049299
+bfrm_top,synth_cells,8220
 bfrm_top,timed_endpoints,15322
-bfrm_top,wire_length_um,159923
+bfrm_top,wire_length_um,161991
 bfrm_top-b1_block,bench_cycles,35741
 bfrm_top-b1_block,bench_out_bits_per_cycle,32
 bfrm_top-b1_block,cell_area_um2,2261.59
