@@ -20,12 +20,12 @@ the Bathindar-FRM interface, and the structure, clocking and floorplan in
 the Bathindar-FRM specification. The outline is derived in the Bathindar-FRM
 specification, section 9.
 
-These notes describe release 1.2. Its top is laid out again from RTL that
-holds the change of the Bathindar-FRM specification, section 15.1, with the
-area and power recovery of section 15.2, and its partition is that of
-release 1.0. Every measured figure in these notes comes from the sign-off
-run recorded at commit 802419a (release 1.2) unless it names another
-source. That run took the sign-off command through the partition and then
+These notes describe release 1.3. Both levels are laid out again from the
+RTL of release 1.2, which holds the change of the Bathindar-FRM
+specification, section 15.1, with the spare cells of section 15.3 and the
+top's recovery of section 15.2. Every measured figure in these notes comes
+from the sign-off run recorded at commit 21a8758 (release 1.3) unless it
+names another source. That run took the sign-off command through the partition and then
 the top, followed by the project's own netlist, timing and drop checks on
 the same layouts. Each figure names the report it was taken from.
 
@@ -72,7 +72,7 @@ the clock. The budget edge is the mean arrival midway between early and
 late, which is the edge that the port budgets of section 3 count from.
 
 The table gives the insertion at SS and FF, from the clock tables of
-``make check-clocks`` in the sign-off run recorded at commit 802419a, which
+``make check-clocks`` in the sign-off run recorded at commit 21a8758, which
 times both routed netlists flat with their parasitics.
 
 .. table:: Clock insertion from the block's clock ports (ps)
@@ -80,25 +80,27 @@ times both routed netlists flat with their parasitics.
    =================================  ======  ==========  ========  ======  ==============  ==============
    Clock                              Corner  Sinks       Earliest  Latest  Mean            Budget edge
    =================================  ======  ==========  ========  ======  ==============  ==============
-   ``core_clk``                       SS      4,630       206.5     281.3   264.8           245.3
-   ``core_clk``                       FF      4,630       121.3     165.8   156.3           145.6
-   ``hclk``                           SS      252         91.0      94.8    92.8            84.8
-   ``hclk``                           FF      252         51.6      55.3    53.4            49.3
-   ``lane_clk_0`` to ``lane_clk_15``  SS      1,319 each  126.9     131.3   128.8 to 129.3  117.8 to 118.2
-   ``lane_clk_0`` to ``lane_clk_15``  FF      1,319 each  73.1      78.9    75.8 to 76.0    70.1 to 70.2
+   ``core_clk``                       SS      4,630       186.4     273.8   253.7           235.4
+   ``core_clk``                       FF      4,630       100.8     166.0   147.4           137.5
+   ``hclk``                           SS      252         92.2      94.8    93.5            85.4
+   ``hclk``                           FF      252         52.1      55.4    54.0            49.9
+   ``lane_clk_0`` to ``lane_clk_15``  SS      1,331 each  126.2     132.8   128.3 to 131.0  117.3 to 119.8
+   ``lane_clk_0`` to ``lane_clk_15``  FF      1,331 each  73.2      78.6    75.3 to 77.0    69.6 to 71.2
    =================================  ======  ==========  ========  ======  ==============  ==============
 
 The earliest ``core_clk`` arrival is at an SRAM clock pin. The SRAMs are
 clocked ahead of the top's registers on purpose (the Bathindar-FRM
-specification, section 10), by 48.2 ps at SS and 28.0 ps at FF against the
+specification, section 10), by 59.7 ps at SS and 35.0 ps at FF against the
 mean late arrival at the top's own registers in the same tables. Clock
 buffers on the partitions' ``core_clk`` pins bring the partitions' core
-registers to 3.8 ps (SS) and 4.0 ps (FF) after that mean.
+registers to 1.1 ps (SS) and 1.3 ps (FF) before that mean. The lane clocks'
+sinks include 12 spare flops in each lane, whose clock pins hang on the
+tree (section 5.4).
 
 The sign-off command times the top through the partition's views, so it
 takes the mean over the top's own registers alone. Its sign-off report of
-the top in the same run gives a mean ``core_clk`` arrival of 245.6 ps at SS
-and 145.7 ps at FF, and 83.9 ps and 48.9 ps for ``hclk``. The top's
+the top in the same run gives a mean ``core_clk`` arrival of 237.1 ps at SS
+and 139.6 ps at FF, and 84.6 ps and 49.5 ps for ``hclk``. The top's
 constraints take 15 ps off output setup and input hold, and 5 ps off input
 setup and output hold, behind the views for this reason (the Bathindar-FRM
 specification, section 12.3).
@@ -231,11 +233,12 @@ table gives the chains, with the flops of each.
 
 The lengths are counted from the chain tables of both levels' layouts in
 release 1.3, which the scan stitch wrote for that release. They are those
-of release 1.2, since the spare flops of section 5.4 stay off the chains. The top's RTL
-holds the three flops of the change of the specification, section 15.1,
-so chains 18 and 19 keep the lengths of release 1.1 (2,537 and 243 flops
-in release 1.0). ``make check-scan-shift`` in the sign-off run recorded at
-commit 802419a shifted through all 20 chains at these lengths.
+of release 1.2, since the spare flops of section 5.4 stay off the chains.
+The top's RTL holds the three flops of the change of the specification,
+section 15.1, so chains 18 and 19 keep the lengths of release 1.1 (2,537
+and 243 flops in release 1.0). ``make check-scan-shift`` in the sign-off
+run recorded at commit 21a8758 shifted through all 20 chains at these
+lengths.
 
 Every ``scan_out`` is held low by ``scan_en``, so the scan outputs are
 constant whenever the chains do not shift, in mode ``func`` among others.
@@ -269,7 +272,7 @@ should feed the block's M7 straps at as many points along its 420.768 um
 width as its grid allows.
 
 The table gives the static drop of each rail, from the sign-off reports of
-both levels in the sign-off run recorded at commit 802419a.
+both levels in the sign-off run recorded at commit 21a8758.
 ``make check-ir`` in the same run adds the two levels per rail and gave
 PASS.
 
@@ -278,18 +281,19 @@ PASS.
    ====  =========  ====  ====  ======
    Rail  Partition  Top   Sum   Budget
    ====  =========  ====  ====  ======
-   VDD   0.14       1.31  1.45  3.00
-   VSS   0.13       1.52  1.65  3.00
+   VDD   0.16       1.31  1.47  3.00
+   VSS   0.13       1.52  1.66  3.00
    ====  =========  ====  ====  ======
 
 5.3 Power
 ---------
 
-The block draws 92.8 mW on the sustained workload (bench run ``workload``,
+The block draws 92.9 mW on the sustained workload (bench run ``workload``,
 mode ``func``, TT), from the sign-off report of the top in the sign-off run
-recorded at commit 802419a, which counts each partition at the 1.028 mW
+recorded at commit 21a8758, which counts each partition at the 1.043 mW
 that the partition's sign-off in the same run gives. The top's own cells
-draw 5.9 mW of it, and the partitions and SRAMs the rest. The activity
+draw 5.9 mW of it, and the partitions and SRAMs the rest. The spare cells
+draw 0.02 mW of it, almost all in the partitions' lane-clock spare flops. The activity
 comes from a run without cell delays, so glitch power is left out, and the
 SRAMs' share rests on the 3 mW setting and the typical view, so the figure
 is an estimate.

@@ -853,8 +853,10 @@ addresses of 6 bits and two enables), 1,136 in all. With the SRAM clocked
 on the registers' own branches, each input needed about two hold cells
 (1,951 at release 1.1). The scheduled offset of section 10 clocks the SRAM
 ahead of the registers that drive it, about 28 ps at FF, which covers
-close to half of the 63 ps, and release 1.2 needs 165 hold cells there. The figure rests on the SRAM's
-typical view and is an estimate.
+close to half of the 63 ps, and release 1.2 needs 165 hold cells there.
+Release 1.3, whose hold repair may use the kit's hold cells (section
+15.3.8), needs 114. The figures rest on the SRAM's typical view and are
+estimates.
 
 11.5 Lane input hold
 --------------------
@@ -1353,10 +1355,11 @@ plan follows the netlist that is laid out:
 * 2 ``NAND2x1`` and 2 ``NOR2x1``, from which any function can be built.
 * 1 ``XOR2x2``, for parity, scrambler and Gray code logic.
 * One each of the level's eight most common other functions, at the drive
-  strength that synthesis used most: at the top ``AO32x1``, ``AND2x2``,
-  ``OA22x2``, ``OA331x1``, ``AND4x1``, ``AO33x2``, ``OA211x2`` and
-  ``AND3x1``, and in the partition ``AO32x1``, ``OA332x1``, ``AND2x2``,
-  ``AND5x1``, ``AND4x1``, ``AND3x1``, ``OR2x2`` and ``OA211x2``.
+  strength that synthesis used most. In release 1.3 these are ``AO32x1``,
+  ``AND2x2``, ``OA22x2``, ``AND4x1``, ``OA331x1``, ``AO33x2``, ``AO21x1``
+  and ``OR3x1`` at the top, and ``AO32x1``, ``OA332x1``, ``AND2x2``,
+  ``AND5x1``, ``AND4x1``, ``AND3x1``, ``OR2x2`` and ``OA211x2`` in the
+  partition.
 * A ``BUFx2`` and a hold cell ``HB1xp67``, for the repair that a change may
   need on a long net or a short path.
 * 2 tie cells ``TIELOx1_ASAP7_75t_R``, each holding about half of the
@@ -1435,11 +1438,13 @@ drew 0.036 mW more. So the levels take each way where it costs least:
   partition's core islands, have their clock pin tied low. A later change
   connects the pin to the leaf net of the nearest served register, which
   the spare check requires within the bound. At SS a leaf buffer of the
-  tree (``BUFx4f``) is slowed by about 1.4 ps for each femtofarad, so the
-  pin and up to 20 um of M2 (some 4 fF) move that leaf's registers by about
-  6 ps, against the 25 ps between the release's ``core_clk`` skew and its
-  limit of 100 ps (section 10). A change of two flops on one leaf doubles
-  that. The clock check is run again on the changed layout.
+  tree (``BUFx4f``) is slowed by about 1.4 ps for each femtofarad. In
+  release 1.3 every such flop lies within 4.4 um of a served register, so
+  its pin and wire (about 1.4 fF) move that leaf's registers by about 2 ps,
+  and 20 um of M2 (some 4 fF) would move them by about 6 ps. Release 1.3's
+  ``core_clk`` skew is 87.4 ps at SS against its limit of 100 ps (section
+  10), so one such change fits and several on one leaf may not. The clock
+  check is run again on the changed layout.
 
 Spare flops are not in the scan chains, so the chains and their lengths
 stay as section 13 gives them. Their ``SE`` is tied low, so they load their

@@ -49,6 +49,9 @@ runs and is written by ``signoff run --record``.
    802419a  top        sign-off       +58.8     0         +6.2       0         0    52,259      2026-12-21_top_recovery.rst
    8dba27c  partition  release        +48.7     0         +9.6       0         0    3,245       2026-12-21_release_1_2.rst
    8dba27c  top        release        +58.8     0         +6.2       0         0    52,259      2026-12-21_release_1_2.rst
+   (none)   top        sign-off       +44.6     0         +7.0       0         n/a  52,259      2026-12-21_spares.rst
+   21a8758  partition  sign-off       +48.4     0         +9.6       0         0    3,245       2026-12-21_spares.rst
+   21a8758  top        sign-off       +49.3     0         +9.0       0         0    52,259      2026-12-21_spares.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The first run marked "(none)" was a trial of the layout constraints that
@@ -57,7 +60,11 @@ recovery, whose flow settings were not committed. Attempts 4 and 9 give the
 flow's routed report, and attempt 7 a partial sign-off run. The sign-off
 run at commit eaa7705 passed both levels, but its own check of the views
 against flat timing failed, and the run at commit 802419a is the one
-recorded in ``runs/signoff.csv``. The top's area is its die, 420.768 x 119.88 um until commit
+recorded in ``runs/signoff.csv`` for release 1.2. The last run marked
+"(none)" is attempt 5 of the spare cells (run X4, the flow of commit
+d71a4b8 with every spare flop on the tree), a partial sign-off run that
+passed slack and failed the power goal, and the run at commit 21a8758 is
+the one recorded for release 1.3. The top's area is its die, 420.768 x 119.88 um until commit
 5a731f9 and 420.768 x 124.2 um from then on.
 
 Four records of the same day have no row, because they change no layout
