@@ -31,7 +31,12 @@ RELEASE_COMMIT.1.2 := 8dba27c470ce40468374329e0b110a025af2f5fc
 RELEASE_HASHES.1.2 := eco/release_1_2.sha256
 RELEASE_FROZEN.1.2 := $(RELEASE_FROZEN.1.0) tools/layout_hooks.tcl
 
-ECO_RELEASE    ?= 1.2
+# Release 1.3 adds the spare plan, which the build writes from the netlist
+RELEASE_COMMIT.1.3 := 4df75e410ab0b38efde23c76bff0dc9e42ef5d4f
+RELEASE_HASHES.1.3 := eco/release_1_3.sha256
+RELEASE_FROZEN.1.3 := $(RELEASE_FROZEN.1.2) Makefile scripts/spares/plan_spares.py
+
+ECO_RELEASE    ?= 1.3
 RELEASE_COMMIT := $(RELEASE_COMMIT.$(ECO_RELEASE))
 RELEASE_HASHES := $(RELEASE_HASHES.$(ECO_RELEASE))
 RELEASE_FROZEN := $(RELEASE_FROZEN.$(ECO_RELEASE))
