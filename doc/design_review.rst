@@ -185,10 +185,10 @@ finding with its severity, its fix and the test or run that covers it.
           to the LOF counter, B1 saturation or the deskew
           alarm would have run 50 to 95 um out and back
           (release 1.2's layout).
-   SP-2   The bound was derived from one wire, where a     high      The bound is derived from the round trip, a      the Bathindar-FRM specification, section
-          spare put into a net adds two and sees the                 tenth of the core period, and section 15.3.4     15.3.4; no trial change was laid out (open)
-          slower slew of the first. An INVx1 put in this             gives the slack of served paths that it leaves
-          way adds 82 ps at 20 um at SS, more than either            (79.4 to 315.9 ps). Each island holds a BUFx2
+   SP-2   The bound was derived from one wire, where a     high      The bound is derived from the round trip, a      ``make check-spares`` (distance and share
+          spare put into a net adds two and sees the                 tenth of the core period, and section 15.3.4     within the bound for each island); the delays
+          slower slew of the first. An INVx1 put in this             gives the slack of served paths that it leaves   of section 15.3.4 are computed, and no trial
+          way adds 82 ps at 20 um at SS, more than either            (79.4 to 315.9 ps). Each island holds a BUFx2    change was laid out (open)
           level's worst setup slack.                                 for a longer net.
    SP-3   A metal-only change cannot add a cell, since     high      Every island holds a BUFx2 and an HB1xp67.       the spare check (cells by kind); the ECO flow
           fill covers every free site, yet the change of             Section 15.3.6 requires a later change to keep   is open in the README

@@ -422,14 +422,14 @@ The table gives the largest difference of each corner.
    ======  =======================================  ==================================  ===============
    Corner  Port and figure                          Difference                          Every other
    ======  =======================================  ==================================  ===============
-   SS      ``scan_out[3]``, longest delay           +2.21 ps of 1,205.72 ps (0.2%)      within 1.0 ps
-   TT      ``scan_out[16]``, shortest delay         -4.13 ps of 475.66 ps (0.9%)        within 1.7 ps
-   FF      ``scan_out[16]``, shortest delay         -4.02 ps of 357.55 ps (1.1%)        within 1.2 ps
+   SS      ``scan_out[11]``, longest delay          +2.21 ps of 1,193.42 ps (0.2%)      within 1.3 ps
+   TT      ``scan_out[16]``, shortest delay         -3.79 ps of 465.88 ps (0.8%)        within 1.8 ps
+   FF      ``scan_out[16]``, shortest delay         -3.72 ps of 347.38 ps (1.1%)        within 1.3 ps
    ======  =======================================  ==================================  ===============
 
 The figures come from ``make check-handoff`` in the release run of release
-1.2 (commit 8dba27c), on the layout that the sign-off run recorded at
-commit 802419a signed off, with all 723 clocked ports compared at each
+1.3 (commit 4df75e4), on the layout that the sign-off run recorded at
+commit 21a8758 signed off, with all 723 clocked ports compared at each
 corner.
 
 The reset ports and ``scan_en`` carry no clocked budget in mode ``func`` and
@@ -472,39 +472,40 @@ allow for each:
 
 * DRC ran the deck on 112 of the top's 559 windows and 36 of the partition's
   40, and does not judge the markers of rules that stock ASAP7 blocks also
-  break (70,488 at the top and 12,385 in the partition), as the sign-off
-  reports of both levels in the sign-off run recorded at commit 802419a
+  break (71,025 at the top and 12,468 in the partition), as the sign-off
+  reports of both levels in the sign-off run recorded at commit 21a8758
   give them.
 
 8 Status
 ========
 
-The hand-off is release 1.2, commit 8dba27c. Its top is laid out from RTL that holds the change of the
-specification, section 15.1, with the recovery of section 15.2, and its
-partition is that of release 1.0, whose files are byte-identical to that
-release's. ``make handoff`` builds the views from the routed top of the
-flow and the top's constraints by default, and its manifest names the top
-it lists.
+The hand-off is release 1.3, commit 4df75e4. Both levels are laid out
+from RTL that holds the change of the specification, section 15.1, with
+the spare cells of section 15.3, and the top with the recovery of section
+15.2. ``make handoff`` builds the views from the routed top of the flow and
+the top's constraints by default, and its manifest names the top it lists
+and the spares of both levels.
 
-A fresh clone of commit 8dba27c was built to GDS and signed off with the
+A fresh clone of commit 4df75e4 was built to GDS and signed off with the
 release bars, and gave SIGNOFF PASS on the partition (28 checks) and the top
 (30 checks) with the same netlists as the sign-off run recorded at commit
-802419a (Run record: release 1.2). That recorded run gave SIGNOFF PASS on
+21a8758 (Run record: release 1.3). That recorded run gave SIGNOFF PASS on
 the partition with 27 checks passed and on the top with 29, its record
 check writing the figures. The table gives the
 outcome for each level, from its sign-off report and the verdict line that
 the command printed.
 
-.. table:: Release 1.2 sign-off run
+.. table:: Release 1.3 sign-off run
 
    =================  =========  ========
    Figure             Partition  Top
    =================  =========  ========
    Verdict            PASS       PASS
    Checks passed      27         29
-   Worst setup slack  +48.7 ps   +58.8 ps
-   Worst hold slack   +9.6 ps    +6.2 ps
-   Placed cells       11,898     11,779
+   Worst setup slack  +48.4 ps   +49.3 ps
+   Worst hold slack   +9.6 ps    +9.0 ps
+   Placed cells       12,001     11,943
+   Spare cells        208        260
    =================  =========  ========
 
 The project's own checks that follow sign-off in the same run gave the
@@ -519,16 +520,19 @@ results below, from the run's log.
    ``check-scan-shift`` bfrm_top        PASS
    ``check-four-state`` bfrm_lane_pair  PASS
    ``check-four-state`` bfrm_top        PASS
-   ``check-slvt`` bfrm_lane_pair        PASS (0.10% SLVT, limit 25%)
-   ``check-slvt`` bfrm_top              PASS (4.68% SLVT, limit 25%)
+   ``check-slvt`` bfrm_lane_pair        PASS (0.07% SLVT, limit 25%)
+   ``check-slvt`` bfrm_top              PASS (4.47% SLVT, limit 25%)
    ``check-flat``                       PASS
    ``check-gray``                       PASS
    ``check-clocks``                     PASS
    ``check-views``                      PASS (no compared path kinder on the
                                         views by more than 1.0 ps)
    ``check-ir``                         PASS (limit 3% per rail)
+   ``check-spares``                     PASS on both levels
    ``check-netlist-faults``             PASS
    ``check-timing-faults``              PASS (every check failed on its bad input)
+   ``check-spares-faults``              PASS (the check failed on seven broken
+                                        inputs)
    ``eco-start-faults``                 the start check stopped on a missing
                                         commit and on a changed hash
    ``b1-unit``                          PASS on both simulators

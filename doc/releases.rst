@@ -294,3 +294,55 @@ release is rebuilt with the command below.
 ::
 
    git checkout 8dba27c && make signoff
+
+4 Release 1.3
+=============
+
+Release 1.3 is commit 4df75e4 (Run record: release 1.3). It has the
+function, RTL, testbench and constraints of release 1.2, and both levels
+are laid out again with the spare cells of the Bathindar-FRM
+specification, section 15.3: 8 islands of 26 cells in the partition and 10
+at the top, placed beside the logic that a later change is most likely to
+touch, with their inputs tied and their outputs open. The partition is no
+longer release 1.0's, byte for byte: its spares move the cells around
+them, so its netlist, layout and views are new, and the top is
+synthesized and laid out on the new views. The plan, its review and the
+attempts are in the specification, section 15.3, the design review (SP-1
+to SP-10) and a run record (Run record: spare cells of both levels).
+
+The table compares release 1.2 with release 1.3 from its sign-off run
+recorded at commit 21a8758.
+
+.. table:: Release 1.2 against release 1.3
+
+   ====================================================  ===========  ===========
+   Figure                                                Release 1.2  Release 1.3
+   ====================================================  ===========  ===========
+   Partition placed cells (spares among them)            11,898       12,001 (208)
+   Partition cell area (um2)                             1,886.5      1,927.8
+   Partition power (mW)                                  1.028        1.043
+   Partition setup and hold worst slack (ps)             +48.7, +9.6  +48.4, +9.6
+   Top placed cells (spares among them)                  11,779       11,943 (260)
+   Top cell area (um2)                                   1,893.0      1,902.3
+   Top ``power_mw`` (mW)                                 92.759       92.896
+   Own-cell power, power_mw less macro_power_mw (mW)     5.927        5.947
+   Top setup worst slack, SS (ps)                        +58.8        +49.3
+   Top hold worst slack, FF (ps)                         +6.2         +9.0
+   ``core_clk`` insertion, SS (ps)                       281.3        273.8
+   ``core_clk`` skew, SS (ps)                            74.8         87.4
+   ====================================================  ===========  ===========
+
+Without its spares the top would hold 11,683 cells in 1,869.0 um2, and
+``power_mw`` would be 92.878 mW. Every goal of release 1.2 is met with the
+spares in, with the same limits, derates, uncertainties, hold margin and
+port budgets. The top's flow changed in two places to get there (the
+specification, section 15.3.8): setup repair at placement adds no buffers,
+and hold repair on the global routes may use the kit's hold cells. The
+setup slack is smaller and the skew larger than in release 1.2. A fresh
+clone of commit 4df75e4 gave SIGNOFF PASS on both levels with the release
+bars (28 and 30 checks), with the netlists of the recorded run, and its
+hand-off passed its checks. The release is rebuilt with the command below.
+
+::
+
+   git checkout 4df75e4 && make signoff

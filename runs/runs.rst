@@ -52,6 +52,8 @@ runs and is written by ``signoff run --record``.
    (none)   top        sign-off       +44.6     0         +7.0       0         n/a  52,259      2026-12-21_spares.rst
    21a8758  partition  sign-off       +48.4     0         +9.6       0         0    3,245       2026-12-21_spares.rst
    21a8758  top        sign-off       +49.3     0         +9.0       0         0    52,259      2026-12-21_spares.rst
+   4df75e4  partition  release        +48.4     0         +9.6       0         0    3,245       2026-12-21_release_1_3.rst
+   4df75e4  top        release        +49.3     0         +9.0       0         0    52,259      2026-12-21_release_1_3.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The first run marked "(none)" was a trial of the layout constraints that
