@@ -181,7 +181,7 @@ domain column tells which clock domain a register feeds or is read from.
    0x028   ``LANE_LOS``   RO      0x0          core      [15:0] lane loss of signal
    0x02C   ``LANE_LOC``   RO      0x0          core      [15:0] lane clock loss
    0x030   ``B1_ERRORS``  RO      0x0          core      [23:0] B1 bit errors or errored frames, saturating at 0xFFFFFF
-   0x034   ``STICKY``     RW1C    0x0          hclk      [0] ``WR_IN_RESET``, set when a write met the core domain in reset, and [1] ``CORE_IN_RESET`` (RO), high while the core domain is in reset
+   0x034   ``STICKY``     RW1C    0x0          hclk      [0] ``WR_IN_RESET``, set when a write met the core domain in reset, [1] ``CORE_IN_RESET`` (RO), high while the core domain is in reset, and [2] ``LOF_SEEN``, set when ``dfct_lof`` has been high since the bit was last cleared (5.6)
    ======  =============  ======  ===========  ========  ==================================================
 
 ``CMD`` reads as 0. ``CTRL``, ``ROW_LEN`` and ``LOS_WORDS`` read back as written,
@@ -240,6 +240,11 @@ resource.
                                                                counted the new way
    ``STICKY`` write of 1 in the cycle that a new write in      the bit stays set
    reset sets ``WR_IN_RESET``
+   ``STICKY`` write of 1 to bit 2 in the cycle that a status   ``LOF_SEEN`` stays set
+   copy brings in a LOF
+   ``STICKY`` write of 1 to bit 2 while ``STATUS[1]`` is 1     ``LOF_SEEN`` stays set
+   ``STICKY`` write of 1 to bit 2 while the core holds a LOF   ``LOF_SEEN`` is cleared, and the next status copy
+   that no status copy has brought in yet                      sets it again, within 40 ``hclk`` cycles of the LOF
    Two writes to one core register within one handshake        the core takes the last value, and the earlier one
    round                                                       may never be in effect
    Two ``B1_CLEAR`` writes within one handshake round          the core clears once
@@ -353,6 +358,40 @@ after the write knows that every later comparison is counted the new way,
 and a comparison inside that window is counted wholly in one mode or the
 other. ``B1_ERRORS`` keeps its count across a change of mode.
 
+5.6 Latched loss of frame
+-------------------------
+
+``STATUS[1]`` shows LOF as it is, so a host that polls it misses a LOF that
+begins and ends between two reads. ``STICKY[2]`` (``LOF_SEEN``) is set when
+``dfct_lof`` has been high in any core cycle since the bit was last
+cleared, however short that LOF was. A LOF of a single core cycle, which a
+``LOF_TIME`` of 0 or 1 allows, sets it. Writing 1 to bit 2 clears it, and
+writing 0 leaves it. ``STATUS[1]``, ``STICKY[0]`` and ``STICKY[1]`` keep
+their meaning.
+
+The core holds each LOF from the cycle after ``dfct_lof`` is high until the
+next status snapshot takes it, and the ``hclk`` copy of that snapshot sets
+``LOF_SEEN``. The table gives the timing.
+
+.. table:: Timing of ``LOF_SEEN``
+
+   ==============================================  ========================================================
+   Event                                           ``LOF_SEEN``
+   ==============================================  ========================================================
+   ``dfct_lof`` high in core cycle t               reads 1 no later than 40 ``hclk`` cycles after cycle t
+   ``STATUS[1]`` is 1                              reads 1, whatever is written to bit 2
+   Write of 1 to bit 2, nothing held               reads 0 from the next transfer on
+   Write of 1 to bit 2 meeting a LOF               stays 1, or is set again within 40 ``hclk`` cycles of
+                                                   the LOF (4.3)
+   ==============================================  ========================================================
+
+A clear is judged against LOF as ``hclk`` sees it, which trails
+``dfct_lof`` by up to 40 ``hclk`` cycles. A LOF that ended within that time
+before the clear can therefore set the bit again after it, but no LOF that
+is high at or after the clear is lost. A read follows a write in the same
+way as for ``WR_IN_RESET``, so a read right after a clear returns 0 unless
+a LOF meets the clear.
+
 6 Resets
 ========
 
@@ -375,10 +414,14 @@ receiving domain leaves reset.
    ``core_rst_n``      Every core register in partitions and top resets, the elastic buffers are flushed on
                        both sides and ``pp_valid`` is low until the deskew has reacquired. The lanes keep
                        framing. All ``dfct_`` outputs take their reset values: ``dfct_oof`` all ones,
-                       ``dfct_line_oof`` high, the rest low.
+                       ``dfct_line_oof`` high, the rest low. ``LOF_SEEN`` keeps its value. A LOF that the
+                       core holds and no status copy has brought in is dropped, so a LOF that ended
+                       within 40 ``hclk`` cycles before ``core_rst_n`` fell may not set ``LOF_SEEN``.
    ``hresetn``         Registers return to their reset values and ``ahb_hreadyout`` is high. The reset values
                        are then sent to the core and lane domains, so a frame length other than 1,080 is lost.
                        Framing keeps running. ``B1_ERRORS`` is a core register and keeps its count.
+                       ``LOF_SEEN`` returns to 0. The core keeps a LOF that it holds through the reset,
+                       and the first status copy after ``hresetn`` rises sets ``LOF_SEEN`` for it.
    ==================  =======================================================================================
 
 6.2 First access after a reset
