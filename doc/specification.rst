@@ -1166,8 +1166,9 @@ section 15.2. The partition is release 1.0's up to release 1.2. Release
 1.3 lays out both levels again from the same RTL with the spare cells of
 section 15.3, so its partition is new. A later change of requirement
 starts again as an ECO on the routed top of the latest release, and from
-release 1.3 it can be made in metal and vias alone with those spares. The
-table lists the changes.
+release 1.3 it can be made in metal and vias alone with those spares.
+Release 1.4 is the first such change (section 15.4): release 1.3's base
+layers with metal and via layers changed. The table lists the changes.
 
 .. table:: Changes after release 1.0
 
@@ -1180,6 +1181,8 @@ table lists the changes.
                                            1.2
    15.3    Spare cells                     both levels, laid out again from RTL in release
                                            1.3; no change of function
+   15.4    Latched loss of frame           top only; an ECO in metal and vias on release
+                                           1.3's spares in release 1.4
    ======  ==============================  ================================================
 
 15.1 Errored-block counting of B1
@@ -1472,9 +1475,9 @@ constraints and the sign-off's crossing and equivalence checks, which
 match registers by name, find it.
 
 The ECO scripts of section 15.1 place new cells on free sites and repair
-by buffering, so they are not a metal-only flow. A flow that maps a change
-list onto named spares, and an ECO of the partition with new views for the
-top, are not part of release 1.3.
+by buffering, so they are not a metal-only flow. Release 1.4 adds the flow
+that maps a change list onto named spares (section 15.4.3). An ECO of the
+partition with new views for the top is still not part of the project.
 
 15.3.7 Layout and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1509,3 +1512,228 @@ top's flow keep it within the recovery goals of section 15.2:
 - Hold repair on the global routes may use the kit's hold cells
   (``HB1xp67`` to ``HB4xp67``), which give several times a buffer's delay
   for their area. Every other repair keeps them barred.
+
+15.4 Latched loss of frame
+--------------------------
+
+Software reads ``STATUS`` by polling, so a LOF that begins and ends between
+two reads is never seen. ``STICKY`` gains ``LOF_SEEN`` at bit 2, which is
+set when ``dfct_lof`` has been high in any core cycle since the bit was
+last cleared, a single cycle included. The Bathindar-FRM interface,
+sections 4.1, 4.3, 5.6 and 6.1, gives the bit, its timing, the requests
+that meet it and what each reset does to it. Nothing else seen at the
+ports or registers changes, and no port is added.
+
+The change is the first made on the spares of section 15.3. It is laid
+into the routed top of release 1.3 in metal and via layers alone, and
+every cell, its place, the fill and the partition stay as release 1.3 has
+them. As in section 15.1, the RTL, testbench and constraint changes are
+patches beside release 1.3's sources, so that ``make`` rebuilds release
+1.3's layout and then lays the change into it. Release 1.4 is that layout.
+
+15.4.1 Crossing
+~~~~~~~~~~~~~~~
+
+A copy of ``STATUS`` in ``hclk`` misses a LOF shorter than one status
+transfer, so the core holds each LOF until the status handshake of
+section 7 has taken it. Three registers carry it, and the table gives
+them.
+
+.. table:: Registers of the latched LOF
+
+   ===========================================  ============  ========================================================
+   Register                                     Clock         Next value (all reset to 0)
+   ===========================================  ============  ========================================================
+   ``u_host_if.u_sts_core.lof_pend``            ``core_clk``  ``dfct_lof``, or ``lof_pend`` where the status snapshot
+                                                              does not capture in this cycle
+   ``u_host_if.u_sts_core.snap_lof_seen``       ``core_clk``  ``lof_pend`` where the snapshot captures, else held
+   ``u_host_if.u_regfile.lof_seen``             ``hclk``      ``snap_lof_seen`` in the status copy cycle, or the
+                                                              ``hclk`` copy of LOF, or ``lof_seen`` unless a write of
+                                                              1 to ``STICKY[2]`` clears it
+   ===========================================  ============  ========================================================
+
+``snap_lof_seen`` is one more bit of the status snapshot. It is captured
+with the other snapshot bits, held until the next request and taken by the
+``hclk`` side in the copy cycle, when the synchronized acknowledge shows
+that it is stable. The crossing is therefore the status snapshot's own,
+with its 800 ps bound, and needs no synchronizer of its own. A LOF is
+captured by the first capture after it and copied in that round, within
+the 40 ``hclk`` cycles that bound the status registers. While the ``hclk``
+copy of LOF is high, ``lof_seen`` is held at 1, so a clear cannot drop a
+LOF in progress. ``lof_pend`` and ``snap_lof_seen`` are core registers and
+are reset by ``core_rst_n``, and ``lof_seen`` is reset by ``hresetn``
+alone. A read of ``STICKY`` returns the next value of ``lof_seen``, as
+for ``WR_IN_RESET``, so the snapshot bit also reaches ``ahb_hrdata[2]``
+through the read multiplexer in the copy cycle. That endpoint takes the
+same bound in the crossing constraints.
+
+15.4.2 Change on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change takes 13 spares from three islands: six of ``cfg_core``, five
+of ``cfg_hclk`` and two of ``host``. Each spare is renamed after the
+register or the signal that it drives, and its inputs are taken off their
+tie nets. The nets that it taps are found from the next-state gates of
+registers on the status path, which already form the terms that the
+change needs. The table gives the change cell by cell.
+
+.. table:: Cells of the change
+
+   ===================================  ============  ========================  =============================================  ============================
+   Cell                                 Spare cell    Spare (island)            Inputs                                         Output
+   ===================================  ============  ========================  =============================================  ============================
+   ``lof_pend`` register                ``SDFHx1``    ``cfg_core_SDFH_0``       D from ``eco_sts_lof_pend_next``, clock leaf   QN to the inverter and the
+                                                                                ``clknet_leaf_29_core_clk``, SI and SE as      chain
+                                                                                ``snap_lane_oof[2]``
+   ``eco_sts_lof_pend``                 ``INVx1``     ``cfg_core_INV_0``        ``lof_pend`` QN                                ``lof_pend``
+   ``eco_sts_lof_pend_next``            ``AO21x1``    ``cfg_core_AO21_0``       ``lof_pend`` and the snapshot's hold term      ``lof_pend`` D
+                                                                                (reset and no capture), or LOF and reset,
+                                                                                both from ``snap_lof``'s gate
+   ``snap_lof_seen`` register           ``SDFHx1``    ``cfg_core_SDFH_1``       D from its gate, leaf 29, SI from              QN to the inverter and the
+                                                                                ``lof_pend``                                   chain
+   ``eco_sts_snap_lof_seen``            ``INVx1``     ``cfg_core_INV_1``        ``snap_lof_seen`` QN                           ``snap_lof_seen``
+   ``eco_sts_snap_lof_seen_next``       ``AO32x1``    ``cfg_core_AO32_0``       capture terms of ``snap_lof``'s gate with      ``snap_lof_seen`` D
+                                                                                ``lof_pend``, or the bit and the hold term
+   ``lof_seen`` register                ``SDFHx1``    ``cfg_hclk_SDFH_0``       D from its gate, clock leaf                    QN to the keep gate and the
+                                                                                ``clknet_leaf_9_hclk``, SI and SE as           chain
+                                                                                ``copy_b1_errors[6]``
+   ``eco_regfile_lof_seen_clear``       ``AND4x1``    ``cfg_hclk_AND4_0``       ``STICKY`` write decode from                   clear
+                                                                                ``WR_IN_RESET``'s gate, ``ahb_hwdata[2]`` on
+                                                                                two inputs
+   ``eco_regfile_lof_seen_keep``        ``NOR2x1``    ``cfg_hclk_NOR2_0``       ``lof_seen`` QN, clear                         keep
+   ``eco_sts_lof_seen_set``             ``AND2x2``    ``cfg_hclk_AND2_0``       copy cycle from ``copy_lof``'s gate,           set
+                                                                                ``snap_lof_seen``
+   ``eco_regfile_lof_seen_next``        ``OA331x1``   ``cfg_hclk_OA331_0``      set, LOF copy, keep, and the ``hclk`` reset    ``lof_seen`` D and the read
+                                                                                on the other four inputs
+   ``eco_read_sticky``                  ``AND4x1``    ``host_AND4_0``           address mux outputs of bits 5, 4 and 2, and    read index 13
+                                                                                the inverse of bit 3
+   ``eco_read_data2``                   ``AO32x1``    ``host_AO32_0``           read load, read index 13, ``lof_seen`` next,   ``ahb_hrdata[2]`` D
+                                                                                and the old read data on both B inputs
+   ===================================  ============  ========================  =============================================  ============================
+
+No new gate is needed for a reset or an enable, because the taps carry
+them. The three flops join the leaf of the neighbour beside their island
+and splice into its chain right behind it, with the neighbour's ``SE``
+(section 15.3.5). Chain 18 grows by two flops and chain 19 by one, so the
+change leaves none of its registers out of the chains. A tie cell is
+never freed, since the other spares of each island stay on it.
+
+Before layout each changed path was estimated at SS from release 1.3's
+slack on the path that it taps, less the round trip of section 15.3.4 for
+the distance from the island's centre to the tapped gate, and less about
+25 ps for each gate stage that the change adds. The table gives the
+estimates against the layout (run record: metal-only change of the
+latched LOF).
+
+.. table:: Changed paths at SS, setup slack
+
+   =======================  ========================  ========  ===========  ========  ==========
+   Endpoint                 Tapped path, release 1.3  Distance  Stages more  Estimate  Laid out
+   =======================  ========================  ========  ===========  ========  ==========
+   ``lof_pend`` D           ``snap_lof`` D, 380.3 ps  4.8 um    0            360 ps    364.8 ps
+   ``snap_lof_seen`` D      ``snap_lof`` D, 380.3 ps  4.8 um    0            360 ps    362.1 ps
+   ``lof_seen`` D           ``copy_lof`` D, 596.8 ps  7.5 um    1            540 ps    524.2 ps
+   ``ahb_hrdata[2]`` D      its own D, 415.4 ps       9.7 um    1            349 ps    318.7 ps
+   =======================  ========================  ========  ===========  ========  ==========
+
+Every estimate left more than 300 ps, so no repair was planned. The new
+paths are at least as long as the ones that they copy, so hold was
+expected to stay above the tapped paths' hold slack, and it did (124.0 ps
+or more at SS, 51.9 ps or more at FF, on the new flops' ``D``).
+
+15.4.3 Layout in metal
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change list (``eco/lof_seen/patch.tcl``) is read by a metal-only ECO
+flow of three steps on release 1.3's routed top, which the start check
+proves to be release 1.3 by the hashes of its hand-off manifest:
+
+- The netlist step frees each used spare's inputs from its tie nets,
+  renames it, connects it and joins its flops to their leaves and chains.
+  It writes the change list with a ``use_spare`` row for each spare, the
+  new chain table and the cells' places at the start.
+- The route step routes again the nets that gained or lost a pin, the tie
+  nets among them, by an incremental global route and the detailed router.
+- The finish step compares every cell and filler by master, origin and
+  orientation with the start, and stops on any difference. It adds no
+  fill and runs no repair.
+
+The top's sign-off configuration for the change keeps ``base_layers``,
+``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline`` against
+release 1.3's routed top. ``placement`` matches cells by name, so it
+excepts the 13 used spares by name, and ``base_layers`` holds them by cell
+and place. The netlist, its logic and the clock tree's sinks are not kept,
+since the change is a change of netlist that adds three sinks.
+Equivalence is proved against the changed RTL synthesized again, and the
+RTL check runs on the changed RTL. The snapshot entry of the crossing list
+covers ``snap_lof_seen``.
+
+The layer check (``make check-layers``) compares the GDS of the change
+with release 1.3's, cell by cell and layer by layer, and fails where a
+base layer differs. The change differs from release 1.3 in M1 to M7 and V1
+to V6 only, and M1 only in the landing pads of new V1 vias. The new
+connections all lie within 20 um of their islands, but the router routes
+every touched net again whole, and the nets that the change taps (the
+status copy cycle, the ``hclk`` reset, the scan enables and the address
+mux outputs) run across the die on M4 to M7.
+
+15.4.4 Trial against section 15.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table compares the figures of section 15.3 with the layout.
+
+.. table:: Estimates of section 15.3 against the change
+
+   ==================================================  ======================  ==================================
+   Figure                                              Section 15.3            Release 1.4
+   ==================================================  ======================  ==================================
+   Added delay on a tapped path                        21 ps at 5 um           17.7 ps on ``snap_lof`` D, 0.8 ps
+                                                                               on ``copy_lof`` D
+   Arrival of a leaf that a spare flop joins (SS)      about 2 ps a flop       +1.5 ps with two flops on leaf 29,
+                                                                               +0.6 ps with one on ``hclk`` leaf 9
+   ``core_clk`` skew at SS                             87.4 ps, limit 100 ps   87.4 ps
+   ==================================================  ======================  ==================================
+
+The round-trip and leaf figures of section 15.3 hold, and section 15.3
+needs no correction on them. The leaf that the change joins lies about
+15 ps below the latest core sink, so its move leaves the skew unchanged.
+
+15.4.5 Core clock skew of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``core_clk`` skew rose from 74.8 ps in release 1.2 to 87.4 ps in
+release 1.3 at SS, though both have the same 2,566 sinks. Of the rise,
+11.2 ps is on the early side and 1.5 ps on the late side. The table gives
+the sinks that set it (run record: metal-only change of the latched LOF).
+
+.. table:: Sinks that set the core clock skew at SS
+
+   =======  ==========================================  ==================================  ==========  ==========  ======
+   Release  Latest sink                                 Earliest sink                       Above mean  Below mean  Skew
+   =======  ==========================================  ==================================  ==========  ==========  ======
+   1.2      top register in ``u_dsk_writer_2``, 281.3   ``u_dsk_ram_7`` read clock, 206.5   18.1        56.7        74.8
+   1.3      partition ``u_lane_pair_0``, 273.9          ``u_dsk_ram_6`` read clock, 186.4   19.6        67.9        87.4
+   =======  ==========================================  ==================================  ==========  ==========  ======
+
+The SRAMs lead the top's mean by 59.4 ps on average in release 1.3, against
+48.0 ps in release 1.2. The clock step aims them 45 ps ahead of a mean that
+the SRAM branch buffers then push later, by 22.8 ps in release 1.2 and by
+9.8 ps in release 1.3. In release 1.2 that push brought the latest sink to
+301 ps at the clock step, so the 85 ps window of section 15.2 pulled four
+SRAMs back. Release 1.3's tree is tighter (277.5 ps), the window never
+acted, and every SRAM kept its first tap. On the late side,
+``u_lane_pair_0`` took a third partition clock buffer of about 20 ps where
+five partitions took two, and became the latest sink, though the top's own
+latest register came 7.6 ps closer to the mean. The partition's view moved
+its registers 0.7 ps earlier, and no spare flop is a sink.
+
+A metal change on a ``core_clk`` leaf only delays that leaf, so it costs no
+skew until the leaf passes ``u_lane_pair_0``. The latest top leaf has
+9.1 ps before it does, and any leaf about 21 ps before the limit of
+100 ps. The next base layout would add a partition clock buffer only while
+the partition stays at or below its target (about 5 ps of tolerance), and
+would measure the mean again once every branch is in place and put one
+``BUFx4f`` ahead of the branch of any SRAM more than about 55 ps ahead. By
+the measured stage delays the two would bring release 1.3's skew to about
+78 and 62 ps. They are estimates, and the second gives back part of the
+SRAM inputs' hold offset at FF, which would have to be timed again.
