@@ -227,3 +227,71 @@ def test_defect_figures():
     assert max(lanes.mark_distance_words([d, d + expect.SKEW_MAX_UI]) for d in offsets) == 40
     assert max(lanes.mark_distance_words([d, d + expect.SKEW_MAX_UI + 31]) for d in offsets) == 41
     assert min(lanes.mark_distance_words([d, d + expect.SKEW_ALARM_UI]) for d in offsets) == 45
+
+
+# Latched LOF
+
+from model.sticky import LOF_SEEN_LATE_PS, LofSeen
+
+LATE = LOF_SEEN_LATE_PS
+
+
+def test_lof_seen_starts_clear():
+    assert LofSeen().expected(10 * LATE) == 0
+
+
+def test_lof_seen_single_cycle():
+    seen = LofSeen()
+    seen.lof(1000.0)
+    assert seen.expected(1000.0 + LATE / 2) is None
+    assert seen.expected(1000.0 + LATE) == 1
+
+
+def test_lof_seen_cleared_after_lof():
+    seen = LofSeen()
+    seen.lof(1000.0, 5000.0)
+    seen.clear(5000.0 + 2 * LATE)
+    assert seen.expected(5000.0 + 3 * LATE) == 0
+
+
+def test_lof_seen_clear_meets_lof():
+    seen = LofSeen()
+    seen.lof(1000.0, 5000.0)
+    seen.clear(4000.0)
+    assert seen.expected(4000.0 + LATE) == 1
+
+
+def test_lof_seen_clear_just_after_lof():
+    seen = LofSeen()
+    seen.lof(1000.0)
+    seen.clear(1000.0 + LATE / 4)
+    assert seen.expected(1000.0 + LATE / 2) is None
+
+
+def test_lof_seen_host_reset_during_lof():
+    seen = LofSeen()
+    seen.lof(1000.0, 5000.0)
+    seen.host_reset(3000.0)
+    assert seen.expected(3000.0 + LATE) == 1
+
+
+def test_lof_seen_host_reset_after_lof():
+    seen = LofSeen()
+    seen.lof(1000.0)
+    seen.host_reset(1500.0)
+    assert seen.expected(1500.0 + LATE) is None
+    assert seen.expected(1000.0 + 3 * LATE) is None
+
+
+def test_lof_seen_core_reset_may_drop_held_lof():
+    seen = LofSeen()
+    seen.lof(1000.0)
+    seen.core_reset(1200.0)
+    assert seen.expected(1000.0 + 2 * LATE) is None
+
+
+def test_lof_seen_core_reset_keeps_bit():
+    seen = LofSeen()
+    seen.lof(1000.0)
+    seen.core_reset(1000.0 + 2 * LATE)
+    assert seen.expected(1000.0 + 3 * LATE) == 1
