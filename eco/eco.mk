@@ -45,7 +45,7 @@ ifeq ($(RELEASE_COMMIT),)
 $(error ECO_RELEASE=$(ECO_RELEASE) names no release that an ECO can start from)
 endif
 
-.PHONY: eco eco-start eco-start-faults eco-sources eco-synth eco-full-place eco-pictures
+.PHONY: eco eco-start eco-start-faults eco-sources eco-synth eco-full-place eco-pictures eco-paths
 
 # ----------------------------------------------------------------------------
 # Start
@@ -98,7 +98,7 @@ ifeq ($(ECO),)
 eco: eco-start
 	@echo "eco: start checked against release $(ECO_RELEASE); name a change with ECO=NAME"
 
-eco-sources eco-synth eco-full-place eco-pictures:
+eco-sources eco-synth eco-full-place eco-pictures eco-paths:
 	@echo "$@: no change named; use ECO=NAME with a folder eco/NAME"
 
 else
@@ -106,6 +106,10 @@ else
 ifeq ($(wildcard $(ECO_DIR)/patch.tcl),)
 $(error ECO=$(ECO): $(ECO_DIR)/patch.tcl is missing)
 endif
+
+# A change made in metal alone sets ECO_KIND := metal in its own eco.mk
+ECO_KIND := cells
+-include $(ECO_DIR)/eco.mk
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -156,11 +160,14 @@ eco-full-place: $(ECO_SRC)/applied | $(ECO_FULL)/bfrm_lane_pair
 # Steps, each saving its database:
 #   start    the top built from the frozen sources, checked to be the
 #            release's layout by the hashes of its hand-off manifest
-#   netlist  the change list: cells, nets and connections, scan and clock
+#   netlist  the change list: cells or spares, nets and connections, scan
+#            and clock
 #   place    new cells on free sites beside their nets, fillers give way
 #   route    global and detailed routes of the changed nets alone
 #   repair   sizing and buffers on the touched nets, their routes again
 #   finish   fill of the gaps left, checks of the rows
+# A metal-only change has no place or repair step, and its finish checks
+# that every cell and filler of the start is where it was.
 E := bfrm_top_$(ECO)
 
 $(E)_SETTINGS  := $(ECO_DIR)/settings.tcl
@@ -187,13 +194,18 @@ $(call stamp_rule,$(BUILD)/$(E)/stamps/$(basename $(3)).sha,eco/scripts/$(1).tcl
 endef
 
 $(eval $(call eco_step,eco_netlist,start.odb,netlist.odb,eco/scripts/eco_netlist.tcl))
+ifeq ($(ECO_KIND),metal)
+$(eval $(call eco_step,eco_route,netlist.odb,routed.odb))
+$(eval $(call eco_step,eco_metal_finish,routed.odb,final.odb))
+else
 $(eval $(call eco_step,eco_place,netlist.odb,placed.odb,eco/scripts/eco_sites.tcl))
 $(eval $(call eco_step,eco_route,placed.odb,routed.odb))
 $(eval $(call eco_step,eco_repair,routed.odb,repaired.odb,eco/scripts/eco_sites.tcl flow/scripts/load_corners.tcl))
 $(eval $(call eco_step,eco_finish,repaired.odb,final.odb))
+endif
 
 # The netlist step writes the start's chain table with the new flops in it
-$(BUILD)/$(E)/scan_chains.tsv $(BUILD)/$(E)/changes.tsv: $(BUILD)/$(E)/netlist.odb
+$(BUILD)/$(E)/scan_chains.tsv $(BUILD)/$(E)/changes.tsv $(BUILD)/$(E)/used_spares.tsv: $(BUILD)/$(E)/netlist.odb
 
 # DEF, netlist, parasitics and GDS of the ECO's final database
 $(BUILD)/$(E)/final.def $(BUILD)/$(E)/final.v: $(BUILD)/$(E)/final.odb flow/scripts/export.tcl
@@ -215,10 +227,35 @@ eco: $(BUILD)/$(E)/final.def $(BUILD)/$(E)/final.v $(BUILD)/$(E)/final.spef \
   $(BUILD)/$(E)/final.gds $(BUILD)/$(E)/scan_chains.tsv
 
 # ----------------------------------------------------------------------------
+# Slack at the change's endpoints, before and after
+# ----------------------------------------------------------------------------
+
+# The start is timed on the release's own constraints and the change on
+# its patched ones, one corner a session
+ECO_PATH_LISTS := $(ECO_DIR)/endpoints.txt $(ECO_DIR)/clock_pins.txt
+eco_path_env    = ECO_ENDPOINTS=$(ECO_DIR)/endpoints.txt ECO_CLOCK_PINS=$(ECO_DIR)/clock_pins.txt CORNER=$(1)
+
+$(BUILD)/$(E)/reports/changed_paths_final_%.rpt: $(BUILD)/$(E)/final.odb $(BUILD)/$(E)/final.spef \
+    eco/scripts/changed_paths.tcl $(ECO_PATH_LISTS)
+	@mkdir -p $(@D)
+	$(call run_layout,$(E),eco/scripts/changed_paths.tcl,$<,$@,$(call eco_path_env,$*))
+
+$(BUILD)/$(E)/reports/changed_paths_start_%.rpt: $(BUILD)/bfrm_top/final.odb $(BUILD)/bfrm_top/final.spef \
+    eco/scripts/changed_paths.tcl $(ECO_PATH_LISTS)
+	@mkdir -p $(@D)
+	$(call run_layout,bfrm_top,eco/scripts/changed_paths.tcl,$<,$@,$(call eco_path_env,$*))
+
+eco-paths: $(foreach stage,start final,$(foreach corner,ss ff,$(BUILD)/$(E)/reports/changed_paths_$(stage)_$(corner).rpt))
+
+# ----------------------------------------------------------------------------
 # Pictures of the top with the ECO's cells marked
 # ----------------------------------------------------------------------------
 
+ifeq ($(ECO_KIND),metal)
+ECO_TABLES := $(BUILD)/$(E)/used_spares.tsv
+else
 ECO_TABLES := $(BUILD)/$(E)/placed_cells.tsv $(BUILD)/$(E)/repair_cells.tsv
+endif
 
 $(BUILD)/$(E)/eco.png $(BUILD)/$(E)/eco_zoom.png: $(BUILD)/$(E)/final.def \
     eco/scripts/eco_image.tcl $(ECO_DIR)/settings.tcl

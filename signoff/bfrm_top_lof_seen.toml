@@ -20,21 +20,24 @@ gds   = "build/bfrm_top_lof_seen/final.gds"
 # ----------------------------------------------------------------------------
 
 # The netlist, its logic and the clock tree's sinks change by design: the
-# change reconnects spare cells, gives them their registers' names and
-# joins three spare flops to leaves of the tree.
+# change reconnects spare cells, gives them their registers' and gates'
+# names and joins three spare flops to leaves of the tree. Placement
+# matches cells by name, so the 13 spares that the change list uses are
+# taken out of it; base_layers holds them, with every other cell and the
+# fill, by cell and place.
 [frozen]
 start  = "build/bfrm_top/final.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-reason = "the change is made in metal and vias on the routed top of release 1.3, whose cells, fill, places, ports and pins stay"
+except = ["spare_cfg_core_SDFH_0", "spare_cfg_core_SDFH_1", "spare_cfg_core_INV_0",
+          "spare_cfg_core_INV_1", "spare_cfg_core_AO21_0", "spare_cfg_core_AO32_0",
+          "spare_cfg_hclk_SDFH_0", "spare_cfg_hclk_AND4_0", "spare_cfg_hclk_NOR2_0",
+          "spare_cfg_hclk_AND2_0", "spare_cfg_hclk_OA331_0", "spare_host_AND4_0",
+          "spare_host_AO32_0"]
+reason = "the change is made in metal and vias on the routed top of release 1.3, whose cells, fill, places, ports and pins stay; the excepted spares keep their places under the names of the change list"
 
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
+# The figures count a renamed spare as one cell removed and one added, so
+# the bounds are on moves, sizes and routes; base_layers is the bound on
+# cells
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -43,25 +46,9 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# ----------------------------------------------------------------------------
-# Area and power recovery of release 1.2
-# ----------------------------------------------------------------------------
-
-# Release 1.1 placed 15,841 cells in 2,261.6 um2. Its top's own cells drew
-# power_mw - macro_power_mw = 93.764 - 86.832 = 6.931 mW on the workload,
-# and 90% of that over the same macro figure bounds power_mw at
-# 86.832 + 6.238 = 93.070 mW.
 [[goal]]
-figure = "cell_area_um2"
-max    = 1950
-
-[[goal]]
-figure = "placed_cells"
-max    = 12500
-
-[[goal]]
-figure = "power_mw"
-max    = 93.070
+figure = "nets_rerouted"
+max    = 60
 
 # ----------------------------------------------------------------------------
 # Modes

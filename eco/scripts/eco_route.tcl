@@ -24,6 +24,7 @@ foreach line [split [read $list] \n] {
   switch $kind {
     add_net   { dict set changed $object 1 }
     connect   { dict set changed $detail 1 }
+    free      { dict set changed $detail 1 }
     reconnect { foreach name [split [string map {" -> " " "} $detail]] { dict set changed $name 1 } }
   }
 }
