@@ -104,7 +104,8 @@ test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pa
 	grep -q "cannot read 'drop not computed'" $(CHECKS)/ir/top_garbled.rpt
 	grep -q "VSS    measured at one level only" $(CHECKS)/ir/top_one_rail.rpt
 	@echo "IR sum check fails on a sum over 3%, an unreadable drop and a missing rail, as it must"
-	$(MAKE) --no-print-directory eco-start-faults b1-unit b1-unit-faults check-spares-faults
+	$(MAKE) --no-print-directory eco-start-faults b1-unit b1-unit-faults check-spares-faults \
+	  check-layers-faults-small
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed top and both routed levels

@@ -275,3 +275,6 @@ doc/images/bfrm_top_$(ECO)_zoom.png: $(BUILD)/$(E)/eco_zoom.png
 eco-pictures: doc/images/bfrm_top_$(ECO).png doc/images/bfrm_top_$(ECO)_zoom.png
 
 endif
+
+# Mask layers of a changed top against the release
+include eco/layers.mk

@@ -130,6 +130,30 @@ def read_placed(path):
     return placed
 
 
+def read_changes(path):
+    uses = {}
+    with open_text(path) as source:
+        for number, line in enumerate(source, 1):
+            text = line.rstrip('\r\n')
+            if not text.strip() or text.startswith('#'):
+                continue
+            fields = [field.strip() for field in text.split('\t')]
+            where = f'{path}:{number}'
+            if len(fields) < 2 or not re.fullmatch(r'\w+', fields[0]) or not fields[1]:
+                raise InputError(f'{where}: wanted change, object and detail separated by tabs, read {text!r}')
+            if fields[0] != 'use_spare':
+                continue
+            if len(fields) != 3 or not fields[2]:
+                raise InputError(f'{where}: wanted use_spare, the spare and its new name, read {text!r}')
+            spare, name = plain(fields[1]), plain(fields[2])
+            if spare in uses:
+                raise InputError(f'{where}: {spare} is used twice')
+            if name in uses.values():
+                raise InputError(f'{where}: {name} is the new name of two spares')
+            uses[spare] = name
+    return uses
+
+
 # ----------------------------------------------------------------------------
 # LEF and DEF
 # ----------------------------------------------------------------------------
@@ -386,35 +410,63 @@ def clock_source(layout, net):
     return None, 'the path loops' if net is not None else 'a buffer input is on no net'
 
 
-def check_island(island, layout, sizes, placed, planned, failures):
+def same_cell_at(layout, places, master, x, y, orient):
+    return next((name for name in places.get((x, y), ())
+                 if layout.components[name][0] == master and layout.components[name][4] == orient), None)
+
+
+def check_island(island, layout, sizes, placed, planned, failures, uses, places):
     tie_net = re.compile(re.escape(f'spare_{island.name}_lo') + r'(\d+)$')
     found = {}
+    used = {}
 
-    # Presence, master and placement
+    # Presence, master and placement; a used spare under its new name
     for instance, (kind, master) in island.instances.items():
-        component = layout.components.get(instance)
+        name = uses.get(instance, instance)
+        as_new = f'as {name}, ' if name != instance else ''
+        if name != instance and instance in layout.components:
+            failures.add(island.name, instance, f'not renamed (the change list uses it as {name})')
+            continue
+        component = layout.components.get(name)
+        if component is None and name != instance:
+            failures.add(island.name, instance, f'used spare not found (no instance {name}, '
+                                                f'its name in the change list)')
+            continue
         if component is None:
-            failures.add(island.name, instance, f'missing ({master} planned)')
+            want = placed.get(instance)
+            other = want and same_cell_at(layout, places, master, round(want[1] * layout.units),
+                                          round(want[2] * layout.units), want[3])
+            if other:
+                failures.add(island.name, instance, f'used without a change-list entry ({other}, '
+                                                    f'{master} at its place)')
+            else:
+                failures.add(island.name, instance, f'missing ({master} planned)')
             continue
         found[instance] = component
+        if name != instance:
+            used[instance] = name
         actual, status, x, y, orient = component
         if actual != master:
-            failures.add(island.name, instance, f'resized ({actual}, planned {master})')
-        if status not in ('FIRM', 'FIXED'):
+            failures.add(island.name, instance, f'resized ({as_new}{actual}, planned {master})')
+        if status not in ('FIRM', 'FIXED') and name == instance:
             failures.add(island.name, instance, f'not held ({status})')
         if x is None:
+            if name != instance:
+                failures.add(island.name, instance, f'moved ({as_new}not placed)')
             continue
         here = f'{x / layout.units:.3f} {y / layout.units:.3f} {orient}'
         if instance not in placed:
-            failures.add(island.name, instance, f'moved ({here}, no position in the placed list)')
+            failures.add(island.name, instance, f'moved ({as_new}{here}, no position in the placed list)')
             continue
         _, want_x, want_y, want_orient = placed[instance]
         if (x, y, orient) != (round(want_x * layout.units), round(want_y * layout.units), want_orient):
             failures.add(island.name, instance,
-                         f'moved ({here}, placed at {want_x:.3f} {want_y:.3f} {want_orient})')
+                         f'moved ({as_new}{here}, placed at {want_x:.3f} {want_y:.3f} {want_orient})')
 
     # Connections
     for instance, component in found.items():
+        if instance in used:
+            continue
         kind = island.instances[instance][0]
         connected = layout.spare_pins.get(instance, {})
         pins = sizes.pins(component[0]) | set(connected)
@@ -443,16 +495,19 @@ def check_island(island, layout, sizes, placed, planned, failures):
                     failures.add(island.name, instance, f'connected to function ({pin} on {net})')
 
     # Tie nets carry only the island's own tie cell and spare inputs
+    renamed = set(uses.values())
     for index in range(island.ties):
         net = f'spare_{island.name}_lo{index}'
-        driver = (f'spare_{island.name}_TIELO_{index}', 'L')
+        tie = f'spare_{island.name}_TIELO_{index}'
+        driver = (uses.get(tie, tie), 'L')
         connections = layout.nets.get(net, [])
         for instance, pin in connections:
-            if instance not in planned and not (instance.startswith('spare_') and instance in layout.components):
+            if instance not in planned and instance not in renamed \
+                    and not (instance.startswith('spare_') and instance in layout.components):
                 failures.add(island.name, instance, f'connected to function ({pin} on {net})')
         if any(connection != driver for connection in connections) and driver not in connections:
             failures.add(island.name, driver[0], f'undriven tie ({net} has no {driver[1]} from {driver[0]})')
-    return found
+    return found, used
 
 
 def measure_island(island, found, layout, sizes, registers, bound):
@@ -494,21 +549,38 @@ def measure_island(island, found, layout, sizes, registers, bound):
 # Report and list
 # ----------------------------------------------------------------------------
 
-def table(rows):
+def table(rows, right=frozenset({2, 3, 5, 6, 7, 8, 9, 10, 11})):
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
-    right = {2, 3, 5, 6, 7, 8, 9, 10}
     return [('  '.join(cell.rjust(widths[column]) if column in right else cell.ljust(widths[column])
                        for column, cell in enumerate(row))).rstrip() for row in rows]
 
 
+def clock_of(layout, island, instance, kind, name):
+    if not kind.startswith(CLOCKED_KINDS):
+        return '-'
+    if name == instance:
+        return island.clock if island.tree else f'tied:{island.clock}'
+    net = layout.net_of.get((name, 'CLK'))
+    port = clock_source(layout, net)[0] if net else None
+    return port or (f'untraced:{net}' if net else 'open')
+
+
+def place_of(layout, x, y, orient):
+    if x is None:
+        return '-', '-', '-'
+    return f'{x / layout.units:.3f}', f'{y / layout.units:.3f}', orient
+
+
 def write_report(args, layout, islands, results, failures, bound, area):
-    lines = [f'spare check of {layout.design}: DEF {args.def_path}, plan {args.plan}, positions {args.placed}']
+    changes = args.changes is not None
+    lines = [f'spare check of {layout.design}: DEF {args.def_path}, plan {args.plan}, positions {args.placed}'
+             + (f', changes {args.changes}' if changes else '')]
     rows = [('island', 'clock', 'centre x', 'centre y', 'cells', 'ties', 'distance', 'bound', 'within',
-             'leaf', 'free sites')]
-    spares = ties = 0
+             'leaf', 'free sites') + (('used',) if changes else ())]
+    spares = ties = used_total = 0
     for island in islands.values():
-        found, result = results[island.name]
-        kinds = Counter(island.instances[name][0] for name in found)
+        found, used, result = results[island.name]
+        kinds = Counter(island.instances[name][0] for name in found if name not in used)
         order = list(dict.fromkeys(kind for _, kind, _ in island.rows if kind != 'TIELO'))
         cells = ', '.join(f'{kind} {kinds[kind]}' for kind in order) or '-'
         centre = result['centre']
@@ -521,12 +593,35 @@ def write_report(args, layout, islands, results, failures, bound, area):
                      f'{result["within"]}/{result["registers"]}',
                      'tree' if island.tree else
                      (f'{result["leaf"]:.2f}' if result['leaf'] is not None else '-'),
-                     str(result['free']) if result['free'] is not None else '-'))
+                     str(result['free']) if result['free'] is not None else '-')
+                    + ((str(len(used)),) if changes else ()))
         spares += len(found)
         ties += kinds['TIELO']
+        used_total += len(used)
     lines += table(rows)
-    lines.append(f'total  {layout.design}: {spares} spare cells including {ties} tie cells'
-                 + (f', {area:.3f} um2' if area is not None else ', area unknown without their LEF'))
+    if changes:
+        lines.append(f'total  {layout.design}: {spares - used_total} unused spare cells including {ties} '
+                     f'tie cells, {used_total} used'
+                     + (f', {area:.3f} um2 in all' if area is not None else ', area unknown without their LEF'))
+    else:
+        lines.append(f'total  {layout.design}: {spares} spare cells including {ties} tie cells'
+                     + (f', {area:.3f} um2' if area is not None else ', area unknown without their LEF'))
+
+    # Spares taken by the change list, under their new names
+    if changes:
+        rows = [('used', 'island', 'spare', 'new name', 'cell', 'x', 'y', 'orient', 'clock')]
+        for island in islands.values():
+            found, used, _ = results[island.name]
+            for instance, name in used.items():
+                master, status, x, y, orient = found[instance]
+                kind = island.instances[instance][0]
+                rows.append(('used', island.name, instance, name, master) + place_of(layout, x, y, orient)
+                            + (clock_of(layout, island, instance, kind, name),))
+        if len(rows) > 1:
+            lines += table(rows, right={5, 6})
+        else:
+            lines.append('used  none')
+
     for island, instance, reason in failures:
         lines.append(f'FAIL  {island}  {instance}  {reason}')
     count = len(failures)
@@ -535,18 +630,34 @@ def write_report(args, layout, islands, results, failures, bound, area):
     return '\n'.join(lines) + '\n'
 
 
-def write_list(path, def_path, layout, islands, results):
-    lines = [f'# generated by scripts/spares/check_spares.py from {def_path}: '
-             'instance island kind master x_um y_um orient clock']
+def write_list(path, args, layout, islands, results):
+    columns = 'instance island kind master x_um y_um orient clock'
+    lines = [f'# generated by scripts/spares/check_spares.py from {args.def_path}: {columns}']
+    unused_rows, used_rows = [], []
+    unused_count, used_count = Counter(), Counter()
     for island in islands.values():
-        found, _ = results[island.name]
+        found, used, _ = results[island.name]
         for instance, (master, status, x, y, orient) in found.items():
             kind = island.instances[instance][0]
-            clock = ((island.clock if island.tree else f'tied:{island.clock}')
-                     if kind.startswith(CLOCKED_KINDS) else '-')
-            position = ((f'{x / layout.units:.3f}', f'{y / layout.units:.3f}', orient) if x is not None
-                        else ('-', '-', '-'))
-            lines.append('\t'.join((instance, island.name, kind, master) + position + (clock,)))
+            name = used.get(instance, instance)
+            row = ((name, island.name, kind, master) + place_of(layout, x, y, orient)
+                   + (clock_of(layout, island, instance, kind, name),))
+            if instance in used:
+                used_rows.append(row + (instance,))
+                used_count[island.name] += 1
+            else:
+                unused_rows.append(row)
+                unused_count[island.name] += 1
+
+    # Used spares follow the unused ones, with counts of each per island
+    if args.changes is not None:
+        counts = lambda counter: ', '.join(f'{island} {counter[island]}' for island in islands) or '-'
+        lines.append(f'# unused, {sum(unused_count.values())}: {counts(unused_count)}')
+    lines += ['\t'.join(row) for row in unused_rows]
+    if args.changes is not None:
+        lines.append(f'# used by the change list {args.changes}, {sum(used_count.values())}: '
+                     f'{counts(used_count)}; {columns} spare')
+        lines += ['\t'.join(row) for row in used_rows]
     with open(path, 'w') as target:
         target.write('\n'.join(lines) + '\n')
 
@@ -562,19 +673,31 @@ def run(args):
     if bound is None:
         raise InputError(f'{args.plan} has no "# bound_um" line and --bound is not given')
     placed = read_placed(args.placed)
+    uses = read_changes(args.changes) if args.changes is not None else {}
     macros = read_lef(args.lef)
     layout = read_def(args.def_path)
     sizes = Sizes(layout, macros)
 
     planned = {name for island in islands.values() for name in island.instances}
+    renamed = set(uses.values())
     registers = {name: sizes.centre(master, x, y, orient)
                  for name, (master, status, x, y, orient) in layout.components.items()
-                 if master.startswith(REGISTERS) and x is not None and not name.startswith('spare_')}
+                 if master.startswith(REGISTERS) and x is not None and not name.startswith('spare_')
+                 and name not in renamed}
+    places = defaultdict(list)
+    for name, (master, status, x, y, orient) in layout.components.items():
+        if x is not None and name not in planned:
+            places[(x, y)].append(name)
 
     failures = Failures()
     results = {}
+    for spare, name in uses.items():
+        if spare not in planned:
+            match = SPARE_NAME.match(spare)
+            failures.add(match.group(1) if match else '-', spare,
+                         f'unknown spare (the change list uses it as {name}, and no island plans it)')
     for island in islands.values():
-        found = check_island(island, layout, sizes, placed, planned, failures)
+        found, used = check_island(island, layout, sizes, placed, planned, failures, uses, places)
         result = measure_island(island, found, layout, sizes, registers, bound)
         if not result['registers']:
             failures.add(island.name, '-', f'serves nothing (no register matches {island.serves})')
@@ -587,7 +710,7 @@ def run(args):
         if result['leaf'] is not None and result['leaf'] > bound:
             failures.add(island.name, '-', f'no leaf within the bound (a spare flop {result["leaf"]:.2f} um '
                                             f'from the nearest served register on {island.clock})')
-        results[island.name] = (found, result)
+        results[island.name] = (found, used, result)
 
     for name in sorted(layout.components):
         if name.startswith('spare_') and name not in planned:
@@ -595,13 +718,13 @@ def run(args):
             failures.add(match.group(1) if match else '-', name, f'unplanned ({layout.components[name][0]})')
 
     area = None
-    spare_masters = [component[0] for found, _ in results.values() for component in found.values()]
+    spare_masters = [component[0] for found, _, _ in results.values() for component in found.values()]
     if args.lef and all(macros.get(master, {}).get('size') for master in spare_masters):
         area = sum(macros[master]['size'][0] * macros[master]['size'][1] for master in spare_masters)
 
     report = write_report(args, layout, islands, results, failures, bound, area)
     if args.list:
-        write_list(args.list, args.def_path, layout, islands, results)
+        write_list(args.list, args, layout, islands, results)
     return report, failures
 
 
@@ -614,6 +737,7 @@ def main():
     parser.add_argument('--bound', type=float, help='distance bound in um, over the plan')
     parser.add_argument('--report', help='report file, also printed')
     parser.add_argument('--list', help='TSV of every spare instance')
+    parser.add_argument('--changes', help="the ECO's change list; its use_spare rows name the spares used")
     args = parser.parse_args()
 
     try:
