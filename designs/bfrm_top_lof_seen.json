@@ -239,8 +239,7 @@
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=wander",
-      "+test=slip",
-      "+test=lof_seen"
+      "+test=slip"
     ]
   },
   "spec": "doc/specification.rst",

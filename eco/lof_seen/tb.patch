@@ -1,7 +1,7 @@
 diff -ruN a/tb/bfrm_top_tb.sv b/tb/bfrm_top_tb.sv
 --- a/tb/bfrm_top_tb.sv
 +++ b/tb/bfrm_top_tb.sv
-@@ -2641,6 +2641,354 @@
+@@ -2641,6 +2641,374 @@
    endtask
  
    // ==========================================================================
@@ -137,7 +137,16 @@ diff -ruN a/tb/bfrm_top_tb.sv b/tb/bfrm_top_tb.sv
 +    ahb_write(RegLofTime, LofTimeReset);
 +  endtask
 +
++  // Run alone while developing; the run list takes these cases behind the
++  // LOS and LOF test, which leaves LOF_SEEN set
 +  task automatic test_lof_seen();
++    set_lanes_random(320);
++    bring_up(40, 1);
++    wait_lock(6);
++    lof_seen_cases(1'b0);
++  endtask
++
++  task automatic lof_seen_cases(bit after_lof);
 +    ahb_xfer_t list[$];
 +    bit [31:0] data;
 +    longint    drop;
@@ -149,10 +158,21 @@ diff -ruN a/tb/bfrm_top_tb.sv b/tb/bfrm_top_tb.sv
 +    int        first_set;
 +    realtime   start;
 +    realtime   sample;
-+    set_lanes_random(320);
-+    bring_up(40, 1);
-+    wait_lock(6);
 +    lof_allowed = 1'b1;
++
++    // The LOF of the test before is latched until cleared. The settings go
++    // back to their reset values, so that a dropped line is no LOF.
++    if (after_lof) begin
++      wait_lock(5);
++      config_write(RegLofTime, LofTimeReset);
++      config_write(RegLosWords, LosWordsReset);
++      ahb_read(RegSticky, data);
++      if (data[2] !== 1'b1)
++        fail($sformatf("STICKY %08h after the LOF of the LOS and LOF test", data));
++      else
++        note("LOF_SEEN set by the LOF of the LOS and LOF test");
++      clear_lof_seen(32'h0, "clear after the LOS and LOF test");
++    end
 +
 +    // Nothing latched, and writes with nothing held
 +    expect_locked_status("lof_seen");
@@ -356,15 +376,28 @@ diff -ruN a/tb/bfrm_top_tb.sv b/tb/bfrm_top_tb.sv
    // Main
    // ==========================================================================
  
-@@ -2673,6 +3021,7 @@
+@@ -2673,6 +3041,8 @@
      case (test_name)
        "inservice": watchdog_us = 450.0;
        "b1_bypass": watchdog_us = 220.0;
 +      "lof_seen":  watchdog_us = 250.0;
++      "los_lof":   watchdog_us = 350.0;
        default:     watchdog_us = 120.0;
      endcase
      fork
-@@ -2696,6 +3045,7 @@
+@@ -2688,7 +3058,10 @@
+       "inservice":  test_inservice();
+       "skew":       test_skew();
+       "rowlen":     test_rowlen();
+-      "los_lof":    test_los_lof();
++      "los_lof": begin
++        test_los_lof();
++        lof_seen_cases(1'b1);
++      end
+       "clock_stop": test_clock_stop();
+       "b1_bypass":  test_b1_bypass();
+       "reset_lane": test_reset_lane();
+@@ -2696,6 +3069,7 @@
        "reset_ahb":  test_reset_ahb();
        "wander":     test_wander();
        "slip":       test_slip();
