@@ -13,8 +13,13 @@ file mkdir $report_dir
 # Nets of the change list
 # ----------------------------------------------------------------------------
 
-# Every net that gained or lost a pin, the new nets among them
+# Every net that gained or lost a pin, the new nets among them. A net of
+# the start that only gained loads keeps its wires, and the router adds the
+# branches to them: routed again whole, the long nets that a change taps
+# would change metal across the die. A net that lost a pin is routed again
+# whole, so that no stub is left.
 set changed [dict create]
+set rerouted [dict create]
 set list [open $::env(ECO_CHANGES)]
 foreach line [split [read $list] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} {
@@ -22,10 +27,15 @@ foreach line [split [read $list] \n] {
   }
   lassign [split $line \t] kind object detail
   switch $kind {
-    add_net   { dict set changed $object 1 }
+    add_net   { dict set changed $object 1; dict set rerouted $object 1 }
     connect   { dict set changed $detail 1 }
-    free      { dict set changed $detail 1 }
-    reconnect { foreach name [split [string map {" -> " " "} $detail]] { dict set changed $name 1 } }
+    free      { dict set changed $detail 1; dict set rerouted $detail 1 }
+    reconnect {
+      lassign [string map {" -> " " "} $detail] old new
+      dict set changed $old 1
+      dict set changed $new 1
+      dict set rerouted $old 1
+    }
   }
 }
 close $list
@@ -42,12 +52,13 @@ foreach name [dict keys $changed] {
   if {$net eq "NULL"} {
     error "ECO: changed net $name is not in the database"
   }
-  if {[$net getWire] ne "NULL"} {
+  if {[dict exists $rerouted $name] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-puts "ECO: [dict size $changed] changed nets, $cleared of them had wires"
+puts "ECO: [dict size $changed] changed nets, $cleared routed again whole,\
+  [expr {[dict size $changed] - [dict size $rerouted]}] keep their wires and gain branches"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 detailed_route -output_drc $report_dir/eco_route_drc.rpt \
