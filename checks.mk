@@ -105,7 +105,7 @@ test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pa
 	grep -q "VSS    measured at one level only" $(CHECKS)/ir/top_one_rail.rpt
 	@echo "IR sum check fails on a sum over 3%, an unreadable drop and a missing rail, as it must"
 	$(MAKE) --no-print-directory eco-start-faults b1-unit b1-unit-faults check-spares-faults \
-	  check-layers-faults-small
+	  check-layers-faults-small $(ECO_UNIT_TARGETS)
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed top and both routed levels
@@ -141,8 +141,10 @@ TOP_SIGNOFF_INPUTS := $(if $(TOP_ECO),eco top-result-reports eco-synth)
 # the release's top built as its frozen start.
 # Then the project's own checks of what the command does not measure: the
 # netlist checks, flat timing, Gray buses and clock trees, and the static
-# drop of both levels added per rail, the spares, and each of those checks seen failing
-# on a broken input. Every step runs; any failure fails.
+# drop of both levels added per rail, the spares, and each of those checks
+# seen failing on a broken input. A changed top adds its unit bench, the
+# mask layers against the release and the slack at its endpoints. Every
+# step runs; any failure fails.
 # SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
 .PHONY: signoff check-ir
 signoff: final $(TOP_SIGNOFF_INPUTS)
@@ -156,7 +158,8 @@ signoff: final $(TOP_SIGNOFF_INPUTS)
 	$(MAKE) check-ir || status=1; \
 	$(MAKE) check-spares || status=1; \
 	$(MAKE) check-netlist-faults check-timing-faults check-spares-faults || status=1; \
-	$(MAKE) eco-start-faults b1-unit b1-unit-faults || status=1; \
+	$(MAKE) eco-start-faults b1-unit b1-unit-faults $(ECO_UNIT_TARGETS) || status=1; \
+	$(if $(TOP_ECO),$(MAKE) check-layers check-layers-faults eco-paths || status=1;) \
 	exit $$status
 
 check-ir:

@@ -3,3 +3,8 @@
 # ============================================================================
 
 ECO_KIND := metal
+
+include eco/lof_seen/unit.mk
+
+# Unit bench runs of the change, in CI and in make signoff
+ECO_UNIT_TARGETS := lof-unit lof-unit-faults
