@@ -5,9 +5,10 @@
 # A change is a folder eco/NAME with its change list (patch.tcl), its
 # settings and any RTL, bench and constraint patches against the frozen
 # sources, which make applies to a copy, beside its own sign-off
-# configuration signoff/bfrm_top_NAME.toml. Name it on the command line:
-# make eco ECO=NAME. Without one, make eco builds and checks the start.
-ECO          ?=
+# configuration signoff/bfrm_top_NAME.toml. It defaults to the change of
+# the selected top (TOP_RESULT); with ECO= set empty, make eco builds and
+# checks the start alone.
+ECO          ?= $(TOP_ECO)
 ECO_DIR      := eco/$(ECO)
 ECO_BUILD    := $(BUILD)/eco/$(or $(ECO),start)
 ECO_SRC      := $(ECO_BUILD)/src
