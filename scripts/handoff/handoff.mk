@@ -58,7 +58,7 @@ HANDOFF_INPUTS := \
   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/bfrm_lane_pair/abstract/bfrm_lane_pair_$(corner).lib) \
   $(HANDOFF_VIEWS)/bfrm_top.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/bfrm_top_$(corner).lib) \
-  $(foreach level,bfrm_top bfrm_lane_pair,$(BUILD)/$(level)/spares_list.tsv $(BUILD)/$(level)/reports/spares.rpt)
+  $(foreach level_result,$(TOP_RESULT) $(BUILD)/bfrm_lane_pair,$(level_result)/spares_list.tsv $(level_result)/reports/spares.rpt)
 
 # The abstract and the merged GDS are checked before anything is copied.
 # Both reports are remade on every run, because the folder they share
@@ -79,7 +79,7 @@ $(HANDOFF_CHECKS)/check_gds.rpt: $(TOP_RESULT)/final.gds $(BUILD)/bfrm_lane_pair
 
 handoff: $(HANDOFF_INPUTS) $(HANDOFF_CHECKS)/check_lef.rpt $(HANDOFF_CHECKS)/check_gds.rpt
 	python3 scripts/handoff/manifest.py --build $(BUILD) --top-result $(TOP_RESULT) \
-	  --top-constraints $(TOP_CONSTRAINTS) $(if $(TOP_ECO),--eco $(TOP_ECO)) --out $(HANDOFF) \
+	  --top-constraints $(TOP_CONSTRAINTS) $(if $(TOP_ECO),--eco $(TOP_ECO) --eco-release $(ECO_RELEASE)) --out $(HANDOFF) \
 	  --reports $(HANDOFF_CHECKS)/check_lef.rpt $(HANDOFF_CHECKS)/check_gds.rpt
 
 # ----------------------------------------------------------------------------

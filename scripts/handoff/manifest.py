@@ -69,11 +69,11 @@ def views(build, top, top_constraints, eco):
     rows += [(f"{PARTITION}/{PARTITION}_{corner}.lib", part / "abstract" / f"{PARTITION}_{corner}.lib",
               f"{PARTITION}-abstract", "flow/scripts/abstract.tcl") for corner in CORNERS]
     rows += [
-        (f"{TOP}/{TOP}_spares.tsv", build / TOP / "spares_list.tsv", "check-spares",
+        (f"{TOP}/{TOP}_spares.tsv", top / "spares_list.tsv", "check-spares",
          "scripts/spares/check_spares.py"),
         (f"{PARTITION}/{PARTITION}_spares.tsv", part / "spares_list.tsv", "check-spares",
          "scripts/spares/check_spares.py"),
-        (f"reports/{TOP}_spares.rpt", build / TOP / "reports" / "spares.rpt", "check-spares",
+        (f"reports/{TOP}_spares.rpt", top / "reports" / "spares.rpt", "check-spares",
          "scripts/spares/check_spares.py"),
         (f"reports/{PARTITION}_spares.rpt", part / "reports" / "spares.rpt", "check-spares",
          "scripts/spares/check_spares.py"),
@@ -111,6 +111,7 @@ def main():
     parser.add_argument("--top-result", type=Path, required=True)
     parser.add_argument("--top-constraints", type=Path, required=True)
     parser.add_argument("--eco", default="")
+    parser.add_argument("--eco-release", default="")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--reports", type=Path, nargs="+", default=[])
     args = parser.parse_args()
@@ -148,7 +149,7 @@ def main():
         f"# commit\t{commit}",
         f"# tree\t{'clean' if not changed else 'dirty, ' + str(len(changed)) + ' files differ from the commit: ' + ' '.join(changed)}",
         f"# top\t{relative(args.top_result)}, "
-        + (f"release 1.0's routed top after ECO {args.eco}, with the constraints of "
+        + (f"release {args.eco_release}'s routed top after ECO {args.eco}, with the constraints of "
            f"{relative(top_constraints)}" if args.eco else "the routed top of the flow, with the constraints of constraints/"),
         "# GDS\tbfrm_top/bfrm_top.gds holds the eight partitions merged, as read back by scripts/handoff/check_gds.py:",
     ]
@@ -157,8 +158,14 @@ def main():
         spares = [line.split("\t") for line in (args.out / level / f"{level}_spares.tsv").read_text().splitlines()
                   if line and not line.startswith("#")]
         islands = sorted({row[1] for row in spares})
-        lines.append(f"# spares\t{level}: {len(spares)} spare cells in {len(islands)} islands, named spare_*, "
-                     f"listed with their places in {level}/{level}_spares.tsv; keep them for metal-only changes")
+        used = [row for row in spares if len(row) > 8]
+        lines.append(f"# spares\t{level}: {len(spares) - len(used)} spare cells left in {len(islands)} islands, "
+                     f"named spare_*, listed with their places in {level}/{level}_spares.tsv; "
+                     "keep them for metal-only changes")
+        if used:
+            lines.append(f"# spares\t{level}: {len(used)} used by ECO {args.eco}, listed in the same file under "
+                         "their new names with the spare's name last: "
+                         + ", ".join(f"{row[8]} as {row[0]}" for row in used))
     lines += [
         "# SPEF\tASAP7 has one extraction rule set, so each level has one SPEF, which serves every corner",
         f"# SDC\tcopied from {sdc_origin} with the files they source; they also source {SDC_HELPER}, "
