@@ -16,6 +16,26 @@ def   = "build/bfrm_top_lof_seen/final.def"
 gds   = "build/bfrm_top_lof_seen/final.gds"
 
 # ----------------------------------------------------------------------------
+# Area and power recovery of release 1.2
+# ----------------------------------------------------------------------------
+
+# Release 1.1 placed 15,841 cells in 2,261.6 um2. Its top's own cells drew
+# power_mw - macro_power_mw = 93.764 - 86.832 = 6.931 mW on the workload,
+# and 90% of that over the same macro figure bounds power_mw at
+# 86.832 + 6.238 = 93.070 mW.
+[[goal]]
+figure = "cell_area_um2"
+max    = 1950
+
+[[goal]]
+figure = "placed_cells"
+max    = 12500
+
+[[goal]]
+figure = "power_mw"
+max    = 93.070
+
+# ----------------------------------------------------------------------------
 # Base layers of release 1.3
 # ----------------------------------------------------------------------------
 
