@@ -21,9 +21,11 @@ ECO_FROZEN   := $(sort $(wildcard rtl/*.sv tb/*.sv constraints/*/*.sdc))
 
 # A start is the top that make builds from the release's frozen sources,
 # proved to be the release by its commit and the hashes of its hand-off
-# manifest. Release 1.1's top was itself an ECO on release 1.0, so it is
-# rebuilt from its own commit and is no start here. Release 1.0 starts only
-# from a checkout of its own commit, whose sources main no longer holds.
+# manifest. The check runs on every call, and the start is copied only when
+# it differs, so that a change is laid out again only when its inputs do.
+# Release 1.1's top was itself an ECO on release 1.0, so it is rebuilt from
+# its own commit and is no start here. Release 1.0 starts only from a
+# checkout of its own commit, whose sources main no longer holds.
 RELEASE_COMMIT.1.0 := d4501f692c78de5b928fb349c959b17da1d51bc8
 RELEASE_HASHES.1.0 := eco/release_1_0.sha256
 RELEASE_FROZEN.1.0 := rtl constraints flow tools/synth.tcl design.json designs/bfrm_lane_pair.json tb
@@ -59,9 +61,12 @@ $(START)/start.odb: $(BUILD)/bfrm_top/final.odb $(BUILD)/bfrm_top/final.v \
     $(RELEASE_HASHES) eco/scripts/check_start.py FORCE
 	@mkdir -p $(@D)/logs
 	python3 eco/scripts/check_start.py --commit $(RELEASE_COMMIT) --hashes $(RELEASE_HASHES) \
-	  --build $(BUILD) --frozen $(RELEASE_FROZEN) | tee $(@D)/logs/start.log
-	cp $(BUILD)/bfrm_top/scan_chains.tsv $(@D)/scan_chains_start.tsv
-	cp $(BUILD)/bfrm_top/final.odb $@
+	  --build $(BUILD) --frozen $(RELEASE_FROZEN) > $(@D)/logs/start.log \
+	  || { cat $(@D)/logs/start.log; exit 1; }
+	cat $(@D)/logs/start.log
+	cmp -s $(BUILD)/bfrm_top/scan_chains.tsv $(@D)/scan_chains_start.tsv \
+	  || cp $(BUILD)/bfrm_top/scan_chains.tsv $(@D)/scan_chains_start.tsv
+	cmp -s $(BUILD)/bfrm_top/final.odb $@ || cp $(BUILD)/bfrm_top/final.odb $@
 
 eco-start: $(START)/start.odb
 
