@@ -114,3 +114,42 @@ whose other changes were layout scripts. Every run passed.
 Runs b1_bypass and reset_ahb are longer than in the first table, because
 the bench now holds the block-mode cases of section 15.1.
 
+
+Release 1.4's change
+====================
+
+The latched LOF of the specification, section 15.4, adds the cases of the
+top testbench's ``lof_seen`` behind run los_lof, since the bench holds
+twelve runs at most. ``make regress SEEDS=20
+REGRESS_DESIGN=designs/bfrm_top_lof_seen.json REGRESS_JOBS=4`` was run at
+commit 1880b18, on the change's patched RTL and testbench as ``make
+eco-sources`` writes them. Every run passed, in 103 s of wall time.
+
+::
+
+   4 runs side by side, each held to one CPU (0 1 2 3)
+   limits: 120 s of wall time, 1e+06 ns of simulated time; +period_ns=0.80376 added to every run
+   REGRESS PASS: 240 of 240 runs passed
+
+.. table:: Runs over seeds 1 to 20 on the changed RTL of commit 1880b18
+
+   ==========  ===================  ==============  ========================
+   Run         Seeds passed of 20   Failing seeds   Simulated time (us)
+   ==========  ===================  ==============  ========================
+   workload    20                   none            28.7
+   inservice   20                   none            390.8
+   skew        20                   none            57.0 to 61.6
+   rowlen      20                   none            53.0
+   los_lof     20                   none            177.2
+   clock_stop  20                   none            51.9
+   b1_bypass   20                   none            182.2
+   reset_lane  20                   none            33.4
+   reset_core  20                   none            47.3 to 47.5
+   reset_ahb   20                   none            44.6
+   wander      20                   none            38.7
+   slip        20                   none            93.7 to 93.9
+   ==========  ===================  ==============  ========================
+
+Run los_lof is longer than before by the LOF_SEEN cases that follow it.
+The unit testbench of the host interface (``make lof-unit``) runs its own
+three seeds and is not part of this regression.

@@ -54,6 +54,9 @@ runs and is written by ``signoff run --record``.
    21a8758  top        sign-off       +49.3     0         +9.0       0         0    52,259      2026-12-21_spares.rst
    4df75e4  partition  release        +48.4     0         +9.6       0         0    3,245       2026-12-21_release_1_3.rst
    4df75e4  top        release        +49.3     0         +9.0       0         0    52,259      2026-12-21_release_1_3.rst
+   1880b18  partition  sign-off       +48.4     0         +9.6       0         0    3,245       2026-12-21_lof_seen.rst
+   1880b18  top, ECO   sign-off       +49.3     0         +9.0       0         0    52,259      2026-12-21_lof_seen.rst
+   620dfd4  top, ECO   sign-off       +49.3     0         +9.0       0         0    52,259      2026-12-21_lof_seen.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The first run marked "(none)" was a trial of the layout constraints that
@@ -66,8 +69,11 @@ recorded in ``runs/signoff.csv`` for release 1.2. The last run marked
 "(none)" is attempt 5 of the spare cells (run X4, the flow of commit
 d71a4b8 with every spare flop on the tree), a partial sign-off run that
 passed slack and failed the power goal, and the run at commit 21a8758 is
-the one recorded for release 1.3. The top's area is its die, 420.768 x 119.88 um until commit
-5a731f9 and 420.768 x 124.2 um from then on.
+the one recorded for release 1.3. The runs at commits 1880b18 and 620dfd4
+are the latched LOF change's recorded runs, the second with the recovery
+goals back in its configuration. Its attempt 2, a sign-off run stopped
+during DRC, wrote no report and has no row. The top's area is its die, 420.768 x 119.88 um
+until commit 5a731f9 and 420.768 x 124.2 um from then on.
 
 Four records of the same day have no row, because they change no layout
 and no figure of the table: the seed regression of every bench run over 20

@@ -44,3 +44,18 @@ bfrm_top-b1_block,setup_slack_ns,0.077392
 bfrm_top-b1_block,synth_cells,8251
 bfrm_top-b1_block,timed_endpoints,15290
 bfrm_top-b1_block,wire_length_um,165199
+bfrm_top-lof_seen,bench_cycles,35741
+bfrm_top-lof_seen,bench_out_bits_per_cycle,32
+bfrm_top-lof_seen,cell_area_um2,1902.27
+bfrm_top-lof_seen,core_area_um2,51086.9
+bfrm_top-lof_seen,die_area_um2,52259.4
+bfrm_top-lof_seen,excepted_endpoints,624
+bfrm_top-lof_seen,exceptions,28
+bfrm_top-lof_seen,hold_slack_ns,0.008957
+bfrm_top-lof_seen,max_delays_ns,1.27
+bfrm_top-lof_seen,period_ns,0.80376
+bfrm_top-lof_seen,power_mw,92.9008
+bfrm_top-lof_seen,setup_slack_ns,0.049312
+bfrm_top-lof_seen,synth_cells,8286
+bfrm_top-lof_seen,timed_endpoints,15334
+bfrm_top-lof_seen,wire_length_um,162161
