@@ -16,8 +16,10 @@ were worked through the new plan and its layout runs, and SP-1 to SP-10 in
 the review of the spare cell plan of release 1.3 (Bathindar-FRM
 specification, section 15.3). SP-1 to SP-6 were worked through the plan
 against release 1.2's layouts before the first spare was placed, and
-SP-7 to SP-10 came from the first layout runs with spares. The table gives each
-finding with its severity, its fix and the test or run that covers it.
+SP-7 to SP-10 came from the first layout runs with spares. LS-1 to LS-9
+came from the latched LOF of release 1.4, its tests and its layout on the
+spares (specification, section 15.4). The table gives each finding with
+its severity, its fix and the test or run that covers it.
 
 .. table:: Design review findings
 
@@ -232,4 +234,41 @@ finding with its severity, its fix and the test or run that covers it.
           of 93.070 mW. The core tree had 23 more leaf               reaches a leaf within the bound (section
           buffers than release 1.2's, and each partition             15.3.5). Spare flops on the lane clocks stay on
           drew 0.036 mW more (1.064 mW).                             the tree.
+   LS-1   A LOF_SEEN set from the ``hclk`` copy of         high      The core holds each LOF in ``lof_pend`` until    ``make lof-unit`` (one-cycle LOFs at 100
+          ``STATUS`` misses a LOF that begins and ends               the next status capture takes it into            phases), ``make lof-unit-faults`` (case
+          between two status transfers (about 10                     ``snap_lof_seen``, which the copy cycle takes    not_held); top bench run los_lof (LOFs of
+          ``hclk`` cycles), which a LOF_TIME of 0 or 1               into LOF_SEEN (section 15.4.1).                  6 to 11 core cycles)
+          allows.
+   LS-2   A read of ``STICKY`` shows LOF_SEEN's next       high      The crossing constraints bound the snapshot      top sign-off, slack and crossings;
+          value, so the snapshot bit reached                         into ``ahb_hrdata[2]`` at the snapshot's         ``make eco-paths`` (319.7 ps at SS)
+          ``ahb_hrdata[2]`` through the read                         800 ps, with no hold relation. The copy cycle
+          multiplexer as a core-to-``hclk`` path with no             gates it, and the snapshot is stable while
+          bound: -561.9 ps of setup at SS on the first               that cycle lasts.
+          layout.
+   LS-3   A clear in the cycle that a status copy brings   medium    The copy's set term and the LOF copy stand       ``make lof-unit`` (clears aimed at the copy
+          a LOF in would drop that LOF if the clear                  outside the clear in LOF_SEEN's next value, so   cycle), ``make lof-unit-faults`` (case
+          gated the whole next value.                                a LOF that meets a clear sets the bit again.     clear_wins)
+   LS-4   The top's ports cannot give a LOF of one core    medium    A unit testbench drives the host interface's     ``make lof-unit``, in CI
+          cycle (the shortest reached was 10 cycles), and            LOF input directly, with LOFs of exactly one
+          the testbench may not reach inside the design.             core cycle.
+   LS-5   The LOF_SEEN cases as a run of their own made    low       The cases follow the LOS and LOF test in its      top sign-off, design and bench
+          13 bench runs, and the bench holds 12 at most.             run, whose LOF they must find latched.
+   LS-6   ``placement`` of sign-off's ``[frozen]`` table   medium    ``placement`` excepts the 13 used spares by      top sign-off, frozen (7 of 7); the ECO's
+          matches cells by name, so the 13 renamed spares            name. ``base_layers`` holds every cell and the   finish step (549,853 cell places, 0 differ);
+          counted as removed.                                        fill by cell and place, and the ECO's finish     ``make check-layers``
+                                                                     step compares every cell place with the start.
+   LS-7   The router routed every touched net again        medium    Nets that only gain loads keep their wires and   ``make check-layers`` (M1 to M6, V1 to V5),
+          whole, so the long status, reset, scan-enable              get branches. Only new nets, tie nets and nets   top sign-off, routing
+          and address nets that the change taps changed              that lost a pin are routed again whole.
+          M4 to M7 and V6 across the die, for new
+          connections within 20 um of their islands.
+   LS-8   The spares' tie nets are ``dont_touch``, which   low       The netlist step lifts ``dont_touch`` from a     ``make eco``
+          stops taking a spare's input off its tie net               tie net for the disconnection only, and from
+          (ODB-0372).                                                the used spare.
+   LS-9   The ECO's start rule piped the start check       medium    The rule writes the check's log and stops on     ``make eco-start`` with one digit of release
+          through ``tee``, so a failed check did not stop            its status. It copies the start only when it     1.3's listed netlist hash changed: exit 2 on
+          ``make``. The rule also copied the start on                differs, so the change is laid out again only    ``ECO start: FAIL``; ``make eco-start`` at
+          every call, which laid the change out again                when its inputs change.                          main leaves the start's date unchanged
+          and rewrote its files while other runs read
+          them.
    =====  ===============================================  ========  ===============================================  ==============================================

@@ -20,12 +20,15 @@ the Bathindar-FRM interface, and the structure, clocking and floorplan in
 the Bathindar-FRM specification. The outline is derived in the Bathindar-FRM
 specification, section 9.
 
-These notes describe release 1.3. Both levels are laid out again from the
-RTL of release 1.2, which holds the change of the Bathindar-FRM
-specification, section 15.1, with the spare cells of section 15.3 and the
-top's recovery of section 15.2. Every measured figure in these notes comes
-from the sign-off run recorded at commit 21a8758 (release 1.3) unless it
-names another source. That run took the sign-off command through the partition and then
+These notes describe release 1.4. It is release 1.3's layout, whose RTL
+holds the change of the Bathindar-FRM specification, section 15.1, with
+the spare cells of section 15.3 and the top's recovery of section 15.2,
+and the latched loss of frame of section 15.4 (``STICKY.LOF_SEEN``) laid
+into its routed top in metal and via layers on 13 of the top's spares.
+Every cell, its place, the fill, the ports and the pins are release 1.3's,
+and the partition is release 1.3's, byte for byte. Every measured figure in
+these notes comes from the sign-off run recorded at commit 1880b18 unless
+it names another source. That run took the sign-off command through the partition and then
 the top, followed by the project's own netlist, timing and drop checks on
 the same layouts. Each figure names the report it was taken from.
 
@@ -72,7 +75,7 @@ the clock. The budget edge is the mean arrival midway between early and
 late, which is the edge that the port budgets of section 3 count from.
 
 The table gives the insertion at SS and FF, from the clock tables of
-``make check-clocks`` in the sign-off run recorded at commit 21a8758, which
+``make check-clocks`` in the sign-off run recorded at commit 1880b18, which
 times both routed netlists flat with their parasitics.
 
 .. table:: Clock insertion from the block's clock ports (ps)
@@ -80,10 +83,10 @@ times both routed netlists flat with their parasitics.
    =================================  ======  ==========  ========  ======  ==============  ==============
    Clock                              Corner  Sinks       Earliest  Latest  Mean            Budget edge
    =================================  ======  ==========  ========  ======  ==============  ==============
-   ``core_clk``                       SS      4,630       186.4     273.8   253.7           235.4
-   ``core_clk``                       FF      4,630       100.8     166.0   147.4           137.5
-   ``hclk``                           SS      252         92.2      94.8    93.5            85.4
-   ``hclk``                           FF      252         52.1      55.4    54.0            49.9
+   ``core_clk``                       SS      4,632       186.4     273.8   253.7           235.4
+   ``core_clk``                       FF      4,632       100.8     166.0   147.4           137.5
+   ``hclk``                           SS      253         92.2      94.9    93.6            85.5
+   ``hclk``                           FF      253         52.1      55.4    54.0            49.9
    ``lane_clk_0`` to ``lane_clk_15``  SS      1,331 each  126.2     132.8   128.3 to 131.0  117.3 to 119.8
    ``lane_clk_0`` to ``lane_clk_15``  FF      1,331 each  73.2      78.6    75.3 to 77.0    69.6 to 71.2
    =================================  ======  ==========  ========  ======  ==============  ==============
@@ -95,7 +98,9 @@ mean late arrival at the top's own registers in the same tables. Clock
 buffers on the partitions' ``core_clk`` pins bring the partitions' core
 registers to 1.1 ps (SS) and 1.3 ps (FF) before that mean. The lane clocks'
 sinks include 12 spare flops in each lane, whose clock pins hang on the
-tree (section 5.4).
+tree (section 5.4). The latched LOF's three flops join ``core_clk`` (two)
+and ``hclk`` (one) at leaves beside them, which moved those leaves by
+1.4 ps and 0.6 ps at SS.
 
 The sign-off command times the top through the partition's views, so it
 takes the mean over the top's own registers alone. Its sign-off report of
@@ -227,17 +232,17 @@ table gives the chains, with the flops of each.
    0 to 15  ``scan_in[k]``, ``scan_out[k]``    ``lane_clk_k``  1,306 each  lane ``k``, through its partition's lane chain
    16       ``scan_in[16]``, ``scan_out[16]``  ``core_clk``    944         core chains of partitions 0 to 3, 236 flops each
    17       ``scan_in[17]``, ``scan_out[17]``  ``core_clk``    944         core chains of partitions 4 to 7, 236 flops each
-   18       ``scan_in[18]``, ``scan_out[18]``  ``core_clk``    2,538       the top's own core flops
-   19       ``scan_in[19]``, ``scan_out[19]``  ``hclk``        245         the top's ``hclk`` flops
+   18       ``scan_in[18]``, ``scan_out[18]``  ``core_clk``    2,540       the top's own core flops
+   19       ``scan_in[19]``, ``scan_out[19]``  ``hclk``        246         the top's ``hclk`` flops
    =======  =================================  ==============  ==========  ================================================
 
 The lengths are counted from the chain tables of both levels' layouts in
-release 1.3, which the scan stitch wrote for that release. They are those
-of release 1.2, since the spare flops of section 5.4 stay off the chains.
-The top's RTL holds the three flops of the change of the specification,
-section 15.1, so chains 18 and 19 keep the lengths of release 1.1 (2,537
-and 243 flops in release 1.0). ``make check-scan-shift`` in the sign-off
-run recorded at commit 21a8758 shifted through all 20 chains at these
+release 1.4: the scan stitch's tables of release 1.3, with the three flops
+of the latched LOF (specification, section 15.4) that the change spliced
+into chains 18 and 19 behind their neighbours, in metal. Release 1.3's
+chains 18 and 19 held 2,538 and 245 flops. The other spare flops of
+section 5.4 stay off the chains. ``make check-scan-shift`` in the sign-off
+run recorded at commit 1880b18 shifted through all 20 chains at these
 lengths.
 
 Every ``scan_out`` is held low by ``scan_en``, so the scan outputs are
@@ -272,7 +277,7 @@ should feed the block's M7 straps at as many points along its 420.768 um
 width as its grid allows.
 
 The table gives the static drop of each rail, from the sign-off reports of
-both levels in the sign-off run recorded at commit 21a8758.
+both levels in the sign-off run recorded at commit 1880b18.
 ``make check-ir`` in the same run adds the two levels per rail and gave
 PASS.
 
@@ -290,7 +295,7 @@ PASS.
 
 The block draws 92.9 mW on the sustained workload (bench run ``workload``,
 mode ``func``, TT), from the sign-off report of the top in the sign-off run
-recorded at commit 21a8758, which counts each partition at the 1.043 mW
+recorded at commit 1880b18, which counts each partition at the 1.043 mW
 that the partition's sign-off in the same run gives. The top's own cells
 draw 5.9 mW of it, and the partitions and SRAMs the rest. The spare cells
 draw 0.02 mW of it, almost all in the partitions' lane-clock spare flops. The activity
@@ -304,10 +309,11 @@ is an estimate.
 Both levels carry spare cells for later changes in metal and via layers
 alone (the Bathindar-FRM specification, section 15.3). They are standard
 cells of the kit, placed and held, with every input tied low by a tie cell
-of their island and every output open, so they have no function. The chip
-flow must keep them: it must not remove, resize, move or reconnect them,
-and it must not take their tie cells as spare logic of its own. The table
-gives the islands of each level.
+of their island and every output open, so they have no function, but for
+the 13 that release 1.4's change uses (specification, section 15.4). The
+chip flow must keep them: it must not remove, resize, move or reconnect
+them, and it must not take their tie cells as spare logic of its own. The
+table gives the islands of each level.
 
 .. table:: Spare islands
 
@@ -317,7 +323,8 @@ gives the islands of each level.
    Partition    8        208 (26 an island), in each of the     on the tree of ``lane_clk_0`` and
                          eight copies                           ``lane_clk_1`` in the lane islands, tied low
                                                                 in the two ``core_clk`` islands
-   Top          10       260 (26 an island)                     tied low
+   Top          10       260 (26 an island), 13 used by the     tied low, but for the three used ones,
+                         change and 247 left                    which are on leaves of their clocks
    ===========  =======  =====================================  ============================================
 
 Each island holds 4 scan flops ``SDFHx1``, 5 ``INVx1``, 2 ``NAND2x1``,
@@ -327,8 +334,12 @@ named ``spare_<island>_<function>_<n>`` and a tie net
 ``spare_<island>_lo<n>``. The hand-off folder lists every spare with its
 island, cell, place and clock (``bfrm_top/bfrm_top_spares.tsv`` and
 ``bfrm_lane_pair/bfrm_lane_pair_spares.tsv``), and holds the spare report
-of each level. The spare flops are not in the scan chains, and their
-``SE`` is tied low, so the chain lengths of section 4 stand.
+of each level. The top's list gives the 13 used spares apart, under the
+names of the cells they became (``u_host_if.u_sts_core.lof_pend``,
+``u_host_if.u_sts_core.snap_lof_seen``, ``u_host_if.u_regfile.lof_seen``
+and gates named ``eco_*``), with the spare's name last. The unused spare
+flops are not in the scan chains, and their ``SE`` is tied low. The three
+used ones are in chains 18 and 19 (section 4).
 
 6 Hand-off views
 ================
@@ -473,40 +484,40 @@ allow for each:
 * DRC ran the deck on 112 of the top's 559 windows and 36 of the partition's
   40, and does not judge the markers of rules that stock ASAP7 blocks also
   break (71,025 at the top and 12,468 in the partition), as the sign-off
-  reports of both levels in the sign-off run recorded at commit 21a8758
+  reports of both levels in the sign-off run recorded at commit 1880b18
   give them.
 
 8 Status
 ========
 
-The hand-off is release 1.3, commit 4df75e4. Both levels are laid out
-from RTL that holds the change of the specification, section 15.1, with
-the spare cells of section 15.3, and the top with the recovery of section
-15.2. ``make handoff`` builds the views from the routed top of the flow and
-the top's constraints by default, and its manifest names the top it lists
-and the spares of both levels.
+The hand-off is release 1.4: release 1.3's layout of both levels with the
+latched loss of frame of the specification, section 15.4, laid into the
+top in metal and via layers. ``make handoff`` builds the views from that
+top and the change's constraints by default, and its manifest names the
+top, the release it started from and the spares of both levels, used and
+left.
 
-A fresh clone of commit 4df75e4 was built to GDS and signed off with the
-release bars, and gave SIGNOFF PASS on the partition (28 checks) and the top
-(30 checks) with the same netlists as the sign-off run recorded at commit
-21a8758 (Run record: release 1.3). That recorded run gave SIGNOFF PASS on
-the partition with 27 checks passed and on the top with 29, its record
-check writing the figures. The table gives the
+The sign-off run recorded at commit 1880b18 (Run record: metal-only change
+of the latched LOF) gave SIGNOFF PASS on the partition with 27 checks
+passed and on the top with 30, ``frozen`` keeping release 1.3's base
+layers, placement, ports, pins, pin order and outline. The top's run was
+recorded again at commit 620dfd4 with the recovery goals of section 15.2
+in its configuration, and passed with goals 8 of 8. The table gives the
 outcome for each level, from its sign-off report and the verdict line that
 the command printed.
 
-.. table:: Release 1.3 sign-off run
+.. table:: Release 1.4 sign-off run
 
-   =================  =========  ========
+   =================  =========  ============================
    Figure             Partition  Top
-   =================  =========  ========
+   =================  =========  ============================
    Verdict            PASS       PASS
-   Checks passed      27         29
+   Checks passed      27         30
    Worst setup slack  +48.4 ps   +49.3 ps
    Worst hold slack   +9.6 ps    +9.0 ps
    Placed cells       12,001     11,943
-   Spare cells        208        260
-   =================  =========  ========
+   Spare cells        208        260, of which 13 used
+   =================  =========  ============================
 
 The project's own checks that follow sign-off in the same run gave the
 results below, from the run's log.
@@ -528,14 +539,22 @@ results below, from the run's log.
    ``check-views``                      PASS (no compared path kinder on the
                                         views by more than 1.0 ps)
    ``check-ir``                         PASS (limit 3% per rail)
-   ``check-spares``                     PASS on both levels
+   ``check-spares``                     PASS on both levels, the top's 13 used
+                                        spares under the change list's names
    ``check-netlist-faults``             PASS
    ``check-timing-faults``              PASS (every check failed on its bad input)
    ``check-spares-faults``              PASS (the check failed on seven broken
-                                        inputs)
+                                        inputs and three broken change lists)
+   ``check-spares-change-faults``       PASS (the check failed with one used
+                                        spare left out of the change list)
    ``eco-start-faults``                 the start check stopped on a missing
                                         commit and on a changed hash
    ``b1-unit``                          PASS on both simulators
    ``b1-unit-faults``                   PASS
+   ``lof-unit``                         PASS on both simulators
+   ``lof-unit-faults``                  PASS (four broken copies of the RTL)
+   ``check-layers``                     PASS (no base layer differs; M1 to M6
+                                        and V1 to V5 do)
+   ``check-layers-faults``              PASS (a cell moved by one site fails)
    ===================================  ==========================================
 

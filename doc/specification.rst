@@ -1153,6 +1153,13 @@ section 15.1, whose cases the B1 counter's unit bench covers.
                        toggle synchronizer inverted    inverted copy has the same edges.
    =========  =======  ==============================  ==================================================
 
+On release 1.4's changed RTL (section 15.4) the top's draw keeps these
+numbers. The LOF_SEEN cases behind run los_lof catch mutant 9, since a
+capture taken while the acknowledge is high empties ``lof_pend`` in cycles
+that no snapshot reaches ``hclk`` from, and a short LOF is then lost.
+Mutants 103 and 106 remain, and the sign-off command proves control mutant
+96 (the status request stuck at 0 in its launch term) equivalent.
+
 15 Changes after release 1.0
 ============================
 
@@ -1630,16 +1637,18 @@ latched LOF).
    =======================  ========================  ========  ===========  ========  ==========
    Endpoint                 Tapped path, release 1.3  Distance  Stages more  Estimate  Laid out
    =======================  ========================  ========  ===========  ========  ==========
-   ``lof_pend`` D           ``snap_lof`` D, 380.3 ps  4.8 um    0            360 ps    364.8 ps
+   ``lof_pend`` D           ``snap_lof`` D, 380.3 ps  4.8 um    0            360 ps    364.3 ps
    ``snap_lof_seen`` D      ``snap_lof`` D, 380.3 ps  4.8 um    0            360 ps    362.1 ps
-   ``lof_seen`` D           ``copy_lof`` D, 596.8 ps  7.5 um    1            540 ps    524.2 ps
-   ``ahb_hrdata[2]`` D      its own D, 415.4 ps       9.7 um    1            349 ps    318.7 ps
+   ``lof_seen`` D           ``copy_lof`` D, 596.8 ps  7.5 um    1            540 ps    525.0 ps
+   ``ahb_hrdata[2]`` D      its own D, 415.4 ps       9.7 um    1            349 ps    319.7 ps
    =======================  ========================  ========  ===========  ========  ==========
 
 Every estimate left more than 300 ps, so no repair was planned. The new
 paths are at least as long as the ones that they copy, so hold was
-expected to stay above the tapped paths' hold slack, and it did (124.0 ps
-or more at SS, 51.9 ps or more at FF, on the new flops' ``D``).
+expected to stay above the tapped paths' hold slack, and it did (124.5 ps
+or more at SS, 52.1 ps or more at FF, on the new flops' ``D``). The read
+data path came out 29 ps below its estimate, because the estimate left out
+the read index gate that feeds the new term.
 
 15.4.3 Layout in metal
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1652,8 +1661,10 @@ proves to be release 1.3 by the hashes of its hand-off manifest:
   renames it, connects it and joins its flops to their leaves and chains.
   It writes the change list with a ``use_spare`` row for each spare, the
   new chain table and the cells' places at the start.
-- The route step routes again the nets that gained or lost a pin, the tie
-  nets among them, by an incremental global route and the detailed router.
+- The route step routes the nets that gained or lost a pin by an
+  incremental global route and the detailed router. New nets, tie nets and
+  nets that lost a pin are routed whole, and a net that only gained a load
+  keeps its wires and gets a branch.
 - The finish step compares every cell and filler by master, origin and
   orientation with the start, and stops on any difference. It adds no
   fill and runs no repair.
@@ -1670,12 +1681,13 @@ covers ``snap_lof_seen``.
 
 The layer check (``make check-layers``) compares the GDS of the change
 with release 1.3's, cell by cell and layer by layer, and fails where a
-base layer differs. The change differs from release 1.3 in M1 to M7 and V1
-to V6 only, and M1 only in the landing pads of new V1 vias. The new
-connections all lie within 20 um of their islands, but the router routes
-every touched net again whole, and the nets that the change taps (the
-status copy cycle, the ``hclk`` reset, the scan enables and the address
-mux outputs) run across the die on M4 to M7.
+base layer differs. The change differs from release 1.3 in M1 to M6 and V1
+to V5 only, and M1 only in the landing pads of new V1 vias. M2 and M3 carry
+most of the new wiring, and the router took some branches up to M4 and M5
+over the crowded lower layers of the host interface. Routed again whole,
+the nets that the change taps (the status copy cycle, the ``hclk`` reset,
+the scan enables and the address mux outputs), which run across the die,
+had changed M7 and V6 as well (LS-7).
 
 15.4.4 Trial against section 15.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1687,16 +1699,16 @@ The table compares the figures of section 15.3 with the layout.
    ==================================================  ======================  ==================================
    Figure                                              Section 15.3            Release 1.4
    ==================================================  ======================  ==================================
-   Added delay on a tapped path                        21 ps at 5 um           17.7 ps on ``snap_lof`` D, 0.8 ps
+   Added delay on a tapped path                        21 ps at 5 um           17.1 ps on ``snap_lof`` D, 1.1 ps
                                                                                on ``copy_lof`` D
-   Arrival of a leaf that a spare flop joins (SS)      about 2 ps a flop       +1.5 ps with two flops on leaf 29,
+   Arrival of a leaf that a spare flop joins (SS)      about 2 ps a flop       +1.4 ps with two flops on leaf 29,
                                                                                +0.6 ps with one on ``hclk`` leaf 9
    ``core_clk`` skew at SS                             87.4 ps, limit 100 ps   87.4 ps
    ==================================================  ======================  ==================================
 
 The round-trip and leaf figures of section 15.3 hold, and section 15.3
 needs no correction on them. The leaf that the change joins lies about
-15 ps below the latest core sink, so its move leaves the skew unchanged.
+14 ps below the latest core sink, so its move leaves the skew unchanged.
 
 15.4.5 Core clock skew of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
