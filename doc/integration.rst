@@ -439,9 +439,9 @@ The table gives the largest difference of each corner.
    ======  =======================================  ==================================  ===============
 
 The figures come from ``make check-handoff`` in the release run of release
-1.3 (commit 4df75e4), on the layout that the sign-off run recorded at
-commit 21a8758 signed off, with all 723 clocked ports compared at each
-corner.
+1.4 (commit bedde6c), on the layout that the sign-off run recorded at
+commit 1880b18 signed off, with all 723 clocked ports compared at each
+corner. They are those of release 1.3.
 
 The reset ports and ``scan_en`` carry no clocked budget in mode ``func`` and
 are not compared. ``make check-handoff-faults`` sees the check fail on an SS
@@ -496,6 +496,12 @@ top in metal and via layers. ``make handoff`` builds the views from that
 top and the change's constraints by default, and its manifest names the
 top, the release it started from and the spares of both levels, used and
 left.
+
+A fresh clone of commit bedde6c was built to GDS, the change laid into
+release 1.3's top and both levels signed off with the release bars. It gave
+SIGNOFF PASS on the partition (28 checks) and the top (31 checks) with the
+same netlists as the recorded runs, every own check passed, and its
+hand-off passed its checks (Run record: release 1.4).
 
 The sign-off run recorded at commit 1880b18 (Run record: metal-only change
 of the latched LOF) gave SIGNOFF PASS on the partition with 27 checks

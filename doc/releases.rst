@@ -346,3 +346,55 @@ hand-off passed its checks. The release is rebuilt with the command below.
 ::
 
    git checkout 4df75e4 && make signoff
+
+5 Release 1.4
+=============
+
+Release 1.4 is commit bedde6c (Run record: release 1.4). It is
+release 1.3's base layers with metal and via layers M1 to M6 and V1 to V5
+changed: the latched loss of frame of the Bathindar-FRM specification,
+section 15.4, laid into release 1.3's routed top on 13 of its spare cells.
+``STICKY[2]`` (``LOF_SEEN``) is set when ``dfct_lof`` has been high since
+software last cleared it, however short the LOF (Bathindar-FRM interface,
+sections 4.1, 4.3, 5.6 and 6.1). Every cell, its place and the fill stay
+as release 1.3 has them, and the partition is release 1.3's, byte for
+byte. As in release 1.1, the RTL, testbench and constraint changes are
+patches in ``eco/lof_seen/`` beside release 1.3's sources, and ``make
+signoff`` at the release commit rebuilds release 1.3's layout and then
+lays the change into it. The plan, the mapping onto the spares and the
+trial against section 15.3 are in the specification, section 15.4, the
+faults in the design review (LS-1 to LS-9) and the attempts in a run
+record (Run record: metal-only change of the latched LOF).
+
+The table compares release 1.3 with release 1.4 from its sign-off run
+recorded at commit 1880b18.
+
+.. table:: Release 1.3 against release 1.4
+
+   ====================================================  ============  ============
+   Figure                                                Release 1.3   Release 1.4
+   ====================================================  ============  ============
+   Top synthesized cells (of the RTL in use)             8,220         8,286
+   Top placed cells (spares among them)                  11,943 (260)  11,943 (260)
+   Spares used                                           0             13
+   Top cell area (um2)                                   1,902.3       1,902.3
+   Top ``power_mw`` (mW)                                 92.896        92.901
+   Own-cell power, power_mw less macro_power_mw (mW)     5.947         5.952
+   Top setup worst slack, SS (ps)                        +49.3         +49.3
+   Top hold worst slack, FF (ps)                         +9.0          +9.0
+   ``core_clk`` insertion and skew, SS (ps)              273.8, 87.4   273.8, 87.4
+   Scan chains 18 and 19 (flops)                         2,538, 245    2,540, 246
+   Crossings found by sign-off                           166           168
+   ====================================================  ============  ============
+
+The change used 13 of the top's 260 spares (two of the ``host`` island,
+five of ``cfg_hclk`` and six of ``cfg_core``) and left 247. Its three
+flops joined the chains of their neighbours, so chain 18 holds 2,540 flops
+and chain 19 holds 246. A fresh clone of commit bedde6c gave SIGNOFF PASS
+on both levels with the release bars (28 and 31 checks), with the netlists
+of the recorded run, and its hand-off passed its checks (Run record:
+release 1.4). The release is rebuilt with the command below.
+
+::
+
+   git checkout bedde6c && make signoff

@@ -57,6 +57,8 @@ runs and is written by ``signoff run --record``.
    1880b18  partition  sign-off       +48.4     0         +9.6       0         0    3,245       2026-12-21_lof_seen.rst
    1880b18  top, ECO   sign-off       +49.3     0         +9.0       0         0    52,259      2026-12-21_lof_seen.rst
    620dfd4  top, ECO   sign-off       +49.3     0         +9.0       0         0    52,259      2026-12-21_lof_seen.rst
+   bedde6c  partition  release        +48.4     0         +9.6       0         0    3,245       2026-12-22_release_1_4.rst
+   bedde6c  top, ECO   release        +49.3     0         +9.0       0         0    52,259      2026-12-22_release_1_4.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The first run marked "(none)" was a trial of the layout constraints that

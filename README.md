@@ -40,46 +40,49 @@ changes.
 | 1.1 | 3f45ca6 | `git checkout 3f45ca6 && make signoff` | errored-block counting of B1 (specification, section 15.1) as an ECO on release 1.0's routed top |
 | 1.2 | 8dba27c | `git checkout 8dba27c && make signoff` | the same function with the section 15.1 change in the RTL, the top laid out again with an area and power recovery |
 | 1.3 | 4df75e4 | `git checkout 4df75e4 && make signoff` | the same function, both levels laid out again with spare cells (specification, section 15.3) |
+| 1.4 | bedde6c | `git checkout bedde6c && make signoff` | the latched loss of frame `STICKY.LOF_SEEN` (specification, section 15.4) laid on 13 of release 1.3's spares: release 1.3's base layers with M1 to M6 and V1 to V5 changed |
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured, with its run and commit. Unless a row says otherwise, the figures
-come from the sign-off run recorded at commit 1880b18, which `make signoff
-SIGNOFF_FLAGS=--record` ran through both levels and the project's own checks
-([Run record: metal-only change of the latched LOF](runs/2026-12-21_lof_seen.rst)),
-and the top's goals from its sign-off run recorded again at commit 620dfd4
-with the recovery goals in its configuration. The partition is release
+measured, with its run and commit. The figures come from release 1.4's
+release run at commit bedde6c (`make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone with an empty build folder, [Run record: release
+1.4](runs/2026-12-22_release_1_4.rst)), which gave SIGNOFF PASS on the
+partition (28 checks) and the changed top (31 checks) with the netlists of
+the sign-off runs recorded at commits 1880b18 and 620dfd4 ([Run record:
+metal-only change of the latched LOF](runs/2026-12-21_lof_seen.rst)). A row
+that names another run or commit comes from it. The partition is release
 1.3's, and the top is release 1.3's cells with the change in metal.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | at least 32 bits per core cycle | 32.000 | bench run workload, top sign-off goals | 1880b18 |
-| Testbench | 12 runs pass, under 40 s | 12 pass, with the B1 block cases in b1_bypass and reset_ahb and the LOF_SEEN cases behind los_lof | top sign-off, bench | 1880b18 |
+| Throughput | at least 32 bits per core cycle | 32.000 | bench run workload, top sign-off goals | bedde6c |
+| Testbench | 12 runs pass, under 40 s | 12 pass, with the B1 block cases in b1_bypass and reset_ahb and the LOF_SEEN cases behind los_lof | top sign-off, bench | bedde6c |
 | Testbench draws | every bench run over 20 draws | 240 of 240 on the changed RTL; at release 1.0 also 960 of 960 over seeds 21 to 100 | `make regress SEEDS=20` ([Run record: seed regression of the testbench](runs/2026-12-21_seed_regression.rst)) | 1880b18; 57a6bfd |
-| Mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (control 96 proved equivalent, 106 set aside) | top sign-off, mutants | 1880b18 |
-| Mutants, partition | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | partition sign-off, mutants | 1880b18 |
-| Coverage, top | 90% lines and branches | 99.6% lines, 97.5% branches; the B1 counter's saturation by its unit bench, one-cycle LOFs by the host interface's unit bench | top sign-off, coverage; `make b1-unit`, `make lof-unit` | 1880b18 |
-| Coverage, partition | 90% lines and branches | 100% lines, 95.1% branches | partition sign-off, coverage | 1880b18 |
-| Partition size | 11,000 cells planned, at most 33,000 synthesized (1.5 times the 22,000 limit) | 10,956 at synthesis; 12,001 placed, of which 208 spares (11,793 without) (`EB_DEPTH` 32, the nearest allowed depth) | partition sign-off, size; `make check-spares` | 1880b18 |
-| Top size | 8,200 cells planned, at most 24,600 synthesized (1.5 times the 16,400 limit) | 8,286 at synthesis of the changed RTL; 11,943 placed, release 1.3's cells, of which 247 spares left and 13 used by the change (goal at most 12,500) | top sign-off, size and goals; `make check-spares` | 1880b18; 620dfd4 |
-| Partition outline | die at most 3,250 um2 | 40.608 x 79.92 um, 3,245.4 um2 | partition sign-off, goals | 1880b18 |
-| Top outline and cell area | die at most 52,300 um2; cell area at most 1,950 um2 (goal) | die 420.768 x 124.2 um, 52,259.4 um2; cell area 1,902.3 um2, of which 33.2 um2 spares, 13 of them used by the change | top sign-off, goals | 1880b18; 620dfd4 |
-| Partition setup and hold, SS and FF, both modes | not negative | setup +48.4 ps, hold +9.6 ps | partition sign-off, slack | 1880b18 |
-| Top setup and hold, SS and FF, both modes | not negative | setup +49.3 ps, hold +9.0 ps, as in release 1.3 | top sign-off, slack | 1880b18 |
-| Flat setup and hold across the hierarchy | not negative, and the views never kinder | setup +65.0 ps at SS, hold +9.2 ps at FF; no compared path kinder on the views | `make check-flat-timing`, `make check-views` | 1880b18 |
-| Drivers without parasitics in flat timing | none with a wire in the DEF or a SPEF net unmatched | partition 194, top 1,788: 2 and 25 nets without load or wire, and the open outputs of the unused spare cells (192 in each partition, 227 at the top) | `make check-flat-timing` | 1880b18 |
-| Lane clock insertion and skew | at most 350 ps, 80 ps | 125.7 ps, 4.3 ps at SS from the partition pin | `make check-clocks` | 1880b18 |
-| `core_clk` insertion and skew | at most 595 ps, 100 ps | 273.8 ps, 87.4 ps at SS over partitions, top and SRAMs, the SRAMs scheduled about 45 ps early inside it; the change's two flops on leaf 29 moved it by 1.4 ps | `make check-clocks`, `make eco-paths` | 1880b18 |
-| Port registers from the mean clock | at most 40 ps | top 11.0 ps, partition 1.6 ps | sign-off, clocks | 1880b18 |
-| Gray buses, delay and spread | at most 600 ps, 250 ps | SS 125.8 ps, 65.0 ps; FF 57.3 ps, 31.7 ps (all 32 buses, flat) | `make check-gray`, [Bathindar-FRM Gray pointer buses](doc/gray_buses.rst) | 1880b18 |
-| SLVT share | at most 25% | partition 0.07%, top 4.47% | `make check-slvt` | 1880b18 |
-| Static IR drop | 1% in a partition, 2% at the top, 3% added | partition 0.16%, top 1.52%, added 1.66% (VSS) | sign-off, ir; `make check-ir` | 1880b18 |
-| Power at the sustained workload | reported; `power_mw` at most 93.070 mW (goal); the top's own cells at most 6.238 mW | 92.901 mW, of which the top's own cells 5.952 mW and each partition 1.043 mW (SRAMs taken at 3 mW each) | top sign-off, power and goals | 1880b18; 620dfd4 |
-| DRC, LVS, routing | clean | clean within the windows run (partition 36 of 40, top 112 of 559), LVS and routing clean at both levels | sign-off of each level | 1880b18 |
-| Spare cells | about 2% of placed cells, within 20 um of their logic, unused but for a listed change, held in place | partition 8 islands, 208 cells, unused; top 10 islands, 260 cells, 13 used by the change under its names and 247 left; every island within the bound | `make check-spares` ([Run record: spare cells of both levels](runs/2026-12-21_spares.rst)) | 1880b18 |
-| Latched LOF | a LOF of one core cycle sets `LOF_SEEN` within 40 hclk, no clear loses a LOF | one-cycle LOFs at 100 phases read within 4 to 12 hclk; clears swept from -45 to +45 hclk; every fault case fails | `make lof-unit`, `make lof-unit-faults` | 1880b18 |
-| Metal-only change | no cell added, moved, removed or resized; fill, ports, pins and outline kept | `frozen` 7 of 7 (base layers, placement with the 13 used spares excepted by name, ports, pins, pin order, outline); 47 nets rerouted (goal at most 60); no base layer differs from release 1.3's GDS, M1 to M6 and V1 to V5 do | top sign-off, frozen and goals; `make check-layers` | 1880b18; 620dfd4 |
+| Mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (control 96 proved equivalent, 106 set aside) | top sign-off, mutants | bedde6c |
+| Mutants, partition | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | partition sign-off, mutants | bedde6c |
+| Coverage, top | 90% lines and branches | 99.6% lines, 97.5% branches; the B1 counter's saturation by its unit bench, one-cycle LOFs by the host interface's unit bench | top sign-off, coverage; `make b1-unit`, `make lof-unit` | bedde6c |
+| Coverage, partition | 90% lines and branches | 100% lines, 95.1% branches | partition sign-off, coverage | bedde6c |
+| Partition size | 11,000 cells planned, at most 33,000 synthesized (1.5 times the 22,000 limit) | 10,956 at synthesis; 12,001 placed, of which 208 spares (11,793 without) (`EB_DEPTH` 32, the nearest allowed depth) | partition sign-off, size; `make check-spares` | bedde6c |
+| Top size | 8,200 cells planned, at most 24,600 synthesized (1.5 times the 16,400 limit) | 8,286 at synthesis of the changed RTL; 11,943 placed, release 1.3's cells, of which 247 spares left and 13 used by the change (goal at most 12,500) | top sign-off, size and goals; `make check-spares` | bedde6c |
+| Partition outline | die at most 3,250 um2 | 40.608 x 79.92 um, 3,245.4 um2 | partition sign-off, goals | bedde6c |
+| Top outline and cell area | die at most 52,300 um2; cell area at most 1,950 um2 (goal) | die 420.768 x 124.2 um, 52,259.4 um2; cell area 1,902.3 um2, of which 33.2 um2 spares, 13 of them used by the change | top sign-off, goals | bedde6c |
+| Partition setup and hold, SS and FF, both modes | not negative | setup +48.4 ps, hold +9.6 ps | partition sign-off, slack | bedde6c |
+| Top setup and hold, SS and FF, both modes | not negative | setup +49.3 ps, hold +9.0 ps, as in release 1.3 | top sign-off, slack | bedde6c |
+| Flat setup and hold across the hierarchy | not negative, and the views never kinder | setup +65.0 ps at SS, hold +9.2 ps at FF; no compared path kinder on the views | `make check-flat-timing`, `make check-views` | bedde6c |
+| Drivers without parasitics in flat timing | none with a wire in the DEF or a SPEF net unmatched | partition 194, top 1,788: 2 and 25 nets without load or wire, and the open outputs of the unused spare cells (192 in each partition, 227 at the top) | `make check-flat-timing` | bedde6c |
+| Lane clock insertion and skew | at most 350 ps, 80 ps | 125.7 ps, 4.3 ps at SS from the partition pin | `make check-clocks` | bedde6c |
+| `core_clk` insertion and skew | at most 595 ps, 100 ps | 273.8 ps, 87.4 ps at SS over partitions, top and SRAMs, the SRAMs scheduled about 45 ps early inside it; the change's two flops on leaf 29 moved it by 1.4 ps | `make check-clocks`, `make eco-paths` | bedde6c |
+| Port registers from the mean clock | at most 40 ps | top 11.0 ps, partition 1.6 ps | sign-off, clocks | bedde6c |
+| Gray buses, delay and spread | at most 600 ps, 250 ps | SS 125.8 ps, 65.0 ps; FF 57.3 ps, 31.7 ps (all 32 buses, flat) | `make check-gray`, [Bathindar-FRM Gray pointer buses](doc/gray_buses.rst) | bedde6c |
+| SLVT share | at most 25% | partition 0.07%, top 4.47% | `make check-slvt` | bedde6c |
+| Static IR drop | 1% in a partition, 2% at the top, 3% added | partition 0.16%, top 1.52%, added 1.66% (VSS) | sign-off, ir; `make check-ir` | bedde6c |
+| Power at the sustained workload | reported; `power_mw` at most 93.070 mW (goal); the top's own cells at most 6.238 mW | 92.901 mW, of which the top's own cells 5.952 mW and each partition 1.043 mW (SRAMs taken at 3 mW each) | top sign-off, power and goals | bedde6c |
+| DRC, LVS, routing | clean | clean within the windows run (partition 36 of 40, top 112 of 559), LVS and routing clean at both levels | sign-off of each level | bedde6c |
+| Spare cells | about 2% of placed cells, within 20 um of their logic, unused but for a listed change, held in place | partition 8 islands, 208 cells, unused; top 10 islands, 260 cells, 13 used by the change under its names and 247 left; every island within the bound | `make check-spares` ([Run record: spare cells of both levels](runs/2026-12-21_spares.rst)) | bedde6c |
+| Latched LOF | a LOF of one core cycle sets `LOF_SEEN` within 40 hclk, no clear loses a LOF | one-cycle LOFs at 100 phases read within 4 to 12 hclk; clears swept from -45 to +45 hclk; every fault case fails | `make lof-unit`, `make lof-unit-faults` | bedde6c |
+| Metal-only change | no cell added, moved, removed or resized; fill, ports, pins and outline kept | `frozen` 7 of 7 (base layers, placement with the 13 used spares excepted by name, ports, pins, pin order, outline); 47 nets rerouted (goal at most 60); no base layer differs from release 1.3's GDS, M1 to M6 and V1 to V5 do | top sign-off, frozen and goals; `make check-layers` | bedde6c |
 
 ## Open items
 
