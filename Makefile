@@ -223,4 +223,5 @@ include scripts/timing/timing.mk
 include scripts/handoff/handoff.mk
 include eco/eco.mk
 include scripts/unit/b1_unit.mk
+include scripts/unit/lof_unit.mk
 include scripts/spares/spares.mk

@@ -105,7 +105,7 @@ test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pa
 	grep -q "VSS    measured at one level only" $(CHECKS)/ir/top_one_rail.rpt
 	@echo "IR sum check fails on a sum over 3%, an unreadable drop and a missing rail, as it must"
 	$(MAKE) --no-print-directory eco-start-faults b1-unit b1-unit-faults check-spares-faults \
-	  check-layers-faults-small $(ECO_UNIT_TARGETS)
+	  check-layers-faults-small lof-unit lof-unit-faults
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed top and both routed levels
@@ -158,7 +158,7 @@ signoff: final $(TOP_SIGNOFF_INPUTS)
 	$(MAKE) check-ir || status=1; \
 	$(MAKE) check-spares || status=1; \
 	$(MAKE) check-netlist-faults check-timing-faults check-spares-faults || status=1; \
-	$(MAKE) eco-start-faults b1-unit b1-unit-faults $(ECO_UNIT_TARGETS) || status=1; \
+	$(MAKE) eco-start-faults b1-unit b1-unit-faults lof-unit lof-unit-faults || status=1; \
 	$(if $(TOP_ECO),$(MAKE) check-layers check-layers-faults eco-paths || status=1;) \
 	exit $$status
 

@@ -73,6 +73,9 @@ module bfrm_host_if (
   logic [15:0] snap_lane_los;
   logic [15:0] snap_lane_loc;
   logic [23:0] snap_b1_errors;
+  logic        snap_lof_seen;
+  logic        lof_held;
+  logic        lof_seen_set;
 
   logic        status_line_oof;
   logic        status_lof;
@@ -154,6 +157,8 @@ module bfrm_host_if (
     .status_lane_los   (status_lane_los),
     .status_lane_loc   (status_lane_loc),
     .status_b1_errors  (status_b1_errors),
+    .lof_held          (lof_held),
+    .lof_seen_set      (lof_seen_set),
     .descr_bypass      (descr_bypass),
     .b1_block          (b1_block),
     .row_len           (row_len),
@@ -231,7 +236,8 @@ module bfrm_host_if (
     .snap_lane_oof   (snap_lane_oof),
     .snap_lane_los   (snap_lane_los),
     .snap_lane_loc   (snap_lane_loc),
-    .snap_b1_errors  (snap_b1_errors)
+    .snap_b1_errors  (snap_b1_errors),
+    .snap_lof_seen   (snap_lof_seen)
   );
 
   bfrm_sts_hclk u_sts_hclk (
@@ -247,6 +253,7 @@ module bfrm_host_if (
     .snap_lane_los     (snap_lane_los),
     .snap_lane_loc     (snap_lane_loc),
     .snap_b1_errors    (snap_b1_errors),
+    .snap_lof_seen     (snap_lof_seen),
     .request           (sts_request),
     .status_line_oof   (status_line_oof),
     .status_lof        (status_lof),
@@ -255,7 +262,9 @@ module bfrm_host_if (
     .status_lane_oof   (status_lane_oof),
     .status_lane_los   (status_lane_los),
     .status_lane_loc   (status_lane_loc),
-    .status_b1_errors  (status_b1_errors)
+    .status_b1_errors  (status_b1_errors),
+    .lof_held          (lof_held),
+    .lof_seen_set      (lof_seen_set)
   );
 
 endmodule

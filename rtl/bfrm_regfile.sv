@@ -22,6 +22,8 @@ module bfrm_regfile (
   input  logic [15:0] status_lane_los,
   input  logic [15:0] status_lane_loc,
   input  logic [23:0] status_b1_errors,
+  input  logic        lof_held,
+  input  logic        lof_seen_set,
   output logic        descr_bypass,
   output logic        b1_block,
   output logic [10:0] row_len,
@@ -62,6 +64,8 @@ module bfrm_regfile (
   logic [15:0] los_words_next;
   logic        wr_in_reset;
   logic        wr_in_reset_next;
+  logic        lof_seen;
+  logic        lof_seen_next;
 
   // ==========================================================================
   // Write decode
@@ -109,6 +113,11 @@ module bfrm_regfile (
     end
   end
 
+  // STICKY.LOF_SEEN, the latched loss of frame (specification, section
+  // 15.4). A clear never drops a LOF that the copy still holds or that a
+  // snapshot brings in the same cycle
+  assign lof_seen_next = lof_seen_set || lof_held || (lof_seen && !(write_sticky && write_data[2]));
+
   // ==========================================================================
   // Registers
   // ==========================================================================
@@ -121,6 +130,7 @@ module bfrm_regfile (
       lof_time     <= LOF_TIME_RESET;
       los_words    <= LOS_WORDS_RESET;
       wr_in_reset  <= 1'b0;
+      lof_seen     <= 1'b0;
     end else begin
       descr_bypass <= descr_bypass_next;
       b1_block     <= b1_block_next;
@@ -128,6 +138,7 @@ module bfrm_regfile (
       lof_time     <= lof_time_next;
       los_words    <= los_words_next;
       wr_in_reset  <= wr_in_reset_next;
+      lof_seen     <= lof_seen_next;
     end
   end
 
@@ -150,7 +161,7 @@ module bfrm_regfile (
       INDEX_LANE_LOS  : read_data[15:0]  = status_lane_los;
       INDEX_LANE_LOC  : read_data[15:0]  = status_lane_loc;
       INDEX_B1_ERRORS : read_data[23:0]  = status_b1_errors;
-      INDEX_STICKY    : read_data[1:0]   = {core_in_reset, wr_in_reset_next};
+      INDEX_STICKY    : read_data[2:0]   = {lof_seen_next, core_in_reset, wr_in_reset_next};
       default         : read_data        = 32'd0;
     endcase
   end

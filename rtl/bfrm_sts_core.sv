@@ -22,11 +22,13 @@ module bfrm_sts_core (
   output logic [15:0] snap_lane_oof,
   output logic [15:0] snap_lane_los,
   output logic [15:0] snap_lane_loc,
-  output logic [23:0] snap_b1_errors
+  output logic [23:0] snap_b1_errors,
+  output logic        snap_lof_seen
 );
 
   logic request_sync;
   logic capture;
+  logic lof_pend;
 
   bfrm_sync2 #(
     .WIDTH (1)
@@ -75,6 +77,29 @@ module bfrm_sts_core (
       snap_lane_los   <= sts_lane_los;
       snap_lane_loc   <= sts_lane_loc;
       snap_b1_errors  <= sts_b1_errors;
+    end
+  end
+
+  // ==========================================================================
+  // LOF held for the next snapshot
+  // ==========================================================================
+
+  // Latched loss of frame (specification, section 15.4.1). A LOF of a
+  // single cycle falls between two captures, so it is held until
+  // the next capture takes it. A LOF still high at a capture sets it again.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lof_pend <= 1'b0;
+    end else begin
+      lof_pend <= sts_lof || (lof_pend && !capture);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      snap_lof_seen <= 1'b0;
+    end else if (capture) begin
+      snap_lof_seen <= lof_pend;
     end
   end
 

@@ -15,6 +15,7 @@ module bfrm_sts_hclk (
   input  logic [15:0] snap_lane_los,
   input  logic [15:0] snap_lane_loc,
   input  logic [23:0] snap_b1_errors,
+  input  logic        snap_lof_seen,
   output logic        request,
   output logic        status_line_oof,
   output logic        status_lof,
@@ -23,7 +24,9 @@ module bfrm_sts_hclk (
   output logic [15:0] status_lane_oof,
   output logic [15:0] status_lane_los,
   output logic [15:0] status_lane_loc,
-  output logic [23:0] status_b1_errors
+  output logic [23:0] status_b1_errors,
+  output logic        lof_held,
+  output logic        lof_seen_set
 );
 
   logic        acknowledge_sync;
@@ -105,6 +108,11 @@ module bfrm_sts_hclk (
       copy_b1_errors  <= snap_b1_errors;
     end
   end
+
+  // LOF seen by the core since the last snapshot, and LOF in the copy
+  // (specification, section 15.4.1)
+  assign lof_seen_set = !restart && copy && snap_lof_seen;
+  assign lof_held     = copy_lof;
 
   // Reads show the reset values from the cycle CORE_IN_RESET is set
   assign status_line_oof   = core_in_reset ? 1'b1 : copy_line_oof;

@@ -5,9 +5,9 @@
 # TOP_RESULT=$(BUILD)/bfrm_top_NAME selects the routed top after ECO NAME
 # (make eco ECO=NAME), with its patched constraints and its own sign-off
 # run. Nothing here makes an ECO's final files, so a missing one stops make
-# rather than falling back on the top of the flow. Release 1.4 is release
-# 1.3's top with the latched LOF change laid in metal.
-TOP_RESULT ?= $(BUILD)/bfrm_top_lof_seen
+# rather than falling back on the top of the flow. The default is the top
+# that the flow lays out from rtl/ and constraints/.
+TOP_RESULT ?= $(BUILD)/bfrm_top
 TOP_LEVEL  := $(notdir $(TOP_RESULT))
 TOP_ECO    := $(patsubst bfrm_top_%,%,$(filter bfrm_top_%,$(TOP_LEVEL)))
 

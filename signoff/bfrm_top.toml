@@ -85,6 +85,8 @@ scheme = "qualified"
 from   = ["u_host_if.u_cfg_hclk.hold_*"]
 reason = "configuration holding register, stable while the synchronized request is high"
 
+# The snapshot includes the held LOF bit, which the status copy cycle takes
+# into LOF_SEEN
 [[crossing]]
 scheme = "qualified"
 from   = ["u_host_if.u_sts_core.snap_*"]

@@ -1,12 +1,14 @@
 # ============================================================================
-# unit.mk : unit testbench of the latched LOF in the host interface
+# lof_unit.mk : unit testbench of the latched LOF in the host interface
 # ============================================================================
 
+# The latched loss of frame, STICKY.LOF_SEEN (specification, section 15.4).
 # The host interface is driven at its own ports, so sts_lof can be high for
 # exactly one core cycle, which the top's ports cannot give. The bench runs
-# on the change's patched RTL, on the simulator and on Verilator.
-LOF_UNIT       := $(ECO_BUILD)/unit
-LOF_UNIT_BENCH ?= $(ECO_SRC)/tb/bfrm_host_lof_tb.sv
+# on the RTL of rtl/, on the simulator and on Verilator.
+LOF_UNIT       := $(BUILD)/lof_unit
+LOF_UNIT_BENCH ?= tb/bfrm_host_lof_tb.sv
+LOF_UNIT_RTL   := rtl
 LOF_UNIT_TOP   := bfrm_host_lof_tb
 LOF_UNIT_SEEDS ?= 1 2 3
 
@@ -29,13 +31,13 @@ lof_unit_verilator = rm -rf $(1) && mkdir -p $(1) && \
     || { tail -n 20 $(1)/build.log; exit 1; }; } && \
   { timeout 120 $(1)/obj/unit +seed=$(3) > $(1)/run.log 2>&1; echo "exit $$?" >> $(1)/run.log; }
 
-lof-unit: $(ECO_SRC)/applied
+lof-unit:
 	@for seed in $(LOF_UNIT_SEEDS); do \
-	  $(call lof_unit_sim,$(LOF_UNIT)/sim_$$seed,$(ECO_SRC)/rtl,$$seed) || exit 1; \
+	  $(call lof_unit_sim,$(LOF_UNIT)/sim_$$seed,$(LOF_UNIT_RTL),$$seed) || exit 1; \
 	  grep -v -e '^-' -e 'warning:' $(LOF_UNIT)/sim_$$seed/run.log; \
 	  $(call lof_unit_verdict,$(LOF_UNIT)/sim_$$seed/run.log) || exit 1; \
 	done
-	@$(call lof_unit_verilator,$(LOF_UNIT)/verilator,$(ECO_SRC)/rtl,1)
+	@$(call lof_unit_verilator,$(LOF_UNIT)/verilator,$(LOF_UNIT_RTL),1)
 	@grep -v '^-' $(LOF_UNIT)/verilator/run.log
 	@$(call lof_unit_verdict,$(LOF_UNIT)/verilator/run.log)
 	@echo "lof-unit: PASS on both simulators"
@@ -44,7 +46,7 @@ lof-unit: $(ECO_SRC)/applied
 # The unit bench seen to fail
 # ----------------------------------------------------------------------------
 
-# Each fault is one sed on one file of a copy of the patched RTL, and its
+# Each fault is one sed on one file of a copy of the RTL, and its
 # run must end in BENCH FAIL with the reason given:
 #   not_held           the core's LOF register follows sts_lof and drops a
 #                      LOF that no snapshot takes in its cycle
@@ -73,9 +75,9 @@ LOF_FAULT_WHY.core_reset_clears  := 0 where 1 is due: a LOF before a core reset
 
 # $(call lof_unit_expect_fail,NAME)
 lof_unit_expect_fail = folder=$(LOF_UNIT_FAULTS)/$(1); \
-  mkdir -p $$folder/rtl && cp $(ECO_SRC)/rtl/*.sv $$folder/rtl/ && \
+  mkdir -p $$folder/rtl && cp $(LOF_UNIT_RTL)/*.sv $$folder/rtl/ && \
   sed -i -e '$(LOF_FAULT_SED.$(1))' $$folder/rtl/$(LOF_FAULT_FILE.$(1)) || exit 1; \
-  if cmp -s $(ECO_SRC)/rtl/$(LOF_FAULT_FILE.$(1)) $$folder/rtl/$(LOF_FAULT_FILE.$(1)); then \
+  if cmp -s $(LOF_UNIT_RTL)/$(LOF_FAULT_FILE.$(1)) $$folder/rtl/$(LOF_FAULT_FILE.$(1)); then \
     echo "$(1): fault not applied"; exit 1; fi; \
   $(call lof_unit_sim,$$folder/sim,$$folder/rtl,1); \
   grep -m 1 'BENCH FAIL' $$folder/sim/run.log; \
@@ -84,7 +86,7 @@ lof_unit_expect_fail = folder=$(LOF_UNIT_FAULTS)/$(1); \
   then echo "$(1): failed as expected"; \
   else echo "$(1): not found"; tail -n 20 $$folder/sim/run.log; exit 1; fi
 
-lof-unit-faults: $(ECO_SRC)/applied
+lof-unit-faults:
 	@rm -rf $(LOF_UNIT_FAULTS)
 	@$(call lof_unit_expect_fail,not_held)
 	@$(call lof_unit_expect_fail,clear_wins)

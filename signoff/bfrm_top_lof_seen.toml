@@ -1,186 +1,0 @@
-# ============================================================================
-# bfrm_top_lof_seen.toml : sign-off of the top with the latched LOF
-# ============================================================================
-
-include = "signoff/bfrm_top.limits.toml"
-name    = "bfrm_top-lof_seen"
-design  = "designs/bfrm_top_lof_seen.json"
-
-[vars]
-partition_views = "build/bfrm_lane_pair/abstract"
-eco_src         = "build/eco/lof_seen/src"
-
-[files]
-synth = "build/eco/lof_seen/full/bfrm_top/synth.v"
-def   = "build/bfrm_top_lof_seen/final.def"
-gds   = "build/bfrm_top_lof_seen/final.gds"
-
-# ----------------------------------------------------------------------------
-# Area and power recovery of release 1.2
-# ----------------------------------------------------------------------------
-
-# Release 1.1 placed 15,841 cells in 2,261.6 um2. Its top's own cells drew
-# power_mw - macro_power_mw = 93.764 - 86.832 = 6.931 mW on the workload,
-# and 90% of that over the same macro figure bounds power_mw at
-# 86.832 + 6.238 = 93.070 mW.
-[[goal]]
-figure = "cell_area_um2"
-max    = 1950
-
-[[goal]]
-figure = "placed_cells"
-max    = 12500
-
-[[goal]]
-figure = "power_mw"
-max    = 93.070
-
-# ----------------------------------------------------------------------------
-# Base layers of release 1.3
-# ----------------------------------------------------------------------------
-
-# The netlist, its logic and the clock tree's sinks change by design: the
-# change reconnects spare cells, gives them their registers' and gates'
-# names and joins three spare flops to leaves of the tree. Placement
-# matches cells by name, so the 13 spares that the change list uses are
-# taken out of it; base_layers holds them, with every other cell and the
-# fill, by cell and place.
-[frozen]
-start  = "build/bfrm_top/final.def"
-keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["spare_cfg_core_SDFH_0", "spare_cfg_core_SDFH_1", "spare_cfg_core_INV_0",
-          "spare_cfg_core_INV_1", "spare_cfg_core_AO21_0", "spare_cfg_core_AO32_0",
-          "spare_cfg_hclk_SDFH_0", "spare_cfg_hclk_AND4_0", "spare_cfg_hclk_NOR2_0",
-          "spare_cfg_hclk_AND2_0", "spare_cfg_hclk_OA331_0", "spare_host_AND4_0",
-          "spare_host_AO32_0"]
-reason = "the change is made in metal and vias on the routed top of release 1.3, whose cells, fill, places, ports and pins stay; the excepted spares keep their places under the names of the change list"
-
-# The figures count a renamed spare as one cell removed and one added, so
-# the bounds are on moves, sizes and routes; base_layers is the bound on
-# cells
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 60
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["$eco_src/constraints/func/bfrm_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["$eco_src/constraints/shift/bfrm_top.sdc"]
-
-# ----------------------------------------------------------------------------
-# Port budgets
-# ----------------------------------------------------------------------------
-
-# Scan ports, idle in this mode; the budget keeps the stitched chains timed
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-# ----------------------------------------------------------------------------
-# Clock crossings
-# ----------------------------------------------------------------------------
-
-# Reset synchronizers are bypassed by scan_mode in shift, and the tester
-# drives the resets there, so that mode takes the reset ports on reason.
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["core_rst_n", "hresetn"]
-reason = "shift bypasses every reset synchronizer; the tester holds the resets"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_host_if.u_cfg_hclk.request*", "u_host_if.u_cfg_core.acknowledge*"]
-reason = "four-phase request and acknowledge of the configuration"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_host_if.u_sts_hclk.request*", "u_host_if.u_sts_core.acknowledge*"]
-reason = "four-phase request and acknowledge of the status snapshot"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_host_if.u_cfg_hclk.hold_*"]
-reason = "configuration holding register, stable while the synchronized request is high"
-
-# The snapshot includes the held LOF bit, which the status copy cycle takes
-# into LOF_SEEN
-[[crossing]]
-scheme = "qualified"
-from   = ["u_host_if.u_sts_core.snap_*"]
-reason = "status snapshot, held from its capture until the next request"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["core_rst_n", "hresetn"]
-reason = "asynchronous core and fabric resets, each released by a reset synchronizer of its domain"
-
-# The partitions' reset synchronizers are proved by the partition's own
-# sign-off, where these pins are its lane resets and core reset
-[[crossing]]
-scheme = "other"
-from   = ["lane_rst_n_*"]
-to     = ["u_lane_pair_*.lane_rst_n_*"]
-reason = "lane resets go straight to the partitions, whose sign-off proves their reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_sync_n"]
-to     = ["u_lane_pair_*.core_rst_n"]
-reason = "synchronized core reset; inside the partition only its reset synchronizers take it into the lane clocks"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-# Deskew SRAM, one per lane pair; its model has the Liberty's ports
-[[macro]]
-name  = "fakeregfile_64x64"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["sim/fakeregfile_64x64.sv"]
-
-# Lane-pair partition, hardened once and placed eight times
-[[macro]]
-name = "bfrm_lane_pair"
-lef  = "$partition_views/bfrm_lane_pair.lef"
-gds  = "build/bfrm_lane_pair/final.gds"
-lib  = { slow = "$partition_views/bfrm_lane_pair_ss.lib", typical = "$partition_views/bfrm_lane_pair_tt.lib", fast = "$partition_views/bfrm_lane_pair_ff.lib" }
-
-# AHB inputs that the slave has no use for
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
-          "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
-          "ahb_hwdata[31]"]
-reason = "single transfers only, so htrans[0] (SEQ against NONSEQ) changes nothing, and no register is wider than 22 bits"
