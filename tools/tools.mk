@@ -24,12 +24,13 @@ EQUIVALENCE_BUDGET_S ?= 1800
 
 # Procedures of the layout scripts that use the router's own commands
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+CLOCK_HOOKS  := tools/clock_hooks.tcl
 
 # A session that runs beside others names its own thread count
 # $(call run_layout,LEVEL,SCRIPT,INPUT,OUTPUT[,EXTRA ENVIRONMENT[,THREADS]])
 run_layout = mkdir -p $(BUILD)/$(1)/logs && \
   env LEVEL_SETTINGS=$($(1)_SETTINGS) BUILD_DIR=$(BUILD)/$(1) \
-  FLOW_SDC=$($(1)_FLOW_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) STAGE_IN=$(3) STAGE_OUT=$(4) $(5) \
+  FLOW_SDC=$($(1)_FLOW_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) CLOCK_HOOKS=$(CLOCK_HOOKS) STAGE_IN=$(3) STAGE_OUT=$(4) $(5) \
   $(LAYOUT) -exit -no_splash -threads $(or $(6),$(THREADS)) $(2) \
   > $(call layout_log,$(1),$(4)) 2>&1 \
   || { tail -n 40 $(call layout_log,$(1),$(4)); exit 1; }
