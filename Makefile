@@ -218,9 +218,11 @@ ci:       $(foreach level,$(CI_LEVELS),$(level)-ci)
 # Tests and sign-off checks that CI runs, on the routed top that
 # TOP_RESULT selects
 include scripts/top_result.mk
+include scripts/releases/releases.mk
 include checks.mk
 include scripts/timing/timing.mk
 include scripts/handoff/handoff.mk
+include scripts/handoff/lef_release.mk
 include eco/eco.mk
 include scripts/unit/b1_unit.mk
 include scripts/unit/lof_unit.mk

@@ -19,34 +19,24 @@ ECO_FROZEN   := $(sort $(wildcard rtl/*.sv tb/*.sv constraints/*/*.sdc))
 # Releases an ECO can start from
 # ----------------------------------------------------------------------------
 
-# A start is the top that make builds from the release's frozen sources,
-# proved to be the release by its commit and the hashes of its hand-off
-# manifest. The check runs on every call, and the start is copied only when
-# it differs, so that a change is laid out again only when its inputs do.
-# Release 1.1's top was itself an ECO on release 1.0, so it is rebuilt from
-# its own commit and is no start here. Release 1.0 starts only from a
-# checkout of its own commit, whose sources main no longer holds.
-RELEASE_COMMIT.1.0 := d4501f692c78de5b928fb349c959b17da1d51bc8
-RELEASE_HASHES.1.0 := eco/release_1_0.sha256
-RELEASE_FROZEN.1.0 := rtl constraints flow tools/synth.tcl design.json designs/bfrm_lane_pair.json tb
-
-RELEASE_COMMIT.1.2 := 8dba27c470ce40468374329e0b110a025af2f5fc
-RELEASE_HASHES.1.2 := eco/release_1_2.sha256
-RELEASE_FROZEN.1.2 := $(RELEASE_FROZEN.1.0) tools/layout_hooks.tcl
-
-# Release 1.3 adds the spare plan, which the build writes from the netlist
-RELEASE_COMMIT.1.3 := 4df75e410ab0b38efde23c76bff0dc9e42ef5d4f
-RELEASE_HASHES.1.3 := eco/release_1_3.sha256
-RELEASE_FROZEN.1.3 := $(RELEASE_FROZEN.1.2) Makefile scripts/spares/plan_spares.py
-
+# A start is the routed top of a release, proved to be that release by its
+# commit and the hashes of its hand-off manifest. Releases 1.2 and 1.3 are
+# rebuilt from clones of their commits (releases.mk). Releases 1.1 and 1.4
+# were themselves ECOs, so they are rebuilt from their own commits and are
+# no start here. Release 1.0 starts only from a checkout of its own commit.
+# The check runs on every call, and the start is copied only when it
+# differs, so that a change is laid out again only when its inputs do.
+ECO_RELEASES   := 1.2 1.3
 ECO_RELEASE    ?= 1.3
-RELEASE_COMMIT := $(RELEASE_COMMIT.$(ECO_RELEASE))
-RELEASE_HASHES := $(RELEASE_HASHES.$(ECO_RELEASE))
-RELEASE_FROZEN := $(RELEASE_FROZEN.$(ECO_RELEASE))
 
-ifeq ($(RELEASE_COMMIT),)
-$(error ECO_RELEASE=$(ECO_RELEASE) names no release that an ECO can start from)
+ifeq ($(filter $(ECO_RELEASE),$(ECO_RELEASES)),)
+$(error ECO_RELEASE=$(ECO_RELEASE) names no release that an ECO can start from ($(ECO_RELEASES)))
 endif
+
+START_BUILD       := $(RELEASES)/$(ECO_RELEASE)/src/build
+START_TOP         := $(START_BUILD)/$(RELEASE_TOP.$(ECO_RELEASE))
+START_CHECK       := $(RELEASES)/$(ECO_RELEASE)/checked.log
+START_CONSTRAINTS := $(RELEASES)/$(ECO_RELEASE)/src/constraints
 
 .PHONY: eco eco-start eco-start-faults eco-sources eco-synth eco-full-place eco-pictures eco-paths
 
@@ -56,19 +46,17 @@ endif
 
 START := $(BUILD)/eco/start
 
-$(START)/start.odb: $(BUILD)/bfrm_top/final.odb $(BUILD)/bfrm_top/final.v \
-    $(BUILD)/bfrm_top/final.def $(BUILD)/bfrm_lane_pair/final.v $(BUILD)/bfrm_lane_pair/final.def \
-    $(RELEASE_HASHES) eco/scripts/check_start.py FORCE
+$(START)/start.odb: $(START_CHECK)
 	@mkdir -p $(@D)/logs
-	python3 eco/scripts/check_start.py --commit $(RELEASE_COMMIT) --hashes $(RELEASE_HASHES) \
-	  --build $(BUILD) --frozen $(RELEASE_FROZEN) > $(@D)/logs/start.log \
-	  || { cat $(@D)/logs/start.log; exit 1; }
-	cat $(@D)/logs/start.log
-	cmp -s $(BUILD)/bfrm_top/scan_chains.tsv $(@D)/scan_chains_start.tsv \
-	  || cp $(BUILD)/bfrm_top/scan_chains.tsv $(@D)/scan_chains_start.tsv
-	cmp -s $(BUILD)/bfrm_top/final.odb $@ || cp $(BUILD)/bfrm_top/final.odb $@
+	cp $(START_CHECK) $(@D)/logs/start.log
+	cmp -s $(START_TOP)/scan_chains.tsv $(@D)/scan_chains_start.tsv \
+	  || cp $(START_TOP)/scan_chains.tsv $(@D)/scan_chains_start.tsv
+	cmp -s $(START_TOP)/final.odb $@ || cp $(START_TOP)/final.odb $@
 
 eco-start: $(START)/start.odb
+
+# The release's files come with its check
+$(addprefix $(START_TOP)/,final.odb final.spef final.gds spares.tsv spares_placed.tsv): $(START_CHECK) ;
 
 # ----------------------------------------------------------------------------
 # The start check seen to fail
@@ -213,6 +201,8 @@ endif
 # The netlist step writes the start's chain table with the new flops in it
 $(BUILD)/$(E)/scan_chains.tsv $(BUILD)/$(E)/changes.tsv $(BUILD)/$(E)/used_spares.tsv: $(BUILD)/$(E)/netlist.odb
 
+$(call stamp_rule,$(BUILD)/$(E)/stamps/gds.sha,flow/bfrm_top/gds.py,$(cell_lef_files) $(cell_gds_files) $(gds_technology))
+
 # DEF, netlist, parasitics and GDS of the ECO's final database
 $(BUILD)/$(E)/final.def $(BUILD)/$(E)/final.v: $(BUILD)/$(E)/final.odb flow/scripts/export.tcl
 	$(call run_layout,$(E),flow/scripts/export.tcl,$<,$(BUILD)/$(E)/final.def)
@@ -220,7 +210,7 @@ $(BUILD)/$(E)/final.def $(BUILD)/$(E)/final.v: $(BUILD)/$(E)/final.odb flow/scri
 $(BUILD)/$(E)/final.spef: $(BUILD)/$(E)/final.odb flow/scripts/extract.tcl
 	$(call run_layout,$(E),flow/scripts/extract.tcl,$<,$@)
 
-$(BUILD)/$(E)/final.gds: $(BUILD)/$(E)/final.def $(BUILD)/bfrm_top/stamps/gds.sha
+$(BUILD)/$(E)/final.gds: $(BUILD)/$(E)/final.def $(BUILD)/$(E)/stamps/gds.sha
 	klayout -zz -r flow/bfrm_top/gds.py -rd def_file=$< -rd gds_file=$@ \
 	  -rd technology_file=$(gds_technology) \
 	  -rd lef_files="$(cell_lef_files) $(bfrm_top_MACRO_LEFS)" \
@@ -246,10 +236,10 @@ $(BUILD)/$(E)/reports/changed_paths_final_%.rpt: $(BUILD)/$(E)/final.odb $(BUILD
 	@mkdir -p $(@D)
 	$(call run_layout,$(E),eco/scripts/changed_paths.tcl,$<,$@,$(call eco_path_env,$*))
 
-$(BUILD)/$(E)/reports/changed_paths_start_%.rpt: $(BUILD)/bfrm_top/final.odb $(BUILD)/bfrm_top/final.spef \
+$(BUILD)/$(E)/reports/changed_paths_start_%.rpt: $(START_TOP)/final.odb $(START_TOP)/final.spef \
     eco/scripts/changed_paths.tcl $(ECO_PATH_LISTS)
 	@mkdir -p $(@D)
-	$(call run_layout,bfrm_top,eco/scripts/changed_paths.tcl,$<,$@,$(call eco_path_env,$*))
+	$(call run_layout,$(E),eco/scripts/changed_paths.tcl,$<,$@,$(call eco_path_env,$*) FLOW_SDC=$(START_CONSTRAINTS)/flow/bfrm_top.sdc)
 
 eco-paths: $(foreach stage,start final,$(foreach corner,ss ff,$(BUILD)/$(E)/reports/changed_paths_$(stage)_$(corner).rpt))
 

@@ -17,8 +17,8 @@ compare_layers = $(LAYER_PYTHON) eco/scripts/compare_layers.py --new $(1) --refe
 # ----------------------------------------------------------------------------
 
 # Phony, so that a failing report is kept for reading
-check-layers: $(TOP_RESULT)/final.gds $(BUILD)/bfrm_top/final.gds eco/scripts/compare_layers.py
-	$(call compare_layers,$<,$(BUILD)/bfrm_top/final.gds,$(TOP_RESULT)/reports/layers.rpt) > /dev/null \
+check-layers: $(TOP_RESULT)/final.gds $(START_TOP)/final.gds eco/scripts/compare_layers.py
+	$(call compare_layers,$<,$(START_TOP)/final.gds,$(TOP_RESULT)/reports/layers.rpt) > /dev/null \
 	  || { cat $(TOP_RESULT)/reports/layers.rpt; exit 1; }
 	cat $(TOP_RESULT)/reports/layers.rpt
 

@@ -12,6 +12,12 @@ spare_check = python3 scripts/spares/check_spares.py --def $(2) --plan $(BUILD)/
   --placed $(BUILD)/$(1)/spares_placed.tsv $(SPARE_LEFS) --report $(3) $(if $(4),--list $(4)) \
   $(if $(5),--changes $(5))
 
+# Against the plan and places of an ECO's start
+# $(call spare_check_start,DEF,REPORT[,LIST[,CHANGES]])
+spare_check_start = python3 scripts/spares/check_spares.py --def $(1) --plan $(START_TOP)/spares.tsv \
+  --placed $(START_TOP)/spares_placed.tsv $(SPARE_LEFS) --report $(2) $(if $(3),--list $(3)) \
+  $(if $(4),--changes $(4))
+
 # ----------------------------------------------------------------------------
 # Spares of the routed levels
 # ----------------------------------------------------------------------------
@@ -35,22 +41,22 @@ check-spares: $(BUILD)/bfrm_lane_pair/reports/spares.rpt $(BUILD)/bfrm_top/repor
 # list, the check must fail on that spare.
 ifneq ($(TOP_ECO),)
 $(TOP_RESULT)/reports/spares.rpt $(TOP_RESULT)/spares_list.tsv: $(TOP_RESULT)/final.def \
-    $(TOP_RESULT)/changes.tsv $(BUILD)/bfrm_top/spares.tsv $(BUILD)/bfrm_top/spares_placed.tsv \
+    $(TOP_RESULT)/changes.tsv $(START_TOP)/spares.tsv $(START_TOP)/spares_placed.tsv \
     scripts/spares/check_spares.py
 	@mkdir -p $(TOP_RESULT)/reports
-	$(call spare_check,bfrm_top,$<,$(TOP_RESULT)/reports/spares.rpt,$(TOP_RESULT)/spares_list.tsv,$(TOP_RESULT)/changes.tsv) \
+	$(call spare_check_start,$<,$(TOP_RESULT)/reports/spares.rpt,$(TOP_RESULT)/spares_list.tsv,$(TOP_RESULT)/changes.tsv) \
 	  > /dev/null || { cat $(TOP_RESULT)/reports/spares.rpt; rm -f $(TOP_RESULT)/spares_list.tsv; exit 1; }
 	cat $(TOP_RESULT)/reports/spares.rpt
 
 .PHONY: check-spares-change-faults
 check-spares-change-faults: $(TOP_RESULT)/final.def $(TOP_RESULT)/changes.tsv \
-    $(BUILD)/bfrm_top/spares.tsv scripts/spares/check_spares.py
+    $(START_TOP)/spares.tsv scripts/spares/check_spares.py
 	@mkdir -p $(SPARE_FAULTS)
 	spare=$$(awk -F'\t' '$$1 == "use_spare" {print $$2; exit}' $(TOP_RESULT)/changes.tsv); \
 	test -n "$$spare" || { echo "no spare in $(TOP_RESULT)/changes.tsv"; exit 1; }; \
 	awk -F'\t' -v spare="$$spare" '!($$1 == "use_spare" && $$2 == spare)' $(TOP_RESULT)/changes.tsv \
 	  > $(SPARE_FAULTS)/changes_unlisted.tsv; \
-	$(call spare_check,bfrm_top,$<,$(SPARE_FAULTS)/change_unlisted.rpt,,$(SPARE_FAULTS)/changes_unlisted.tsv) \
+	$(call spare_check_start,$<,$(SPARE_FAULTS)/change_unlisted.rpt,,$(SPARE_FAULTS)/changes_unlisted.tsv) \
 	  > /dev/null; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "spare check gave exit $$status with $$spare left out of the change list"; exit 1; fi; \
 	grep -q "^FAIL  .*  $$spare  used without a change-list entry (" $(SPARE_FAULTS)/change_unlisted.rpt \
