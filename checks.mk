@@ -133,18 +133,20 @@ doc/images/bfrm_lane_pair_final.png: $(BUILD)/bfrm_lane_pair/final.png
 # ----------------------------------------------------------------------------
 
 # An ECO's top is signed off against the netlist of the ECO's own synthesis
-TOP_SIGNOFF_INPUTS := $(if $(TOP_ECO),eco top-result-reports eco-synth)
+TOP_SIGNOFF_INPUTS := $(if $(TOP_ECO),eco top-result-reports eco-synth,frozen-start)
 
 # The top's level check reads the partition's run under build/signoff, so
-# the top runs even when the partition's verdict is not a pass. An ECO's
-# top is signed off on its own configuration into its own folder, with
-# the release's top built as its frozen start.
+# the top runs even when the partition's verdict is not a pass. The flow's
+# top has release 1.4's routed top, rebuilt from its commit, as its frozen
+# start. An ECO's top is signed off on its own configuration into its own
+# folder, with the release's top built as its frozen start.
 # Then the project's own checks of what the command does not measure: the
 # netlist checks, flat timing, Gray buses and clock trees, and the static
 # drop of both levels added per rail, the spares, and each of those checks
-# seen failing on a broken input. A changed top adds its unit bench, the
-# mask layers against the release and the slack at its endpoints. Every
-# step runs; any failure fails.
+# seen failing on a broken input. A changed top adds the mask layers
+# against the release and the slack at its endpoints; the flow's top adds
+# the partitions' and SRAMs' places against release 1.4. Every step runs;
+# any failure fails.
 # SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
 .PHONY: signoff check-ir
 signoff: final $(TOP_SIGNOFF_INPUTS)
@@ -160,6 +162,7 @@ signoff: final $(TOP_SIGNOFF_INPUTS)
 	$(MAKE) check-netlist-faults check-timing-faults check-spares-faults || status=1; \
 	$(MAKE) eco-start-faults b1-unit b1-unit-faults lof-unit lof-unit-faults || status=1; \
 	$(if $(TOP_ECO),$(MAKE) check-layers check-layers-faults eco-paths || status=1;) \
+	$(if $(TOP_ECO),,$(MAKE) check-macros-release check-macros-release-faults || status=1;) \
 	exit $$status
 
 check-ir:

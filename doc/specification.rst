@@ -1749,3 +1749,66 @@ would measure the mean again once every branch is in place and put one
 the measured stage delays the two would bring release 1.3's skew to about
 78 and 62 ps. They are estimates, and the second gives back part of the
 SRAM inputs' hold offset at FF, which would have to be timed again.
+
+15.5 Core clock tree of release 1.5
+-----------------------------------
+
+Release 1.5 takes the latched loss of frame of section 15.4 into the RTL
+and lays the top out again from RTL with a core clock tree planned from
+the findings of section 15.4.5. The function, the interface, the testbench
+and the partition (release 1.3's, byte for byte) do not change. Chip
+integration keeps release 1.4's abstract of the top: outline, ports, pins
+and their order, the M7 bands, and the places of the partitions and SRAMs
+stay, so no SRAM and no clock entry moves.
+
+15.5.1 Aim
+~~~~~~~~~~
+
+The skew over every ``core_clk`` sink (the top's registers, each
+partition's ``core_clk`` registers through flat timing and every SRAM
+clock pin) is at most 70 ps at SS and at FF, measured as release 1.4's
+clock check measures it, with the SRAM schedule counted inside it. The
+insertion delay stays within the limit of 595 ps. Every other limit,
+budget and margin stays as it is, and so do the recovery goals of section
+15.2 (cell area at most 1,950 um2, at most 12,500 placed cells,
+``power_mw`` at most 93.070 mW).
+
+15.5.2 Tree
+~~~~~~~~~~~
+
+The order of the tree's levels does not change. The tree builder builds
+the register tree over the top's registers and the partitions' clock pins,
+with the SRAMs' clock pins taken off it. Then each SRAM's branch buffer is
+hung on the tree, the partitions' clock buffers are counted, the mean
+arrival at the top's registers is measured with every branch in place,
+and each SRAM branch is set from that mean.
+
+1. The tree's own skew is bounded. Left to itself the tree builder skewed
+   registers on purpose for setup: on the folded RTL with release 1.4's
+   flow the top's registers spread over 37 ps at SS after routing, and the
+   partitions over 14 ps. With its skew bounded at 20 ps the registers
+   and the partitions' clock pins are balanced together.
+2. A partition's clock buffer is added only while the partition's
+   registers, counted with the clock latency of its view, stay within
+   5 ps after the top's mean. A buffer that takes them further is taken
+   out again. Release 1.3's third buffer on ``u_lane_pair_0`` took it
+   about 10 ps past its target under the old rule, which added a buffer
+   while the partition was more than half a step short.
+3. The SRAMs are clocked 50 ps ahead of the mean, measured after every
+   SRAM and partition branch is in place. Each branch taps the root-to-leaf
+   path at the latest net that does not put the SRAM later than the aim,
+   and delay buffers (``BUFx2`` to ``BUFx6f``) ahead of the branch buffer,
+   with the branch buffer's own size last, bring it to within 2 ps of the
+   aim. A tap high in the tree loads that net and moves the mean, so the
+   steps repeat, up to three rounds, until the mean moves less than 1 ps.
+
+15.5.3 Skew and hold budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The skew is the latest register's lead over the mean plus the earliest
+SRAM's lead below it. With the registers within about 11 ps of the mean
+after routing, and the SRAMs 50 ps ahead within about 5 ps of the routing
+estimate's error, the skew comes to about 66 ps at SS. The SRAMs then lead
+by about 8 ps less than in release 1.3 (59.4 ps), which costs hold cells at
+the SRAM inputs at FF. A smaller lead saves skew and costs more such
+cells.

@@ -34,6 +34,22 @@ figure = "power_mw"
 max    = 93.070
 
 # ----------------------------------------------------------------------------
+# Abstract of release 1.4
+# ----------------------------------------------------------------------------
+
+# Chip integration drops this top in place of release 1.4's, so its ports,
+# pin shapes, pin order and outline stay. The rest is laid out again from
+# RTL by design: the netlist and logic hold the latched LOF, which release
+# 1.4 made on spares; the clock tree is planned again (specification,
+# section 15.5); placement and base layers are new with both. make
+# frozen-start rebuilds the start from release 1.4's commit and checks it
+# against its hand-off hashes.
+[frozen]
+start  = "build/releases/1.4/src/build/bfrm_top_lof_seen/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the top is laid out again from RTL with the latched LOF in its logic and a new core clock tree, so netlist, logic, clock_tree, placement and base_layers change by design; chip integration keeps release 1.4's abstract, so ports, pins, pin order and outline stay"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -5,9 +5,8 @@
 source flow/scripts/load_corners.tcl
 source flow/bfrm_top/common.tcl
 source flow/bfrm_top/clock_report.tcl
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+source $::env(CLOCK_HOOKS)
+source flow/bfrm_top/clock_branches.tcl
 
 set_wire_rc -clock -layer $cts_wire_layer
 set_wire_rc -signal -layers $signal_wire_layers
@@ -35,9 +34,13 @@ foreach inst [instances_of $sram_master] {
 # Clock trees
 # ----------------------------------------------------------------------------
 
+# Left to itself the tree builder skews registers on purpose for setup,
+# which spread the top's registers over 37 ps at SS. The bound keeps the
+# registers and the partitions' clock pins balanced.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  {*}[balanced_tree_options $cts_max_skew]
 
 # ----------------------------------------------------------------------------
 # SRAM clock branches
@@ -62,7 +65,10 @@ proc register_leaves {} {
 }
 
 # Each SRAM gets a buffer of its own just west of its keep-out, first driven
-# from the net that feeds the nearest leaf buffer
+# from the net that feeds the nearest leaf buffer, so that every branch is
+# in place before the mean is measured. A tap buffer beside the tap's
+# driver takes the branch's long wire off the register tree, whose nets
+# the branches had loaded by up to 19 ps.
 set leaves [register_leaves]
 foreach inst [instances_of $sram_master] {
   set wclk [$inst findITerm wclk]
@@ -87,144 +93,90 @@ foreach inst [instances_of $sram_master] {
   set buffer_y [expr {$pin_y / double($dbu)}]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name/wclk $name/rclk] \
     -location [list $buffer_x $buffer_y] -buffer_name sram_clock_buffer -net_name sram_clock
+  set branch_buffer [[[$inst findITerm wclk] getNet] getFirstOutput]
+  lassign [$best getLocation] x y
+  insert_buffer -buffer_cell $sram_tap_buffer \
+    -load_pins [list [[$branch_buffer getInst] getName]/A] \
+    -location [list [expr {$x / double($dbu) + 1.0}] [expr {$y / double($dbu)}]] \
+    -buffer_name sram_tap_buffer -net_name sram_tap
   puts [format "%s clocked from %s, leaf %s at %.1f um" $name [$parent getName] \
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
-
-# ----------------------------------------------------------------------------
-# SRAM branches moved up the tree
-# ----------------------------------------------------------------------------
-
-# Output pin of the cell that drives a net, or "" for a port
-proc net_driver_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return ""
-}
-
-# The SRAMs are clocked sram_clock_offset ahead of the top's mean arrival, a
-# scheduled offset that the core clock's skew limit counts. It covers most
-# of the SRAM's 63 ps of hold at FF and adds to the column read. Each branch
-# taps the path from the root to its leaf at the latest net whose arrival,
-# with the branch's delay as measured at its first tap, meets that arrival,
-# but at no net that would clock the SRAM more than sram_clock_window
-# before the latest register. A level near the root is some 40 ps earlier
-# than the next, and the longer branch from a higher tap lands the SRAM up
-# to about 15 ps after the aim.
 estimate_parasitics -placement
-set groups [core_clock_groups $partition_views/bfrm_lane_pair_ss.lib 1.05]
-set top_mean [mean [concat [dict get $groups registers] [dict get $groups slices]]]
-set latest [tcl::mathfunc::max {*}[dict get $groups registers] {*}[dict get $groups slices]]
-set sram_target [expr {$top_mean - $sram_clock_offset}]
-set sram_floor [expr {$latest - $sram_clock_window}]
-puts [format "SRAM branch target %.1f ps, %.1f ps ahead of the top's mean, no earlier than %.1f ps" \
-  $sram_target $sram_clock_offset $sram_floor]
-
-foreach inst [instances_of $sram_master] {
-  set name [$inst getName]
-  set branch_net [[$inst findITerm wclk] getNet]
-  set buffer [[$branch_net getFirstOutput] getInst]
-  set buffer_input [$buffer findITerm A]
-  set net [$buffer_input getNet]
-  set leaf_parent [$net getName]
-  set driver [net_driver_pin $net]
-  set before [get_property [get_pins $name/wclk] arrival_max_rise]
-  set branch_delay [expr {$before - [get_property [get_pins $driver] arrival_max_rise]}]
-  dict set sram_taps $name [list $net]
-
-  while {[get_property [get_pins $driver] arrival_max_rise] + $branch_delay > $sram_target} {
-    set driver_inst [$block findInst [file dirname $driver]]
-    set upper [[$driver_inst findITerm A] getNet]
-    set upper_driver [net_driver_pin $upper]
-    if {$upper_driver eq "" || \
-        [get_property [get_pins $upper_driver] arrival_max_rise] + $branch_delay < $sram_floor} {
-      break
-    }
-    set net $upper
-    set driver $upper_driver
-    dict lappend sram_taps $name $net
-  }
-
-  $buffer_input disconnect
-  $buffer_input connect $net
-  estimate_parasitics -placement
-  puts [format "%s branch from %s to %s, clock arrival %.1f to %.1f ps" $name \
-    $leaf_parent [$net getName] $before [get_property [get_pins $name/wclk] arrival_max_rise]]
-}
 
 # ----------------------------------------------------------------------------
-# Partition clock pins delayed
+# Partition clock buffers
 # ----------------------------------------------------------------------------
 
-# The tree clocks the partitions' registers well ahead of the top's, so
-# nearly every lane word into a writer register needed hold cells. Clock
-# buffers on each partition's core_clk pin bring its registers to
-# partition_clock_lead ahead of the mean arrival at the top's own registers.
-proc partition_arrival {name table} {
-  set pin [get_pins $name/core_clk]
-  expr {[get_property $pin arrival_max_rise] + \
-    1.05 * [interpolate $table [get_property $pin slew_max]]}
-}
-
-set partition_table [partition_clock_table $partition_views/bfrm_lane_pair_ss.lib]
-set groups [core_clock_groups $partition_views/bfrm_lane_pair_ss.lib 1.05]
-set top_mean [mean [concat [dict get $groups registers] [dict get $groups slices]]]
-set partition_target [expr {$top_mean - $partition_clock_lead}]
-puts [format "partition clock target %.1f ps, %.1f ps ahead of the top's mean %.1f ps" \
-  $partition_target $partition_clock_lead $top_mean]
+# A buffer goes on a partition's core_clk pin only while the partition's
+# registers stay within partition_clock_tolerance after the top's mean; one
+# that takes them further is taken out again
+set partition_target [expr {[top_mean] - $partition_clock_lead}]
+puts [format "partition clock target %.1f ps, tolerance %.1f ps" $partition_target \
+  $partition_clock_tolerance]
 
 foreach inst [instances_of $partition_master] {
   set name [$inst getName]
   lassign [[$inst findITerm core_clk] getAvgXY] -> pin_x pin_y
   set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + $keepout_y}]]
-  set before [partition_arrival $name $partition_table]
-  set arrival $before
+  set before [partition_arrival $name]
+  set current $before
   set step $partition_clock_step
   set count 0
-  while {$count < $partition_clock_buffers_max && $arrival + $step / 2.0 < $partition_target} {
+  while {$count < $partition_clock_buffers_max && \
+      $current + $step <= $partition_target + $partition_clock_tolerance} {
     insert_buffer -buffer_cell $partition_clock_buffer -load_pins [list $name/core_clk] \
       -location $location -buffer_name partition_clock_buffer -net_name partition_clock
     estimate_parasitics -placement
-    set later [partition_arrival $name $partition_table]
-    set step [expr {$later - $arrival}]
-    set arrival $later
+    set later [partition_arrival $name]
+    if {$later > $partition_target + $partition_clock_tolerance} {
+      set driver [[[$inst findITerm core_clk] getNet] getFirstOutput]
+      remove_clock_buffer [$driver getInst]
+      estimate_parasitics -placement
+      break
+    }
+    set step [expr {$later - $current}]
+    set current $later
     incr count
   }
-  puts [format "%s registers from %.1f to %.1f ps, %d buffers" $name $before $arrival $count]
+  puts [format "%s registers from %.1f to %.1f ps, %d buffers" $name $before \
+    [partition_arrival $name] $count]
 }
 
 # ----------------------------------------------------------------------------
-# SRAM branches held inside the window
+# SRAM branches set from the measured mean
 # ----------------------------------------------------------------------------
 
-# A branch buffer on a net near the root slows that net's driver, so every
-# register below it, and the partitions aimed at their mean, come later
-# than the taps were chosen for. An SRAM that now lies more than
-# sram_clock_window before the latest core sink steps back down its taps.
-proc latest_core_arrival {} {
-  set groups [core_clock_groups $::partition_views/bfrm_lane_pair_ss.lib 1.05]
-  tcl::mathfunc::max {*}[dict get $groups partitions] {*}[dict get $groups registers] \
-    {*}[dict get $groups slices]
+# The SRAMs are clocked sram_clock_offset ahead of the top's mean arrival, a
+# scheduled offset that the core clock's skew limit counts. It covers most
+# of the SRAM's hold at FF and adds to the column read. The mean is
+# measured with every branch in place. Each branch taps the path from the
+# root to its leaf at the latest net that does not put the SRAM later than
+# the aim, and delay buffers before the branch buffer bring it to within
+# sram_clock_tolerance of the aim. The tap buffers still move the mean by a
+# few picoseconds, so the rounds repeat until it stands. The global routing
+# step sets the branches again on its wires.
+set previous_mean 0.0
+for {set round 1} {$round <= $sram_clock_rounds} {incr round} {
+  set mean [top_mean]
+  if {abs($mean - $previous_mean) < 1.0} {
+    break
+  }
+  set sram_target [expr {$mean - $sram_clock_offset}]
+  puts [format "round %d: top's mean %.1f ps, SRAM target %.1f ps" $round $mean $sram_target]
+  foreach inst [instances_of $sram_master] {
+    set name [$inst getName]
+    lassign [set_sram_branch $name $sram_target [expr {$round == 1}]] tap count cell
+    puts [format "  %s tap %s, %d delay buffers, branch buffer %s, clock arrival %.1f ps" \
+      $name $tap $count $cell [sram_arrival $name]]
+  }
+  set previous_mean $mean
 }
-
+set mean [top_mean]
 foreach inst [instances_of $sram_master] {
   set name [$inst getName]
-  set buffer_input [[[[$inst findITerm wclk] getNet] getFirstOutput] getInst]
-  set buffer_input [$buffer_input findITerm A]
-  set taps [dict get $sram_taps $name]
-  set before [get_property [get_pins $name/wclk] arrival_max_rise]
-  while {[llength $taps] > 1 && \
-      [get_property [get_pins $name/wclk] arrival_max_rise] < [latest_core_arrival] - $sram_clock_window} {
-    set taps [lrange $taps 0 end-1]
-    $buffer_input disconnect
-    $buffer_input connect [lindex $taps end]
-    estimate_parasitics -placement
-  }
-  puts [format "%s clock arrival %.1f to %.1f ps, tap %s" $name $before \
-    [get_property [get_pins $name/wclk] arrival_max_rise] [[$buffer_input getNet] getName]]
+  puts [format "%s %.1f ps ahead of the top's mean %.1f ps" $name \
+    [expr {$mean - [sram_arrival $name]}] $mean]
 }
 
 set groups [core_clock_groups $partition_views/bfrm_lane_pair_ss.lib 1.05]

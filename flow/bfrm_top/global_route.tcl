@@ -4,6 +4,9 @@
 
 set ::clock_tree_built 1
 source flow/scripts/load_corners.tcl
+source flow/bfrm_top/common.tcl
+source flow/bfrm_top/clock_report.tcl
+source flow/bfrm_top/clock_branches.tcl
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -16,6 +19,18 @@ file mkdir $report_dir
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# SRAM clock branches on the routed wires
+# ----------------------------------------------------------------------------
+
+set_wire_rc -clock -layer $cts_wire_layer
+set_wire_rc -signal -layers $signal_wire_layers
+global_route -start_incremental
+correct_sram_branches $sram_clock_rounds
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_core_clock stdout $partition_views/bfrm_lane_pair_ss.lib 1.05
 
 # ----------------------------------------------------------------------------
 # Repair on the routed wires

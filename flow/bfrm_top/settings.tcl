@@ -197,27 +197,36 @@ set extra_modes {
 }
 
 set cts_root_buffer         BUFx12f_ASAP7_75t_L
-set cts_buffers             {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_buffers             {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set cts_cluster_size        20
 set cts_cluster_diameter    12
 # The platform takes clock wires at 51 ohm/um; the tree runs on M5 and above
 set cts_wire_layer          M5
+# Bound on the tree's own skew over registers and partitions, in ps
+set cts_max_skew            20.0
 
-# Buffer of each SRAM's own clock branch, hung on the register tree
+# Buffer of each SRAM's own clock branch, and the buffer that hangs it on
+# the register tree beside the tap's driver
 set sram_clock_buffer       BUFx12f_ASAP7_75t_L
+set sram_tap_buffer         BUFx4f_ASAP7_75t_L
 
 # Partitions' registers go to the top's mean arrival at SS, by clock
-# buffers of about the first step's delay on their pins
+# buffers on their pins that take them at most the tolerance past it
 set partition_clock_lead        0.0
+set partition_clock_tolerance   5.0
 set partition_clock_buffer      BUFx4f_ASAP7_75t_L
 set partition_clock_step        15.0
 set partition_clock_buffers_max 4
 
-# SRAM clock pins ahead of the top's mean arrival at SS, and never more than
-# the window before the latest core sink, which leaves 15 ps of the skew
-# limit for routing
-set sram_clock_offset       45.0
-set sram_clock_window       85.0
+# SRAM clock pins ahead of the top's mean arrival at SS, set from the mean
+# once every branch is in place, to within the tolerance by delay buffers
+set sram_clock_offset       50.0
+set sram_clock_tolerance    2.0
+set sram_delay_cells        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set sram_trim_cells         {BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                             BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_delay_buffers_max  3
+set sram_clock_rounds       4
 
 # Delay cells that only hold repair may use
 set hold_cells              {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -83,7 +83,7 @@ $(eval $(call top_step,flow/$(T)/detail_place.tcl,spares.odb,placed.odb))
 #   global_route  global routes, repair on their wires
 #   detail_route  detailed routes, none of the router's violations left
 #   finish        filler cells; the final database
-$(eval $(call top_step,flow/$(T)/cts.tcl,placed.odb,cts.odb,flow/scripts/load_corners.tcl))
+$(eval $(call top_step,flow/$(T)/cts.tcl,placed.odb,cts.odb,flow/scripts/load_corners.tcl $(CLOCK_HOOKS)))
 $(eval $(call top_step,flow/$(T)/global_route.tcl,cts.odb,global_route.odb,flow/scripts/load_corners.tcl))
 $(eval $(call top_step,flow/scripts/detail_route.tcl,global_route.odb,routed.odb))
 $(eval $(call top_step,flow/$(T)/finish.tcl,routed.odb,final.odb))
