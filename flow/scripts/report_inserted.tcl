@@ -13,7 +13,32 @@ source flow/scripts/inserted_classes.tcl
 # Counts
 # ----------------------------------------------------------------------------
 
+# Blocks that a chain of hold and repair cells ends on
+proc chain_blocks {inst depth} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set sink [$load getInst]
+      if {[[$sink getMaster] isBlock]} {
+        lappend found [$sink getName]
+      } elseif {([regexp {^(INV|BUF|CKINV)} [[$sink getMaster] getName]]
+          || [class_of [$sink getName]] in {hold "port buffers" "slew and load" "timing repair"})
+          && $depth < 64} {
+        lappend found {*}[chain_blocks $sink [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
 set counts [dict create]
+set block_holds [dict create]
 array set paths {hold {} "slew and load" {}}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -28,6 +53,11 @@ foreach inst [$block getInsts] {
   if {$class in {hold "slew and load"}} {
     set sinks [lsort -unique [chain_sinks $inst 0]]
     dict incr paths($class) "[chain_source $inst 0] -> [join $sinks {, }]"
+  }
+  if {$class eq "hold"} {
+    foreach block_name [lsort -unique [chain_blocks $inst 0]] {
+      dict incr block_holds $block_name
+    }
   }
 }
 
@@ -50,5 +80,11 @@ foreach class {hold "slew and load"} {
   foreach {path count} [lsort -stride 2 -index 1 -integer -decreasing $paths($class)] {
     puts $report [format "%-64s %8d" $path $count]
   }
+}
+puts $report ""
+puts $report "Cells of class hold by the block that their chain ends on"
+puts $report [format "%-64s %8s" block cells]
+foreach name [lsort [dict keys $block_holds]] {
+  puts $report [format "%-64s %8d" $name [dict get $block_holds $name]]
 }
 close $report

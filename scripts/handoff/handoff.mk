@@ -77,10 +77,16 @@ $(HANDOFF_CHECKS)/check_gds.rpt: $(TOP_RESULT)/final.gds $(BUILD)/bfrm_lane_pair
 	  > $@ || { cat $@; rm -f $@; exit 1; }
 	cat $@
 
-handoff: $(HANDOFF_INPUTS) $(HANDOFF_CHECKS)/check_lef.rpt $(HANDOFF_CHECKS)/check_gds.rpt
+# The flow's top replaces release 1.4's at the chip, so its abstract and
+# its partitions' and SRAMs' places are compared with that release's
+# (lef_release.mk)
+HANDOFF_RELEASE_REPORTS := $(if $(TOP_ECO),,$(HANDOFF_CHECKS)/compare_lef.rpt $(HANDOFF_CHECKS)/compare_macros.rpt)
+
+handoff: $(HANDOFF_INPUTS) $(HANDOFF_CHECKS)/check_lef.rpt $(HANDOFF_CHECKS)/check_gds.rpt \
+    $(HANDOFF_RELEASE_REPORTS)
 	python3 scripts/handoff/manifest.py --build $(BUILD) --top-result $(TOP_RESULT) \
 	  --top-constraints $(TOP_CONSTRAINTS) $(if $(TOP_ECO),--eco $(TOP_ECO) --eco-release $(ECO_RELEASE)) --out $(HANDOFF) \
-	  --reports $(HANDOFF_CHECKS)/check_lef.rpt $(HANDOFF_CHECKS)/check_gds.rpt
+	  --reports $(HANDOFF_CHECKS)/check_lef.rpt $(HANDOFF_CHECKS)/check_gds.rpt $(HANDOFF_RELEASE_REPORTS)
 
 # ----------------------------------------------------------------------------
 # Views against flat timing

@@ -94,3 +94,17 @@ check-macros-release-faults: scripts/handoff/compare_macros.py
 	  > $(LEF_RELEASE_FAULTS)/macros_moved.rpt || status=$$?; test $$status -eq 1
 	grep '^FAIL  u_dsk_ram_3.u_dsk_ram  new' $(LEF_RELEASE_FAULTS)/macros_moved.rpt
 	@echo "check-macros-release-faults: the release passes against itself and an SRAM moved by 0.432 um fails, as it must"
+
+# ----------------------------------------------------------------------------
+# Reports of the hand-off folder
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_CHECKS)/compare_lef.rpt: $(HANDOFF_VIEWS)/bfrm_top.lef scripts/handoff/compare_lef.py frozen-start FORCE
+	@mkdir -p $(@D)
+	$(compare_lef) --new $< --reference $(RELEASE_LEF) --report $@ || { cat $@; rm -f $@; exit 1; }
+	cat $@
+
+$(HANDOFF_CHECKS)/compare_macros.rpt: $(TOP_RESULT)/final.def scripts/handoff/compare_macros.py frozen-start FORCE
+	@mkdir -p $(@D)
+	$(compare_macros) --new $< --reference $(RELEASE_DEF) > $@ || { cat $@; rm -f $@; exit 1; }
+	cat $@
