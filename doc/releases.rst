@@ -347,6 +347,14 @@ hand-off passed its checks. The release is rebuilt with the command below.
 
    git checkout 4df75e4 && make signoff
 
+The picture is the routed top of release 1.3 with its ten spare islands in
+red and the 20 um reach of each in yellow. ``make pictures`` drew it from
+the sign-off run recorded at commit 21a8758 (Run record: spare cells of
+both levels).
+
+.. image:: images/bfrm_top_spares_release_1_3.png
+   :width: 100%
+
 5 Release 1.4
 =============
 
@@ -398,3 +406,15 @@ release 1.4). The release is rebuilt with the command below.
 ::
 
    git checkout bedde6c && make signoff
+
+The first picture rings the 13 used spares in the host interface at the
+left edge of the routed top, and the second shows them in green in a
+window round the host interface. Both are drawn from the layout of the
+sign-off run recorded at commit 1880b18, and ``make eco-pictures`` at the
+release commit draws them again.
+
+.. image:: images/bfrm_top_lof_seen.png
+   :width: 100%
+
+.. image:: images/bfrm_top_lof_seen_zoom.png
+   :width: 100%
