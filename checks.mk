@@ -114,7 +114,7 @@ test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pa
 .PHONY: pictures
 pictures: doc/images/bfrm_top_placed.png doc/images/bfrm_top_final.png \
   doc/images/bfrm_lane_pair_final.png doc/images/bfrm_top_spares.png \
-  doc/images/bfrm_lane_pair_spares.png
+  doc/images/bfrm_lane_pair_spares.png doc/images/bfrm_top_clock_tree.png
 
 doc/images/bfrm_top_placed.png: $(BUILD)/bfrm_top/placed.png
 	@mkdir -p $(@D)
@@ -127,6 +127,19 @@ doc/images/bfrm_top_final.png: $(TOP_RESULT)/final.png
 doc/images/bfrm_lane_pair_final.png: $(BUILD)/bfrm_lane_pair/final.png
 	@mkdir -p $(@D)
 	convert $< -resize x900 $@
+
+# The core clock tree's top levels and SRAM branches on the routed top
+$(TOP_RESULT)/clock_tree_die.png: $(TOP_RESULT)/final.def scripts/analysis/inserted_image.tcl
+	env QT_QPA_PLATFORM=offscreen LEVEL_SETTINGS=$(bfrm_top_SETTINGS) STAGE_IN=$< STAGE_OUT=$@ \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/analysis/inserted_image.tcl \
+	  > $(TOP_RESULT)/logs/clock_tree_image.log 2>&1 \
+	  || { tail -n 20 $(TOP_RESULT)/logs/clock_tree_image.log; exit 1; }
+
+doc/images/bfrm_top_clock_tree.png: $(TOP_RESULT)/clock_tree_die.png $(TOP_RESULT)/final.def \
+    scripts/analysis/mark_clock_tree.py
+	python3 scripts/analysis/mark_clock_tree.py --image $< --def $(TOP_RESULT)/final.def \
+	  --out $(TOP_RESULT)/clock_tree.png
+	convert $(TOP_RESULT)/clock_tree.png -resize 1600x $@
 
 # ----------------------------------------------------------------------------
 # Whole sign-off of every level, partition first

@@ -18,8 +18,12 @@ specification, section 15.3). SP-1 to SP-6 were worked through the plan
 against release 1.2's layouts before the first spare was placed, and
 SP-7 to SP-10 came from the first layout runs with spares. LS-1 to LS-9
 came from the latched LOF of release 1.4, its tests and its layout on the
-spares (specification, section 15.4). The table gives each finding with
-its severity, its fix and the test or run that covers it.
+spares (specification, section 15.4). CT-1 to CT-8 came from the review
+of release 1.5's core clock tree (specification, section 15.5), whose
+cases were worked through the new plan against release 1.4's tree and the
+layout runs of the plan (Run record: core clock tree of release 1.5). The
+table gives each finding with its severity, its fix and the test or run
+that covers it.
 
 .. table:: Design review findings
 
@@ -271,4 +275,38 @@ its severity, its fix and the test or run that covers it.
           every call, which laid the change out again                when its inputs change.                          main leaves the start's date unchanged
           and rewrote its files while other runs read
           them.
+   CT-1   Release 1.4's flow on the folded RTL spread the  high      The tree builder's skew is bounded at 20 ps,     Tree builder trials on the placed top (run
+          top's registers over 37 ps and the partitions              which balances the registers and the             record, section 3); routed top: registers
+          over 14 ps at SS: left to itself the tree                  partitions' clock pins to within 8 ps at the     and partitions within 19 ps at SS
+          builder skews registers on purpose for setup,              tree, partitions counted with their view's
+          and the SRAMs' lead then has no room in 70 ps.             latency.
+   CT-2   Bounded with ``BUFx12f`` in its list, the tree   high      The tree is built in ``BUFx4f`` and ``BUFx6f``   Attempt 1 (93.114 mW) against attempt 4
+          sized up: 76 ``BUFx12f`` against 19, and the               under a ``BUFx12f`` root; the bound holds with   (92.771 mW, clock power 2.251 mW against
+          clock power rose by 0.19 mW, over the power                2 of them.                                       2.400 mW in release 1.4)
+          goal (93.114 mW).
+   CT-3   The old partition rule added a buffer while the  medium    A buffer goes on only while the partition        Worked through release 1.3's
+          partition was more than half a step short, so              stays within 5 ps after the mean, and one that   ``u_lane_pair_0``: 269.6 ps with two
+          a 20 ps step could land it 10 ps late;                     lands further is taken out again.                buffers against a 268.3 ps target gets no
+          ``u_lane_pair_0`` became the latest sink of                                                                 third; release 1.5 needs none (tree log)
+          release 1.3.
+   CT-4   SRAM branches hung straight on nets high in the  high      A tap buffer beside the tap's driver takes the   Attempt 2 (mean moved 19 ps, skew 75.9 ps
+          tree loaded them with the branch's long wire               branch's wire off the register tree.             before repair) against attempt 3 (mean
+          and buffer: the mean moved 19 ps after the                                                                  moved 5.7 ps, SRAMs within 2.5 ps of the aim
+          taps, and the registers under them spread.                                                                  at the tree)
+   CT-5   Taps chosen again in every round chased the      medium    Taps are chosen in the first round and kept;     Attempt 2 against attempts 3 and 4: the mean
+          mean: a tap moved up a level moved the mean,               later rounds set only the delay and branch       settles in the second round
+          which moved other taps, and three rounds ended             buffers, unless an SRAM is late.
+          unsettled.
+   CT-6   The branches' long wires route on M6, which the  high      The global routing step measures each SRAM on    Attempt 3 (routed SS skew 79.6 ps) against
+          placement estimate prices as M5: the SRAMs came            its global routes and sets its delay and         attempt 4 (60.4 ps); global routing log,
+          up to 20 ps earlier after routing than at the              branch buffers again before it repairs hold.     SRAMs within 3.3 ps of the aim
+          tree, and the skew reached 79.6 ps.
+   CT-7   A later SRAM lead trades skew for hold cells at  medium    The lead stays 50 ps on the global routes,       Attempt 5 (55 ps: skew 69.8 ps at SS, 14
+          the SRAM inputs; the lead at FF falls from                 about 45 ps after routing; the 539 hold cells    fewer hold cells, setup 54.0 ps) against
+          35 ps to about 25 ps, and the inputs take 539              at the SRAM inputs stay inside the goals.        attempt 4 (60.4 ps, setup 81.0 ps); every goal
+          hold cells against 114.                                                                                     met in the recorded run
+   CT-8   Release 1.4's own make lays its changed top's    medium    The rebuild asks the release's make for the      ``make frozen-start`` from an empty build:
+          GDS without the partition's GDS, which no rule             partition's GDS first; the rebuilt top is held   release 1.4's netlist, DEF and LEF equal its
+          of that commit asks for, so a rebuild from an              to the release's hand-off hashes.                hand-off hashes
+          empty build stopped in the GDS merge.
    =====  ===============================================  ========  ===============================================  ==============================================

@@ -20,17 +20,18 @@ the Bathindar-FRM interface, and the structure, clocking and floorplan in
 the Bathindar-FRM specification. The outline is derived in the Bathindar-FRM
 specification, section 9.
 
-These notes describe release 1.4. It is release 1.3's layout, whose RTL
-holds the change of the Bathindar-FRM specification, section 15.1, with
-the spare cells of section 15.3 and the top's recovery of section 15.2,
-and the latched loss of frame of section 15.4 (``STICKY.LOF_SEEN``) laid
-into its routed top in metal and via layers on 13 of the top's spares.
-Every cell, its place, the fill, the ports and the pins are release 1.3's,
-and the partition is release 1.3's, byte for byte. Every measured figure in
-these notes comes from the sign-off run recorded at commit 1880b18 unless
-it names another source. That run took the sign-off command through the partition and then
-the top, followed by the project's own netlist, timing and drop checks on
-the same layouts. Each figure names the report it was taken from.
+These notes describe release 1.5. Its RTL holds the changes of the
+Bathindar-FRM specification, sections 15.1 and 15.4 (``STICKY.LOF_SEEN``),
+and the top is laid out again from it with the spare cells of section
+15.3, the recovery of section 15.2 and the core clock tree of section
+15.5. The partition is release 1.3's, byte for byte, and the top's
+abstract is release 1.4's, byte for byte, with its partitions and SRAMs at
+the same places, so the top drops in where release 1.4's was. Every
+measured figure in these notes comes from the sign-off run of the layout
+of commit c21009f, which took the sign-off command through the partition
+and then the top, followed by the project's own netlist, timing and drop
+checks on the same layouts, unless it names another source. Each figure
+names the report it was taken from.
 
 2 Clocks and resets
 ===================
@@ -75,37 +76,36 @@ the clock. The budget edge is the mean arrival midway between early and
 late, which is the edge that the port budgets of section 3 count from.
 
 The table gives the insertion at SS and FF, from the clock tables of
-``make check-clocks`` in the sign-off run recorded at commit 1880b18, which
-times both routed netlists flat with their parasitics.
+``make check-clocks`` in the sign-off run of commit c21009f, which times
+both routed netlists flat with their parasitics.
 
 .. table:: Clock insertion from the block's clock ports (ps)
 
    =================================  ======  ==========  ========  ======  ==============  ==============
    Clock                              Corner  Sinks       Earliest  Latest  Mean            Budget edge
    =================================  ======  ==========  ========  ======  ==============  ==============
-   ``core_clk``                       SS      4,632       186.4     273.8   253.7           235.4
-   ``core_clk``                       FF      4,632       100.8     166.0   147.4           137.5
-   ``hclk``                           SS      253         92.2      94.9    93.6            85.5
-   ``hclk``                           FF      253         52.1      55.4    54.0            49.9
+   ``core_clk``                       SS      4,632       186.8     247.2   237.4           219.6
+   ``core_clk``                       FF      4,632       104.3     138.4   132.6           123.4
+   ``hclk``                           SS      253         89.7      95.8    93.6            86.0
+   ``hclk``                           FF      253         49.8      55.0    53.1            49.1
    ``lane_clk_0`` to ``lane_clk_15``  SS      1,331 each  126.2     132.8   128.3 to 131.0  117.3 to 119.8
    ``lane_clk_0`` to ``lane_clk_15``  FF      1,331 each  73.2      78.6    75.3 to 77.0    69.6 to 71.2
    =================================  ======  ==========  ========  ======  ==============  ==============
 
 The earliest ``core_clk`` arrival is at an SRAM clock pin. The SRAMs are
 clocked ahead of the top's registers on purpose (the Bathindar-FRM
-specification, section 10), by 59.7 ps at SS and 35.0 ps at FF against the
-mean late arrival at the top's own registers in the same tables. Clock
-buffers on the partitions' ``core_clk`` pins bring the partitions' core
-registers to 1.1 ps (SS) and 1.3 ps (FF) before that mean. The lane clocks'
-sinks include 12 spare flops in each lane, whose clock pins hang on the
-tree (section 5.4). The latched LOF's three flops join ``core_clk`` (two)
-and ``hclk`` (one) at leaves beside them, which moved those leaves by
-1.4 ps and 0.6 ps at SS.
+specification, section 10), by 45.2 ps at SS and 24.6 ps at FF on average
+against the mean late arrival at the top's own registers in the same
+tables. The tree is built with its own skew bounded, so the partitions'
+core registers lie within 4.6 ps of that mean at SS without clock buffers
+on their pins, and the latest core sink is 9.2 ps (SS) and 6.9 ps (FF)
+after it. The lane clocks' sinks include 12 spare flops in each lane,
+whose clock pins hang on the tree (section 5.4).
 
 The sign-off command times the top through the partition's views, so it
 takes the mean over the top's own registers alone. Its sign-off report of
-the top in the same run gives a mean ``core_clk`` arrival of 237.1 ps at SS
-and 139.6 ps at FF, and 84.6 ps and 49.5 ps for ``hclk``. The top's
+the top in the same run gives a mean ``core_clk`` arrival of 221.1 ps at SS
+and 123.7 ps at FF, and 84.8 ps and 48.6 ps for ``hclk``. The top's
 constraints take 15 ps off output setup and input hold, and 5 ps off input
 setup and output hold, behind the views for this reason (the Bathindar-FRM
 specification, section 12.3).
@@ -237,13 +237,11 @@ table gives the chains, with the flops of each.
    =======  =================================  ==============  ==========  ================================================
 
 The lengths are counted from the chain tables of both levels' layouts in
-release 1.4: the scan stitch's tables of release 1.3, with the three flops
-of the latched LOF (specification, section 15.4) that the change spliced
-into chains 18 and 19 behind their neighbours, in metal. Release 1.3's
-chains 18 and 19 held 2,538 and 245 flops. The other spare flops of
-section 5.4 stay off the chains. ``make check-scan-shift`` in the sign-off
-run recorded at commit 1880b18 shifted through all 20 chains at these
-lengths.
+release 1.5, whose top stitches the latched LOF's three flops (the
+specification, section 15.4) with its other flops, as release 1.4's change
+had spliced them in metal. The spare flops of section 5.4 stay off the
+chains. ``make check-scan-shift`` in the sign-off run of commit c21009f
+shifted through all 20 chains at these lengths.
 
 Every ``scan_out`` is held low by ``scan_en``, so the scan outputs are
 constant whenever the chains do not shift, in mode ``func`` among others.
@@ -293,11 +291,12 @@ PASS.
 5.3 Power
 ---------
 
-The block draws 92.9 mW on the sustained workload (bench run ``workload``,
+The block draws 92.8 mW on the sustained workload (bench run ``workload``,
 mode ``func``, TT), from the sign-off report of the top in the sign-off run
-recorded at commit 1880b18, which counts each partition at the 1.043 mW
-that the partition's sign-off in the same run gives. The top's own cells
-draw 5.9 mW of it, and the partitions and SRAMs the rest. The spare cells
+of commit c21009f, which counts each partition at the 1.043 mW that the
+partition's sign-off in the same run gives. The top's own cells draw
+5.8 mW of it, of which the core clock tree 2.3 mW, and the partitions and
+SRAMs the rest. The spare cells
 draw 0.02 mW of it, almost all in the partitions' lane-clock spare flops. The activity
 comes from a run without cell delays, so glitch power is left out, and the
 SRAMs' share rests on the 3 mW setting and the typical view, so the figure
@@ -309,9 +308,9 @@ is an estimate.
 Both levels carry spare cells for later changes in metal and via layers
 alone (the Bathindar-FRM specification, section 15.3). They are standard
 cells of the kit, placed and held, with every input tied low by a tie cell
-of their island and every output open, so they have no function, but for
-the 13 that release 1.4's change uses (specification, section 15.4). The
-chip flow must keep them: it must not remove, resize, move or reconnect
+of their island and every output open, so they have no function. Release
+1.4's change used 13 of the top's spares; release 1.5 holds that change in
+its RTL, and its top's 260 spares are all unused again. The chip flow must keep them: it must not remove, resize, move or reconnect
 them, and it must not take their tie cells as spare logic of its own. The
 table gives the islands of each level.
 
@@ -323,8 +322,7 @@ table gives the islands of each level.
    Partition    8        208 (26 an island), in each of the     on the tree of ``lane_clk_0`` and
                          eight copies                           ``lane_clk_1`` in the lane islands, tied low
                                                                 in the two ``core_clk`` islands
-   Top          10       260 (26 an island), 13 used by the     tied low, but for the three used ones,
-                         change and 247 left                    which are on leaves of their clocks
+   Top          10       260 (26 an island), none used          tied low
    ===========  =======  =====================================  ============================================
 
 Each island holds 4 scan flops ``SDFHx1``, 5 ``INVx1``, 2 ``NAND2x1``,
@@ -334,12 +332,51 @@ named ``spare_<island>_<function>_<n>`` and a tie net
 ``spare_<island>_lo<n>``. The hand-off folder lists every spare with its
 island, cell, place and clock (``bfrm_top/bfrm_top_spares.tsv`` and
 ``bfrm_lane_pair/bfrm_lane_pair_spares.tsv``), and holds the spare report
-of each level. The top's list gives the 13 used spares apart, under the
-names of the cells they became (``u_host_if.u_sts_core.lof_pend``,
-``u_host_if.u_sts_core.snap_lof_seen``, ``u_host_if.u_regfile.lof_seen``
-and gates named ``eco_*``), with the spare's name last. The unused spare
-flops are not in the scan chains, and their ``SE`` is tied low. The three
-used ones are in chains 18 and 19 (section 4).
+of each level. The spare flops are not in the scan chains, and their
+``SE`` is tied low.
+
+5.5 ECO flow
+------------
+
+A later change of function can be laid into the routed top of a release
+instead of a new layout. ``make eco ECO=NAME`` takes the change set
+``eco/NAME`` (its change list, settings and any RTL, bench and constraint
+patches, which make applies to a copy of the sources) and lays it into the
+routed top of release ``ECO_RELEASE``. Releases 1.2 and 1.3 are rebuilt
+for it from clones of their commits by their own ``make`` (``make
+release-tops``). Before the change is applied, this start is checked
+against the release's commit and the hashes of its hand-off manifest, and
+any difference stops the flow. The changed top is
+written to ``build/bfrm_top_NAME`` and has its own sign-off configuration,
+``signoff/bfrm_top_NAME.toml``. Without ``ECO``, ``make eco`` builds and
+checks the start alone.
+
+A change that sets ``ECO_KIND := metal`` in its own settings uses named
+spare cells only (section 5.4). Its flow has no place or repair step, and
+its finish step holds every cell and filler to the start by master, origin
+and orientation. ``make check-layers`` then compares the changed top's GDS
+with the release's and fails where a base layer differs. The flow serves
+the top only, since the partition has no ECO path.
+
+The table gives the make variables that select the change and the top.
+
+.. table:: ECO flow variables
+
+   ===============  ===================================  ================================================
+   Variable         Default                              Selects
+   ===============  ===================================  ================================================
+   ``ECO``          the change of ``TOP_RESULT``, none   the change set ``eco/NAME``
+                    for ``build/bfrm_top``
+   ``ECO_RELEASE``  1.3                                  the release whose routed top is the start
+   ``TOP_RESULT``   ``build/bfrm_top``, the top that     the top that sign-off, the own checks and the
+                    the flow lays out from ``rtl/``      hand-off read, ``build/bfrm_top_NAME`` for a
+                                                         change
+   ===============  ===================================  ================================================
+
+The current sources hold no change set. The changes of releases 1.1 and
+1.4 are in the RTL, and their patch sets stay at the release commits, where
+``make signoff`` lays them out again: ``eco/b1_block`` at commit 3f45ca6 and
+``eco/lof_seen`` at commit bedde6c.
 
 6 Hand-off views
 ================
@@ -403,6 +440,16 @@ pin, on the edge of the Bathindar-FRM specification, section 9.5, with
 ``VDD`` and ``VSS`` on M7 outside every band. M1 to M6 must be obstructed
 over the whole die, and M7 everywhere but in the bands, with no M7
 obstruction entering a band.
+
+Release 1.5 replaces release 1.4 at the chip, so ``make handoff`` also
+compares its abstract with release 1.4's, which it rebuilds from commit
+bedde6c and holds to that release's hand-off hashes (``make
+frozen-start``), and its partitions' and SRAMs' places with release 1.4's
+routed top. The reports ``reports/compare_lef.rpt`` and
+``reports/compare_macros.rpt`` of the hand-off folder give the result.
+Class, size, origin, every pin's direction, use and shapes and the M7 band
+openings must be equal, and every other difference is listed. Release
+1.5's abstract is release 1.4's, byte for byte.
 
 6.4 Top timing views
 --------------------

@@ -742,19 +742,22 @@ The top's pins are placed by edge as follows:
 10 Clock structure
 ==================
 
-``core_clk`` enters at the centre of the top edge and drives a placed H-tree
-of three levels. Its eight ends sit at the partitions' ``core_clk`` pins and
-at the SRAM and slice group above each partition. A partition's own core
-tree is short because its core side lies along its top edge. Clock buffers
-on each partition's ``core_clk`` pin, up to four, bring the partition's
-registers, counted with the clock latency of its Liberty view, to the mean
-arrival at the top's registers. Each SRAM's clock pins hang on a buffer of
-their own, driven from the register tree at the level whose arrival puts
-the SRAM about 45 ps ahead of that mean, and never more than 85 ps before
-the latest core sink once every branch is in place. This scheduled offset
-covers close to half of the SRAM's hold at FF (section 11.4), and the bound
-leaves 15 ps of the skew limit for routing. The skew limit counts the
-offset.
+``core_clk`` enters at the centre of the top edge. From release 1.5 the
+register tree is built over the top's registers and the partitions'
+``core_clk`` pins with its own skew bounded at 20 ps, in ``BUFx4f`` and
+``BUFx6f`` under a ``BUFx12f`` root, so that each partition's registers,
+counted with the clock latency of its Liberty view, come to the mean
+arrival at the top's registers. A partition's own core tree is short
+because its core side lies along its top edge. A clock buffer on a
+partition's ``core_clk`` pin is added only while it keeps the partition
+within 5 ps after that mean, and release 1.5 has none. Each SRAM's clock
+pins hang on a branch of their own: a tap buffer beside the driver of a
+net high in the register tree, delay buffers and a branch buffer beside
+the SRAM, which clock the SRAM 50 ps ahead of the top's mean at SS on the
+global routes, about 45 ps after routing (section 15.5). This scheduled
+offset covers part of the SRAM's hold at FF (section 11.4), and the skew
+limit counts it. Releases 1.2 to 1.4 tapped the SRAM branches straight
+onto the tree, with up to four buffers on each partition's pin.
 Each ``lane_clk_k`` enters under its lane and drives a tree inside its half
 of the partition. ``hclk`` drives only the AHB block. The table gives the
 targets.
@@ -855,8 +858,9 @@ on the registers' own branches, each input needed about two hold cells
 ahead of the registers that drive it, about 28 ps at FF, which covers
 close to half of the 63 ps, and release 1.2 needs 165 hold cells there.
 Release 1.3, whose hold repair may use the kit's hold cells (section
-15.3.8), needs 114. The figures rest on the SRAM's typical view and are
-estimates.
+15.3.8), needs 114. Release 1.5 clocks the SRAMs about 25 ps ahead at FF
+and needs 539 (section 15.5.3). The figures rest on the SRAM's typical
+view and are estimates.
 
 11.5 Lane input hold
 --------------------
@@ -1175,7 +1179,10 @@ section 15.3, so its partition is new. A later change of requirement
 starts again as an ECO on the routed top of the latest release, and from
 release 1.3 it can be made in metal and vias alone with those spares.
 Release 1.4 is the first such change (section 15.4): release 1.3's base
-layers with metal and via layers changed. The table lists the changes.
+layers with metal and via layers changed. Release 1.5 takes that change
+into the RTL and lays the top out again from RTL with a new core clock
+tree (section 15.5), keeping release 1.4's abstract. The table lists the
+changes.
 
 .. table:: Changes after release 1.0
 
@@ -1189,7 +1196,10 @@ layers with metal and via layers changed. The table lists the changes.
    15.3    Spare cells                     both levels, laid out again from RTL in release
                                            1.3; no change of function
    15.4    Latched loss of frame           top only; an ECO in metal and vias on release
-                                           1.3's spares in release 1.4
+                                           1.3's spares in release 1.4, in the RTL from
+                                           release 1.5
+   15.5    Core clock tree of release 1.5  top only, laid out again from RTL with release
+                                           1.4's abstract in release 1.5
    ======  ==============================  ================================================
 
 15.1 Errored-block counting of B1
@@ -1750,6 +1760,31 @@ the measured stage delays the two would bring release 1.3's skew to about
 78 and 62 ps. They are estimates, and the second gives back part of the
 SRAM inputs' hold offset at FF, which would have to be timed again.
 
+Release 1.5 laid out a tree planned from these findings (section 15.5) and
+measured it with the same clock check. The table sets its figures beside
+the estimates above (Run record: core clock tree of release 1.5).
+
+.. table:: Estimates against release 1.5, SS
+
+   ==========================================  =========  ===========
+   Measure                                     Estimate   Release 1.5
+   ==========================================  =========  ===========
+   Partition buffers within a tolerance        78 ps      no buffer needed
+   SRAM branches from the measured mean        62 ps      60.4 ps, with
+                                                          the tree's skew
+                                                          bounded
+   Latest sink after the top's mean            19.6 ps    9.2 ps
+   Earliest SRAM before the top's mean         67.9 ps    51.2 ps
+   SRAM lead at FF                             n/a        24.6 ps (35.0 ps)
+   ==========================================  =========  ===========
+
+The estimate's second measure, one ``BUFx4f`` ahead of each early SRAM
+branch, was not needed as such: the branches are set to the measured mean
+by delay buffers anyway. The skew came out below the estimate because the
+bounded tree also took the partitions and the top's registers to within
+about 20 ps of each other. The lead at FF fell as the estimate warned, and
+the SRAM inputs take 539 hold cells against 114 (section 11.4).
+
 15.5 Core clock tree of release 1.5
 -----------------------------------
 
@@ -1776,39 +1811,80 @@ budget and margin stays as it is, and so do the recovery goals of section
 15.5.2 Tree
 ~~~~~~~~~~~
 
-The order of the tree's levels does not change. The tree builder builds
-the register tree over the top's registers and the partitions' clock pins,
-with the SRAMs' clock pins taken off it. Then each SRAM's branch buffer is
-hung on the tree, the partitions' clock buffers are counted, the mean
-arrival at the top's registers is measured with every branch in place,
-and each SRAM branch is set from that mean.
+The order of the register tree's levels does not change. The tree builder
+builds it over the top's registers and the partitions' clock pins, with
+the SRAMs' clock pins taken off it. Then each SRAM's branch is hung on the
+tree, the partitions' clock buffers are counted, the mean arrival at the
+top's registers is measured with every branch in place, and each SRAM
+branch is set from that mean.
 
-1. The tree's own skew is bounded. Left to itself the tree builder skewed
+1. The tree's own skew is bounded at 20 ps, in ``BUFx4f`` and ``BUFx6f``
+   under a ``BUFx12f`` root. Left to itself the tree builder skewed
    registers on purpose for setup: on the folded RTL with release 1.4's
    flow the top's registers spread over 37 ps at SS after routing, and the
-   partitions over 14 ps. With its skew bounded at 20 ps the registers
-   and the partitions' clock pins are balanced together.
+   partitions over 14 ps. Bounded, it balances the registers and the
+   partitions' clock pins together, counting each partition's clock
+   latency from its view, to within 8 ps before the SRAM branches.
 2. A partition's clock buffer is added only while the partition's
    registers, counted with the clock latency of its view, stay within
-   5 ps after the top's mean. A buffer that takes them further is taken
-   out again. Release 1.3's third buffer on ``u_lane_pair_0`` took it
-   about 10 ps past its target under the old rule, which added a buffer
-   while the partition was more than half a step short.
-3. The SRAMs are clocked 50 ps ahead of the mean, measured after every
-   SRAM and partition branch is in place. Each branch taps the root-to-leaf
-   path at the latest net that does not put the SRAM later than the aim,
-   and delay buffers (``BUFx2`` to ``BUFx6f``) ahead of the branch buffer,
-   with the branch buffer's own size last, bring it to within 2 ps of the
-   aim. A tap high in the tree loads that net and moves the mean, so the
-   steps repeat, up to three rounds, until the mean moves less than 1 ps.
+   5 ps after the top's mean, and a buffer that takes them further is taken
+   out again. Release 1.3's third buffer on ``u_lane_pair_0`` took it about
+   10 ps past its target under the old rule, which added a buffer while
+   the partition was more than half a step short. With the bounded tree no
+   partition needs one.
+3. Each SRAM's branch runs from a tap buffer beside the driver of its tap
+   net, over a long wire to delay buffers and the SRAM's branch buffer
+   beside its clock pins. The tap buffer keeps the long wire off the
+   register tree: hung straight on the tap net, the branches slowed the
+   nets they tapped and moved the mean by 19 ps.
+4. The SRAMs are clocked 50 ps ahead of the mean, measured after every
+   SRAM and partition branch is in place. Each branch taps the
+   root-to-leaf path at the latest net that does not put the SRAM later
+   than the aim, and delay buffers (``BUFx2`` to ``BUFx6f``), with the
+   branch buffer's own size last, bring it to within 2 ps of the aim. The
+   tap buffers still move the mean by a few picoseconds, so the steps
+   repeat with the taps kept, up to four rounds, until the mean moves less
+   than 1 ps.
+5. The branches' long wires route on M6, which the placement estimate
+   prices as M5, so the SRAMs came up to 20 ps earlier after routing than
+   at the tree. The global routing step measures each SRAM on its global
+   routes and sets its delay and branch buffers again, with the tap kept,
+   before it repairs setup and hold.
 
 15.5.3 Skew and hold budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The skew is the latest register's lead over the mean plus the earliest
-SRAM's lead below it. With the registers within about 11 ps of the mean
-after routing, and the SRAMs 50 ps ahead within about 5 ps of the routing
-estimate's error, the skew comes to about 66 ps at SS. The SRAMs then lead
-by about 8 ps less than in release 1.3 (59.4 ps), which costs hold cells at
-the SRAM inputs at FF. A smaller lead saves skew and costs more such
-cells.
+SRAM's lead below it. The global routes read every arrival about 10% later
+than the extracted wires, the SRAMs' 50 ps lead among them, so the SRAMs
+lead by about 45 ps after routing. With the registers within about 10 ps
+of the mean, the skew comes to about 60 ps at SS. At FF the lead is about
+25 ps, against 35 ps in release 1.3, and the SRAM inputs take more hold
+cells (section 11.4). A lead of 55 ps on the global routes brought the
+skew to 69.8 ps at SS and saved 14 hold cells, so 50 ps stands.
+
+15.5.4 Results
+~~~~~~~~~~~~~~
+
+The table gives the targets of release 1.5 against release 1.4, from the
+clock check and the sign-off run of the layout of commit c21009f (Run
+record: core clock tree of release 1.5).
+
+.. table:: Targets of release 1.5
+
+   ==============================================  ===========  ===========  ===========
+   Figure                                          Release 1.4  Release 1.5  Target
+   ==============================================  ===========  ===========  ===========
+   ``core_clk`` skew over every sink, SS (ps)      87.4         60.4         at most 70
+   ``core_clk`` skew over every sink, FF (ps)      65.2         34.1         at most 70
+   ``core_clk`` insertion delay, SS (ps)           273.8        247.2        at most 595
+   Cell area of the top (um2)                      1,902.3      1,912.8      at most 1,950
+   Placed cells of the top                         11,943       12,123       at most 12,500
+   ``power_mw`` (mW)                               92.901       92.771       at most 93.070
+   Clock tree's own power (mW)                     2.400        2.251        reported
+   Hold cells at the SRAM inputs                   114          539          reported
+   ==============================================  ===========  ===========  ===========
+
+Every limit and own check stays met with the same derates, uncertainties,
+hold margin and port budgets, and the abstract written by ``make handoff``
+is release 1.4's, byte for byte.

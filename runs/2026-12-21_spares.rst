@@ -69,7 +69,7 @@ The top's islands are these.
 The pictures mark each island's cells in red and the 20 um reach around
 its centre in yellow, drawn by ``make pictures`` from the same run.
 
-.. image:: ../doc/images/bfrm_top_spares.png
+.. image:: ../doc/images/bfrm_top_spares_release_1_3.png
    :width: 100%
 
 .. image:: ../doc/images/bfrm_lane_pair_spares.png

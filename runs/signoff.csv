@@ -16,19 +16,19 @@ bfrm_lane_pair,timed_endpoints,11663
 bfrm_lane_pair,wire_length_um,49986.4
 bfrm_top,bench_cycles,35741
 bfrm_top,bench_out_bits_per_cycle,32
-bfrm_top,cell_area_um2,1902.27
+bfrm_top,cell_area_um2,1912.78
 bfrm_top,core_area_um2,51086.9
 bfrm_top,die_area_um2,52259.4
-bfrm_top,excepted_endpoints,616
-bfrm_top,exceptions,26
-bfrm_top,hold_slack_ns,0.008957
+bfrm_top,excepted_endpoints,624
+bfrm_top,exceptions,28
+bfrm_top,hold_slack_ns,0.007877
 bfrm_top,max_delays_ns,1.27
 bfrm_top,period_ns,0.80376
-bfrm_top,power_mw,92.8961
-bfrm_top,setup_slack_ns,0.049299
-bfrm_top,synth_cells,8220
-bfrm_top,timed_endpoints,15322
-bfrm_top,wire_length_um,161991
+bfrm_top,power_mw,92.7709
+bfrm_top,setup_slack_ns,0.087685
+bfrm_top,synth_cells,8227
+bfrm_top,timed_endpoints,15334
+bfrm_top,wire_length_um,161734
 bfrm_top-b1_block,bench_cycles,35741
 bfrm_top-b1_block,bench_out_bits_per_cycle,32
 bfrm_top-b1_block,cell_area_um2,2261.59
