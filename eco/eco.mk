@@ -21,22 +21,24 @@ ECO_FROZEN   := $(sort $(wildcard rtl/*.sv tb/*.sv constraints/*/*.sdc))
 
 # A start is the routed top of a release, proved to be that release by its
 # commit and the hashes of its hand-off manifest. Releases 1.2 and 1.3 are
-# rebuilt from clones of their commits (releases.mk). Releases 1.1 and 1.4
-# were themselves ECOs, so they are rebuilt from their own commits and are
-# no start here. Release 1.0 starts only from a checkout of its own commit.
-# The check runs on every call, and the start is copied only when it
-# differs, so that a change is laid out again only when its inputs do.
-ECO_RELEASES   := 1.2 1.3
-ECO_RELEASE    ?= 1.3
+# rebuilt from clones of their commits (releases.mk), and release 1.5 is
+# the top that main's flow lays out. Releases 1.1 and 1.4 were themselves
+# ECOs, so they are rebuilt from their own commits and are no start here.
+# Release 1.0 starts only from a checkout of its own commit. The check runs
+# on every call, and the start is copied only when it differs, so that a
+# change is laid out again only when its inputs do.
+ECO_RELEASES   := 1.2 1.3 1.5
+ECO_RELEASE    ?= 1.5
 
 ifeq ($(filter $(ECO_RELEASE),$(ECO_RELEASES)),)
 $(error ECO_RELEASE=$(ECO_RELEASE) names no release that an ECO can start from ($(ECO_RELEASES)))
 endif
 
-START_BUILD       := $(RELEASES)/$(ECO_RELEASE)/src/build
+START_HERE        := $(filter $(ECO_RELEASE),$(RELEASES_HERE))
+START_BUILD       := $(if $(START_HERE),$(BUILD),$(RELEASES)/$(ECO_RELEASE)/src/build)
 START_TOP         := $(START_BUILD)/$(RELEASE_TOP.$(ECO_RELEASE))
 START_CHECK       := $(RELEASES)/$(ECO_RELEASE)/checked.log
-START_CONSTRAINTS := $(RELEASES)/$(ECO_RELEASE)/src/constraints
+START_CONSTRAINTS := $(if $(START_HERE),constraints,$(RELEASES)/$(ECO_RELEASE)/src/constraints)
 
 .PHONY: eco eco-start eco-start-faults eco-sources eco-synth eco-full-place eco-pictures eco-paths
 
@@ -55,8 +57,10 @@ $(START)/start.odb: $(START_CHECK)
 
 eco-start: $(START)/start.odb
 
-# The release's files come with its check
+# The release's files come with its check; main's own top has its rules
+ifeq ($(START_HERE),)
 $(addprefix $(START_TOP)/,final.odb final.spef final.gds spares.tsv spares_placed.tsv): $(START_CHECK) ;
+endif
 
 # ----------------------------------------------------------------------------
 # The start check seen to fail

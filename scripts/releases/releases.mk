@@ -7,18 +7,21 @@
 # since its scripts name build/, and proved to be the release by the
 # hashes of its hand-off manifest. The top's sign-off takes release 1.4's
 # routed top from here as the start of its frozen abstract, and an ECO can
-# start from release 1.2 or 1.3.
+# start from release 1.2 or 1.3, or from release 1.5, which main itself
+# lays out.
 RELEASES := $(BUILD)/releases
 
 RELEASE_COMMIT.1.2 := 8dba27c470ce40468374329e0b110a025af2f5fc
 RELEASE_COMMIT.1.3 := 4df75e410ab0b38efde23c76bff0dc9e42ef5d4f
 RELEASE_COMMIT.1.4 := bedde6ce107e2be4b4869b0f418299e8fce47c15
+RELEASE_COMMIT.1.5 := 2fb5ca0f6eecb3b44e413ab22e77d05a6e4238da
 
 # Sources that make the release's layout, compared with its commit
 RELEASE_FROZEN.1.0 := rtl constraints flow tools/synth.tcl design.json designs/bfrm_lane_pair.json tb
 RELEASE_FROZEN.1.2 := $(RELEASE_FROZEN.1.0) tools/layout_hooks.tcl
 RELEASE_FROZEN.1.3 := $(RELEASE_FROZEN.1.2) Makefile scripts/spares/plan_spares.py
 RELEASE_FROZEN.1.4 := $(RELEASE_FROZEN.1.3) eco
+RELEASE_FROZEN.1.5 := $(RELEASE_FROZEN.1.3) tools/clock_hooks.tcl
 
 # Folder of the routed top in the release's build, and the release's own
 # make goals that lay it out, the partition's GDS first, which the top's
@@ -26,6 +29,7 @@ RELEASE_FROZEN.1.4 := $(RELEASE_FROZEN.1.3) eco
 RELEASE_TOP.1.2 := bfrm_top
 RELEASE_TOP.1.3 := bfrm_top
 RELEASE_TOP.1.4 := bfrm_top_lof_seen
+RELEASE_TOP.1.5 := bfrm_top
 
 release_top_files = build/bfrm_lane_pair/final.gds $(addprefix build/bfrm_top/,final.odb final.def final.v final.spef final.gds)
 RELEASE_GOALS.1.2 = $(call release_top_files,1.2)
@@ -73,3 +77,20 @@ $(foreach release,1.2 1.3 1.4,$(eval $(call release_rules,$(release))))
 release-tops: $(foreach release,1.2 1.3 1.4,$(RELEASES)/$(release)/checked.log)
 
 frozen-start: $(RELEASES)/$(FROZEN_RELEASE)/checked.log
+
+# ----------------------------------------------------------------------------
+# The release that main lays out
+# ----------------------------------------------------------------------------
+
+# Release 1.5's sources are main's own, so its top is the flow's, checked
+# against its commit and its hand-off hashes without a clone
+RELEASES_HERE := 1.5
+
+$(RELEASES)/1.5/checked.log: $(addprefix $(BUILD)/bfrm_top/,final.odb final.def final.v final.spef final.gds) \
+    $(BUILD)/bfrm_lane_pair/final.def $(BUILD)/bfrm_lane_pair/final.v eco/release_1_5.sha256 \
+    eco/scripts/check_start.py FORCE
+	@mkdir -p $(@D)
+	python3 eco/scripts/check_start.py --commit $(RELEASE_COMMIT.1.5) --hashes eco/release_1_5.sha256 \
+	  --build $(BUILD) --frozen $(RELEASE_FROZEN.1.5) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv -f $@.new $@
+	cat $@
