@@ -342,9 +342,10 @@ A later change of function can be laid into the routed top of a release
 instead of a new layout. ``make eco ECO=NAME`` takes the change set
 ``eco/NAME`` (its change list, settings and any RTL, bench and constraint
 patches, which make applies to a copy of the sources) and lays it into the
-routed top of release ``ECO_RELEASE``. Releases 1.2 and 1.3 are rebuilt
-for it from clones of their commits by their own ``make`` (``make
-release-tops``). Before the change is applied, this start is checked
+routed top of release ``ECO_RELEASE``: release 1.5, by default, is the top
+that the flow lays out from the current sources, and releases 1.2 and 1.3
+are rebuilt for it from clones of their commits by their own ``make``
+(``make release-tops``, which also rebuilds release 1.4). Before the change is applied, this start is checked
 against the release's commit and the hashes of its hand-off manifest, and
 any difference stops the flow. The changed top is
 written to ``build/bfrm_top_NAME`` and has its own sign-off configuration,
@@ -367,7 +368,7 @@ The table gives the make variables that select the change and the top.
    ===============  ===================================  ================================================
    ``ECO``          the change of ``TOP_RESULT``, none   the change set ``eco/NAME``
                     for ``build/bfrm_top``
-   ``ECO_RELEASE``  1.3                                  the release whose routed top is the start
+   ``ECO_RELEASE``  1.5                                  the release whose routed top is the start
    ``TOP_RESULT``   ``build/bfrm_top``, the top that     the top that sign-off, the own checks and the
                     the flow lays out from ``rtl/``      hand-off read, ``build/bfrm_top_NAME`` for a
                                                          change
@@ -537,39 +538,33 @@ allow for each:
 8 Status
 ========
 
-The hand-off is release 1.4: release 1.3's layout of both levels with the
-latched loss of frame of the specification, section 15.4, laid into the
-top in metal and via layers. ``make handoff`` builds the views from that
-top and the change's constraints by default, and its manifest names the
-top, the release it started from and the spares of both levels, used and
-left.
+The hand-off is release 1.5: release 1.3's partition, byte for byte, and
+the top laid out again from the RTL with the latched loss of frame in it
+and the core clock tree of the specification, section 15.5, with release
+1.4's abstract, byte for byte. ``make handoff`` builds the views from that
+top and ``constraints/``, and its manifest names the build commit and the
+spares of both levels, all unused.
 
-A fresh clone of commit bedde6c was built to GDS, the change laid into
-release 1.3's top and both levels signed off with the release bars. It gave
-SIGNOFF PASS on the partition (28 checks) and the top (31 checks) with the
-same netlists as the recorded runs, every own check passed, and its
-hand-off passed its checks (Run record: release 1.4).
+A fresh clone of commit 2fb5ca0 was built to GDS and both levels signed
+off with the release bars. It gave SIGNOFF PASS on the partition (28 checks)
+and the top (31 checks) with the same netlists as the sign-off run of
+commit c21009f, every own check passed, and its hand-off passed its checks
+(Run record: release 1.5).
 
-The sign-off run recorded at commit 1880b18 (Run record: metal-only change
-of the latched LOF) gave SIGNOFF PASS on the partition with 27 checks
-passed and on the top with 30, ``frozen`` keeping release 1.3's base
-layers, placement, ports, pins, pin order and outline. The top's run was
-recorded again at commit 620dfd4 with the recovery goals of section 15.2
-in its configuration, and passed with goals 8 of 8. The table gives the
-outcome for each level, from its sign-off report and the verdict line that
-the command printed.
+The table gives the outcome for each level, from the sign-off reports of
+the release run and the verdict line that the command printed.
 
-.. table:: Release 1.4 sign-off run
+.. table:: Release 1.5 sign-off run
 
    =================  =========  ============================
    Figure             Partition  Top
    =================  =========  ============================
    Verdict            PASS       PASS
-   Checks passed      27         30
-   Worst setup slack  +48.4 ps   +49.3 ps
-   Worst hold slack   +9.6 ps    +9.0 ps
-   Placed cells       12,001     11,943
-   Spare cells        208        260, of which 13 used
+   Checks passed      28         31
+   Worst setup slack  +48.4 ps   +87.7 ps
+   Worst hold slack   +9.6 ps    +7.9 ps
+   Placed cells       12,001     12,123
+   Spare cells        208        260
    =================  =========  ============================
 
 The project's own checks that follow sign-off in the same run gave the
@@ -585,29 +580,22 @@ results below, from the run's log.
    ``check-four-state`` bfrm_lane_pair  PASS
    ``check-four-state`` bfrm_top        PASS
    ``check-slvt`` bfrm_lane_pair        PASS (0.07% SLVT, limit 25%)
-   ``check-slvt`` bfrm_top              PASS (4.47% SLVT, limit 25%)
+   ``check-slvt`` bfrm_top              PASS (4.81% SLVT, limit 25%)
    ``check-flat``                       PASS
    ``check-gray``                       PASS
-   ``check-clocks``                     PASS
-   ``check-views``                      PASS (no compared path kinder on the
-                                        views by more than 1.0 ps)
+   ``check-clocks``                     PASS (``core_clk`` skew 60.4 ps at SS,
+                                        34.1 ps at FF)
+   ``check-views``                      PASS
    ``check-ir``                         PASS (limit 3% per rail)
-   ``check-spares``                     PASS on both levels, the top's 13 used
-                                        spares under the change list's names
+   ``check-spares``                     PASS on both levels
    ``check-netlist-faults``             PASS
    ``check-timing-faults``              PASS (every check failed on its bad input)
-   ``check-spares-faults``              PASS (the check failed on seven broken
-                                        inputs and three broken change lists)
-   ``check-spares-change-faults``       PASS (the check failed with one used
-                                        spare left out of the change list)
+   ``check-spares-faults``              PASS
    ``eco-start-faults``                 the start check stopped on a missing
                                         commit and on a changed hash
-   ``b1-unit``                          PASS on both simulators
+   ``b1-unit``, ``lof-unit``            PASS on both simulators
    ``b1-unit-faults``                   PASS
-   ``lof-unit``                         PASS on both simulators
    ``lof-unit-faults``                  PASS (four broken copies of the RTL)
-   ``check-layers``                     PASS (no base layer differs; M1 to M6
-                                        and V1 to V5 do)
-   ``check-layers-faults``              PASS (a cell moved by one site fails)
+   ``check-macros-release``             PASS (16 macros at release 1.4's places)
+   ``check-macros-release-faults``      PASS (an SRAM moved by 0.432 um fails)
    ===================================  ==========================================
-

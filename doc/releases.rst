@@ -418,3 +418,60 @@ release commit draws them again.
 
 .. image:: images/bfrm_top_lof_seen_zoom.png
    :width: 100%
+
+6 Release 1.5
+=============
+
+Release 1.5 is commit 2fb5ca0 (Run record: release 1.5). It does what
+release 1.4 does: the latched loss of frame of the Bathindar-FRM
+specification, section 15.4, is now in the RTL, and the top is laid out
+again from it with the core clock tree of section 15.5, keeping release
+1.4's abstract. Its LEF is release 1.4's, byte for byte, and its
+partitions and SRAMs sit at release 1.4's places, so chip integration can
+drop it in where release 1.4's top was. The partition is release 1.3's,
+byte for byte. The plan and its figures are in the specification, section
+15.5, the faults in the design review (CT-1 to CT-8) and the attempts in a
+run record (Run record: core clock tree of release 1.5).
+
+The table compares release 1.4 with release 1.5, from release 1.4's
+recorded run and clock check and release 1.5's release run.
+
+.. table:: Release 1.4 against release 1.5
+
+   ====================================================  ============  ============
+   Figure                                                Release 1.4   Release 1.5
+   ====================================================  ============  ============
+   Top synthesized cells                                 8,286         8,227
+   Top placed cells (spares among them)                  11,943 (260)  12,123 (260)
+   Spares used                                           13            0
+   Top cell area (um2)                                   1,902.3       1,912.8
+   Top ``power_mw`` (mW)                                 92.901        92.771
+   Clock tree's own power (mW)                           2.400         2.251
+   Top setup worst slack, SS (ps)                        +49.3         +87.7
+   Top hold worst slack, FF (ps)                         +9.0          +7.9
+   ``core_clk`` insertion and skew, SS (ps)              273.8, 87.4   247.2, 60.4
+   ``core_clk`` skew, FF (ps)                            65.2          34.1
+   Hold cells at the SRAM inputs                         114           539
+   Partition clock buffers                               19            0
+   ====================================================  ============  ============
+
+A fresh clone of commit 2fb5ca0 gave SIGNOFF PASS on both levels with the
+release bars (28 and 31 checks), with the netlists of the sign-off run of
+commit c21009f, and its hand-off passed its checks (Run record: release
+1.5). ``make signoff`` also rebuilds release 1.4's routed top from commit
+bedde6c for the top's frozen abstract. The release is rebuilt with the
+command below.
+
+::
+
+   git checkout 2fb5ca0 && make signoff
+
+The picture marks the core clock tree's top levels on the routed top: the
+root in red, the first and second levels in orange and yellow, the SRAM
+tap buffers in green with a line along each SRAM branch, the delay buffers
+in light blue and the branch buffers in dark blue. ``make pictures`` drew
+it from the layout of the sign-off run of commit c21009f, which the
+release run laid out again byte for byte.
+
+.. image:: images/bfrm_top_clock_tree.png
+   :width: 100%

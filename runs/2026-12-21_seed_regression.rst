@@ -153,3 +153,40 @@ eco-sources`` writes them. Every run passed, in 103 s of wall time.
 Run los_lof is longer than before by the LOF_SEEN cases that follow it.
 The unit testbench of the host interface (``make lof-unit``) runs its own
 three seeds and is not part of this regression.
+
+Release 1.5's folded RTL
+========================
+
+Release 1.5 takes the latched LOF into ``rtl/`` and the top testbench with
+its LOF_SEEN cases into ``tb/``, where they equal the locked copies. ``make
+regress SEEDS=20 REGRESS_JOBS=3`` was run at commit 609b301, whose RTL and
+testbench are those of commit da123bd, the fold. Every run passed, with
+the same simulated times as the change's patched RTL at commit 1880b18.
+An earlier run at commit da123bd, whose working tree the summary marks as
+holding uncommitted changes, also passed 240 of 240; it is not the run of
+record.
+
+::
+
+   3 runs side by side, each held to one CPU (0 1 2)
+   limits: 120 s of wall time, 1e+06 ns of simulated time; +period_ns=0.80376 added to every run
+   REGRESS PASS: 240 of 240 runs passed
+
+.. table:: Runs over seeds 1 to 20 on the RTL of commit 609b301
+
+   ==========  ===================  ==============  ========================
+   Run         Seeds passed of 20   Failing seeds   Simulated time (us)
+   ==========  ===================  ==============  ========================
+   workload    20                   none            28.7
+   inservice   20                   none            390.8
+   skew        20                   none            57.0 to 61.6
+   rowlen      20                   none            53.0
+   los_lof     20                   none            177.2 to 177.3
+   clock_stop  20                   none            51.9
+   b1_bypass   20                   none            182.2
+   reset_lane  20                   none            33.4 to 33.5
+   reset_core  20                   none            47.3 to 47.5
+   reset_ahb   20                   none            44.6
+   wander      20                   none            38.7
+   slip        20                   none            93.7 to 93.9
+   ==========  ===================  ==============  ========================

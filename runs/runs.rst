@@ -62,6 +62,8 @@ runs and is written by ``signoff run --record``.
    909e812  top        routed         +81.0     0         +8.4       0         n/a  52,259      2026-12-22_clock_tree.rst
    c21009f  partition  sign-off       +48.4     0         +9.6       0         0    3,245       2026-12-22_clock_tree.rst
    c21009f  top        sign-off       +87.7     0         +7.9       0         0    52,259      2026-12-22_clock_tree.rst
+   2fb5ca0  partition  release        +48.4     0         +9.6       0         0    3,245       2026-12-22_release_1_5.rst
+   2fb5ca0  top        release        +87.7     0         +7.9       0         0    52,259      2026-12-22_release_1_5.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The first run marked "(none)" was a trial of the layout constraints that
