@@ -272,6 +272,15 @@ budget. Flat timing across both levels (``make check-flat-timing``) gave
 +8.4 ps of hold at FF (+9.2 ps in release 1.4), and no compared path was
 kinder on the views (``make check-views``).
 
+The Gray pointer datasheet (Bathindar-FRM Gray pointer buses) was
+generated again from the clock check's tables of the same run. The 16
+write pointers, launched and captured inside the partitions, did not move.
+The 16 read pointers, launched by ``core_clk`` in the partitions and
+captured in the lane clocks, kept their worst bit delay within 0.1 ps,
+and their spread moved by -4.5 to +0.5 ps at SS and -3.7 to +0.1 ps at FF
+with the partitions' new clock arrival: the worst spread is 61.3 ps at SS
+and 28.1 ps at FF, against 65.0 and 31.7 ps (limit 250 ps).
+
 9 Abstract against release 1.4
 ==============================
 
