@@ -454,3 +454,76 @@ while ``CORE_IN_RESET`` is set completes with OKAY, leaves the register
 unchanged and sets ``WR_IN_RESET``. ``CORE_IN_RESET`` follows
 ``core_rst_n`` through a synchronizer in ``hclk`` and is set within 3
 ``hclk`` cycles of ``core_rst_n`` falling.
+
+7 Deep-deskew top
+=================
+
+``bfrm_top_deep`` is the deep-deskew configuration of Bathindar-FRM. It
+absorbs 2,560 UI of lane skew, twice ``bfrm_top``'s 1,280 UI. Everything in
+sections 1 to 6 holds for it, but for what this section lists.
+
+7.1 Ports
+---------
+
+The ports are those of section 3.1: the same names, directions, widths,
+clocks and timing. The cell is named ``bfrm_top_deep``. No port is added
+or removed.
+
+7.2 Registers
+-------------
+
+The register map of section 4.1 holds, with one value changed:
+
+.. table:: Register that differs
+
+   =======  ======  ======  ==========================  ==========================
+   Address  Name    Access  ``bfrm_top``                ``bfrm_top_deep``
+   =======  ======  ======  ==========================  ==========================
+   0x000    ``ID``  RO      0x4246524D ("BFRM")         0x42465244 ("BFRD")
+   =======  ======  ======  ==========================  ==========================
+
+Software tells the two tops apart by this value. Every other register,
+field, reset value, access rule, response and the behaviour of sections
+4.2 and 4.3 is the same on both tops.
+
+7.3 Deskew
+----------
+
+Section 5.4 holds with these limits:
+
+.. table:: Deskew limits
+
+   ==============================================  ==============  ==================
+   Figure                                          ``bfrm_top``    ``bfrm_top_deep``
+   ==============================================  ==============  ==================
+   Lane skew absorbed, with up to 31 UI of word    1,280 UI        2,560 UI
+   phase between two lanes' word boundaries
+   Latest mark accepted after the first mark       42 lane words   82 lane words
+   A mark later than this is late                  43 lane words   83 lane words
+   ==============================================  ==============  ==================
+
+From the first mark of an acquisition, every lane must give its own mark
+within 82 lane words. Lanes skewed by exactly 2,560 UI with word phases up
+to 31 UI apart are acquired, come into frame and raise no alarm; a lane
+whose mark comes 83 words or more after the first mark misses the window,
+and two missed windows in a row raise ``STATUS.DSK_ALARM`` as in section
+5.4. Phase wander within section 2.2's bounds at 2,560 UI of skew holds the
+line in frame. The rule that a lane's later marks come exactly a lane
+frame after the last, the drops, and ``pp_valid`` around a drop are those
+of section 5.4; at row lengths down to 40 the limit is the same 82 words.
+
+7.4 Latency
+-----------
+
+The latency of the last lane to arrive is that of ``bfrm_top``. A lane that
+arrives earlier waits longer in the deskew memory by its skew, up to 82
+lane words, 1,312 core cycles (1.055 us), against 672 core cycles in
+``bfrm_top``. Output words, their order and the continuity of ``pp_valid``
+are the same as ``bfrm_top``'s for the same line.
+
+7.5 Resets and clocks
+---------------------
+
+Sections 6 and 3.1 hold unchanged: each reset alone, the first access
+after a reset, a domain in reset and a stopped lane clock behave as on
+``bfrm_top``.

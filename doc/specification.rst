@@ -1888,3 +1888,183 @@ record: core clock tree of release 1.5).
 Every limit and own check stays met with the same derates, uncertainties,
 hold margin and port budgets, and the abstract written by ``make handoff``
 is release 1.4's, byte for byte.
+
+16 Deep-deskew derivative
+=========================
+
+A second top, ``bfrm_top_deep``, absorbs 2,560 UI of lane skew, twice the
+released top's, for line cards whose optics skew the lanes beyond
+1,280 UI. It differs from ``bfrm_top`` in one respect: each lane pair's
+deskew SRAM is the kit's ``fakeregfile_128x64`` (8.36 x 33.6 um, a
+footprint of 280.9 um\ :sup:`2`, 275.2 um\ :sup:`2` in its Liberty, 7-bit
+addresses, otherwise the pins, access time and setup of the 64x64), so the
+deskew address runs modulo 128. It is a configuration of the same design:
+one RTL, the same partition, one flow. The released top keeps every
+requirement as stated; the derivative's own figures (2,560 UI, its
+outline) stand in this section, and its locked limits hold it to every
+target of the requirements. The table compares the two tops.
+
+.. table:: The two tops
+
+   ==========================  ==============================  ==============================
+   Item                        ``bfrm_top`` (release 1.5)      ``bfrm_top_deep``
+   ==========================  ==============================  ==============================
+   Deskew SRAM, one per pair   ``fakeregfile_64x64``           ``fakeregfile_128x64``
+   Deskew address              6 bits, modulo 64               7 bits, modulo 128
+   Lane skew absorbed          1,280 UI                        2,560 UI
+   Alarm limit, raised beyond  42 lane words                   82 lane words
+   Rows used of the depth      48 of 64                        88 of 128
+   Acquisition window          680 core cycles                 1,320 core cycles
+   Extra wait of an early      up to 672 core cycles           up to 1,312 core cycles
+   lane in the SRAM
+   ``ID`` register             0x4246524D ("BFRM")             0x42465244 ("BFRD")
+   Die                         420.768 x 124.2 um              420.768 x 129.87 um
+   Partitions                  release 1.5's                   the same views, byte for byte
+   Ports, pin order            release 1.5's                   the same names and order;
+                                                               bottom and left pins in place,
+                                                               top-edge pins raised with the
+                                                               edge
+   Cell name in the chip       ``bfrm_top``                    ``bfrm_top_deep``
+   ==========================  ==============================  ==============================
+
+16.1 Budget
+-----------
+
+The table derives the alarm limit and the rows in use as section 5.1 does
+for the released top.
+
+.. table:: Deskew budget of the derivative
+
+   ==========================================================  ============
+   Term                                                        Lane words
+   ==========================================================  ============
+   Lane skew, 2,560 UI                                         80
+   Word phase, up to 31 UI between two lanes' word boundaries  1
+   Synchronizer and slot spread, 2 to 3 core cycles            1
+   **Alarm limit, raised beyond**                              **82**
+   Read margin behind the last lane                            4
+   Writer and reader pipelines                                 2
+   **Rows used**                                               **88**
+   SRAM depth                                                  128
+   ==========================================================  ============
+
+The skew and word phase give 2,591 UI, 81 lane words rounded up, and the
+synchronizers and slots add one, so the alarm is raised beyond 82 words.
+The 40 rows left over keep the reader clear of every writer. A mark 82
+words after the first is accepted; a mark 83 words after it is late, and
+two late windows in a row raise the alarm, as in the Bathindar-FRM
+interface, section 5.4.
+
+The latency of the last lane is that of the released top (section 4.2).
+An earlier lane waits longer in the SRAM by its skew, up to 82 lane words,
+1,312 core cycles (1.055 us), against 672 core cycles in the released top.
+
+16.2 Parameters and configuration
+---------------------------------
+
+The top takes two parameters, ``SKEW_UI``, the skew budget in UI (1,280 or
+2,560), and ``DEPTH``, the SRAM depth (64 or 128). The depth alone cannot
+give the limit, because the released top leaves 16 rows spare and the
+derivative 40: any rule from the depth that keeps 42 at 64 gives 106 or 90
+at 128 and leaves the alarm silent far beyond the budget. The table gives
+what is derived from the two, each from one expression in the RTL, with no
+second literal.
+
+.. table:: Figures derived from the parameters
+
+   ======================  ===========================================  ==========  ==========
+   Figure                  Expression                                   1,280 / 64  2,560 / 128
+   ======================  ===========================================  ==========  ==========
+   Alarm limit ``LIMIT``   ceil((``SKEW_UI`` + 31) / 32) + 1 words      42          82
+   Acquisition window      16 ``LIMIT`` + 8 core cycles                 680         1,320
+   Window count            bits to hold the window                      10          11
+   Address width           log2 ``DEPTH``                               6           7
+   Rows used               ``LIMIT`` + 6                                48          88
+   ======================  ===========================================  ==========  ==========
+
+The window ends half a lane word after the last word within the limit, so
+the slot offset between the two lanes of a pair cannot move the verdict
+(section 5.1). The row counters of the writers, the reader's row address,
+the column slices' copies of it and the SRAM wrapper take the address
+width; the reader starts on the fifth row (read margin 4) in both tops.
+
+Elaboration fails when ``DEPTH`` is less than ``LIMIT + 6``, and when the
+SRAM that the configuration selects has another depth than ``DEPTH``. The
+reference model (``model.expect.DeskewBudget``) derives the same figures
+and refuses the same depths.
+
+One RTL file, ``bfrm_top.sv``, holds both tops. The configuration define
+``BFRM_TOP_DEEP`` gives the module ``bfrm_top_deep`` with defaults of
+2,560 UI and 128 rows, and selects ``fakeregfile_128x64`` in the SRAM
+wrapper; without it the module is ``bfrm_top`` with 1,280 UI and 64 rows.
+The SRAM is chosen by the define and not by a generate block on ``DEPTH``,
+because a generate block puts its scope into the SRAM's instance name
+(``u_dsk_ram_0.genblk1.u_dsk_ram``) and would rename the released top's
+SRAMs. No unit file is copied, and the partition's RTL is untouched. Both
+hand-off netlists are flat below the top, so they share no module name
+but ``bfrm_lane_pair`` and kit cells, and a chip netlist can hold both
+cells (the hand-off check compares the module names of both netlists).
+
+``bfrm_top`` at its defaults elaborates to release 1.5's netlist, and its
+layout is release 1.5's.
+
+16.3 Registers
+--------------
+
+Software tells the tops apart by the ``ID`` register at 0x000, which reads
+0x4246524D ("BFRM") on ``bfrm_top``, as before, and 0x42465244 ("BFRD")
+on ``bfrm_top_deep``. Every other register, field, reset value and access
+rule is the same on both tops. The Bathindar-FRM interface, section 7,
+lists what differs at the ports and registers.
+
+16.4 Floorplan
+--------------
+
+The same scripts lay out both tops; every change is conditional on the
+level. The released die stacks, from the bottom: a core margin of 1.08 um,
+the lane buffer rows of 4.32 um, the partitions' 79.92 um, the gap under
+the SRAMs of 4.32 um rounded up to the 2.16 um macro grid (SRAM origin at
+90.72 um), the SRAM, a gap of 4.32 um rounded up to whole rows, and a core
+margin of 1.08 um.
+
+.. table:: Die height of both tops (um)
+
+   ===================================  ==========  ===============
+   Term                                 bfrm_top    bfrm_top_deep
+   ===================================  ==========  ===============
+   Core margin, bottom                  1.08        1.08
+   Lane buffer rows                     4.32        4.32
+   Partitions                           79.92       79.92
+   Gap, rounded to the macro grid       5.40        5.40
+   SRAM origin                          90.72       90.72
+   SRAM height                          28.00       33.60
+   Gap, rounded up to whole rows        4.40        4.47
+   Core margin, top                     1.08        1.08
+   **Die height**                       **124.2**   **129.87**
+   ===================================  ==========  ===============
+
+The die grows by 5.67 um (21 rows) at the top edge to 420.768 x 129.87 um
+(54,645 um\ :sup:`2`). The width, the partitions' places, the channels,
+the M7 bands and the SRAMs' places stay, so the writers, slices and the
+serializer keep their columns and their regions grow in height only. Pins
+keep their names and order; the bottom and left pins keep their places,
+and the top-edge pins keep their x and rise with the edge. The power grid
+is the released top's over the taller strip, with each SRAM taken at
+3 mW.
+
+16.5 Clock plan
+---------------
+
+The tree is release 1.5's plan (section 15.5): the register tree bounded at
+20 ps in ``BUFx4f`` and ``BUFx6f`` under a ``BUFx12f`` root, no buffers on
+the partitions' pins while they lie within 5 ps of the mean, and the SRAM
+branches tapped ahead of the mean. In release 1.5 each SRAM branch was
+mostly wire: a tap buffer drove up to 190 um of M6 to the branch buffer,
+and wire delay falls less from SS to FF than cell delay, so the SRAMs'
+45 ps lead at SS fell to 25 ps at FF and the SRAM inputs took 539 hold
+cells. In the derivative each SRAM branch is built so that its lead holds
+at both corners, and the lead is measured again on the routed top. This
+change is the derivative's alone; ``bfrm_top`` keeps release 1.5's tree.
+
+Targets: ``core_clk`` skew over partitions, top and SRAMs at most 70 ps at
+SS and at FF, and at most 150 hold cells at the SRAM inputs.
