@@ -14,7 +14,8 @@ def grouped(words):
     return "_".join(f"{word:08X}" for word in words)
 
 
-def figures():
+def figures(budget=None):
+    budget = budget or expect.RELEASED
     lines = []
     scrambler = sequence(16)
     lines.append(("SCRAMBLER_BYTES_0_15", grouped(lanes.to_words(scrambler))))
@@ -52,10 +53,14 @@ def figures():
     lines.append(("CORE_PERIOD_PS", expect.CORE_PERIOD_PS))
     lines.append(("LANE_PERIOD_PS", lanes.LANE_PERIOD_PS))
     lines.append(("LOF_TIME_CYCLES", expect.LOF_TIME_CYCLES))
-    lines.append(("DESKEW_LIMIT_WORDS", expect.DESKEW_LIMIT_WORDS))
-    lines.append(("DESKEW_LIMIT_UI", expect.DESKEW_LIMIT_UI))
-    lines.append(("SKEW_MAX_UI", expect.SKEW_MAX_UI))
-    lines.append(("SKEW_ALARM_UI", expect.SKEW_ALARM_UI))
+    lines.append(("DESKEW_LIMIT_WORDS", budget.limit_words))
+    lines.append(("DESKEW_LIMIT_UI", budget.limit_ui))
+    lines.append(("SKEW_MAX_UI", budget.skew_ui))
+    lines.append(("SKEW_ALARM_UI", (budget.limit_words + 3) * 32))
+    lines.append(("DESKEW_DEPTH", budget.depth))
+    lines.append(("DESKEW_ROWS_USED", budget.rows_used))
+    lines.append(("DESKEW_WINDOW_CYCLES", budget.window_cycles))
+    lines.append(("DESKEW_EARLY_WAIT_CYCLES", budget.early_wait_cycles))
     lines.append(("IDLE_WORD", f"{lanes.IDLE_WORD:08X}"))
     return lines
 
@@ -63,8 +68,12 @@ def figures():
 def main():
     parser = argparse.ArgumentParser(prog="python3 -m model")
     parser.add_argument("command", choices=["figures"])
-    parser.parse_args()
-    for name, value in figures():
+    parser.add_argument("--skew-ui", type=int, default=expect.RELEASED.skew_ui,
+                        help="skew budget in UI (1280 for bfrm_top, 2560 for bfrm_top_deep)")
+    parser.add_argument("--depth", type=int, default=expect.RELEASED.depth,
+                        help="deskew SRAM depth (64 or 128)")
+    args = parser.parse_args()
+    for name, value in figures(expect.DeskewBudget(args.skew_ui, args.depth)):
         print(name, value)
 
 

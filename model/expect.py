@@ -9,9 +9,44 @@ from .scrambler import SCRAMBLE_START, bip8, descramble
 CORE_PERIOD_PS     = 803.76
 CORE_CLOCK_HZ      = 1_244_160_000
 LOF_TIME_CYCLES    = 3_732_480
-DESKEW_LIMIT_WORDS = 42
-DESKEW_LIMIT_UI    = DESKEW_LIMIT_WORDS * WORD_BITS
-SKEW_MAX_UI        = 1280
+WORD_PHASE_UI      = WORD_BITS - 1
+READ_MARGIN_ROWS   = 4
+PIPELINE_ROWS      = 2
+CYCLES_PER_WORD    = 16
+
+
+class DeskewBudget:
+    """Deskew figures derived from the skew budget in UI and the SRAM depth
+    (specification, sections 5.1 and 16.1). Like the RTL's elaboration
+    check, it refuses a depth below the rows that the budget uses."""
+
+    def __init__(self, skew_ui=1280, depth=64):
+        self.skew_ui = skew_ui
+        self.depth = depth
+        # Skew and word phase in whole lane words, and one for the
+        # synchronizers and slots
+        self.limit_words = -(-(skew_ui + WORD_PHASE_UI) // WORD_BITS) + 1
+        self.rows_used = self.limit_words + READ_MARGIN_ROWS + PIPELINE_ROWS
+        if depth < self.rows_used:
+            raise ValueError(f"depth {depth} holds fewer than the {self.rows_used} rows "
+                             f"of a {skew_ui} UI skew budget")
+        self.rows_spare = depth - self.rows_used
+        self.address_bits = (depth - 1).bit_length()
+        self.limit_ui = self.limit_words * WORD_BITS
+        # A late lane is judged half a lane word after its last word within
+        # the limit
+        self.window_cycles = CYCLES_PER_WORD * self.limit_words + CYCLES_PER_WORD // 2
+        self.count_bits = self.window_cycles.bit_length()
+        # An early lane waits in the SRAM by its skew, up to the limit
+        self.early_wait_cycles = CYCLES_PER_WORD * self.limit_words
+
+
+RELEASED = DeskewBudget(1280, 64)
+DEEP = DeskewBudget(2560, 128)
+
+DESKEW_LIMIT_WORDS = RELEASED.limit_words
+DESKEW_LIMIT_UI    = RELEASED.limit_ui
+SKEW_MAX_UI        = RELEASED.skew_ui
 SKEW_ALARM_UI      = 45 * WORD_BITS
 B1_ERRORS_MAX      = 0xFFFFFF
 

@@ -295,3 +295,35 @@ def test_lof_seen_core_reset_keeps_bit():
     seen.lof(1000.0)
     seen.core_reset(1000.0 + 2 * LATE)
     assert seen.expected(1000.0 + 3 * LATE) == 1
+
+
+# Deskew budget of both tops (specification, sections 5.1 and 16.1)
+
+def test_released_budget():
+    budget = expect.DeskewBudget(1280, 64)
+    assert (budget.limit_words, budget.rows_used, budget.rows_spare) == (42, 48, 16)
+    assert (budget.address_bits, budget.window_cycles, budget.count_bits) == (6, 680, 10)
+    assert budget.early_wait_cycles == 672
+
+
+def test_deep_budget():
+    budget = expect.DeskewBudget(2560, 128)
+    assert (budget.limit_words, budget.rows_used, budget.rows_spare) == (82, 88, 40)
+    assert (budget.address_bits, budget.window_cycles, budget.count_bits) == (7, 1320, 11)
+    assert budget.early_wait_cycles == 1312
+
+
+def test_deep_budget_marks():
+    # 2,560 UI with 31 UI of word phase lies within 81 words; 83 words
+    # lie beyond the deep limit
+    offsets = range(32)
+    assert max(lanes.mark_distance_words([d, d + 2560 + 31]) for d in offsets) == 81
+    assert min(lanes.mark_distance_words([d, d + 83 * 32]) for d in offsets) == 83
+
+
+def test_depth_below_budget_refused():
+    with pytest.raises(ValueError):
+        expect.DeskewBudget(2560, 64)
+    with pytest.raises(ValueError):
+        expect.DeskewBudget(1280, 47)
+    assert expect.DeskewBudget(1280, 48).rows_spare == 0
