@@ -3,16 +3,18 @@
 // ============================================================================
 
 module bfrm_col_slice #(
-  parameter int GROUP = 0
+  parameter int GROUP  = 0,
+  // Width of the deskew SRAM's row address
+  parameter int ADDR_W = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        rd_issue,
-  input  logic [5:0]  rd_addr,
+  input  logic [ADDR_W-1:0] rd_addr,
   input  logic [3:0]  sel_word,
   output logic        ram_rd_en,
-  output logic [5:0]  ram_rd_addr,
+  output logic [ADDR_W-1:0] ram_rd_addr,
   input  logic [63:0] ram_rd_data,
   output logic [15:0] byte_pair
 );

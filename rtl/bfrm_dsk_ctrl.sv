@@ -2,7 +2,10 @@
 // bfrm_dsk_ctrl.sv : deskew acquisition and lock control
 // ============================================================================
 
-module bfrm_dsk_ctrl (
+module bfrm_dsk_ctrl #(
+  // Alarm limit in lane words (specification, section 5.1)
+  parameter int LIMIT = 42
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [10:0] cfg_row_len,
@@ -33,9 +36,12 @@ module bfrm_dsk_ctrl (
     LOCKED = 2'd3
   } state_t;
 
-  // A late lane is judged half a lane word after its 42nd word, so the slot
-  // offset between the two lanes of a pair cannot move the verdict.
-  localparam logic [9:0] WINDOW_END = 10'd680;
+  // A late lane is judged half a lane word after its last word within the
+  // limit, so the slot offset between the two lanes of a pair cannot move
+  // the verdict: 16 core cycles a lane word, and 8 more. The count is as
+  // wide as that window needs.
+  localparam int COUNT_W = $clog2(16 * LIMIT + 8 + 1);
+  localparam logic [COUNT_W-1:0] WINDOW_END = COUNT_W'(16 * LIMIT + 8);
 
   state_t      state;
   state_t      state_next;
@@ -45,7 +51,7 @@ module bfrm_dsk_ctrl (
   logic        all_placed;
   logic        all_row4_written;
   logic        all_refilled;
-  logic [9:0]  count;
+  logic [COUNT_W-1:0] count;
   logic        settled;
   logic        window_end;
   logic        reader_started;
@@ -118,13 +124,13 @@ module bfrm_dsk_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= HUNT;
-      count <= 10'd0;
+      count <= '0;
     end else begin
       state <= state_next;
       if (state_next != state)
-        count <= 10'd0;
+        count <= '0;
       else if ((state == REFILL && !settled) || (state == ARM && any_placed))
-        count <= count + 10'd1;
+        count <= count + 1'b1;
     end
   end
 

@@ -2,7 +2,10 @@
 // bfrm_dsk_lane.sv : deskew write position of one lane
 // ============================================================================
 
-module bfrm_dsk_lane (
+module bfrm_dsk_lane #(
+  // Width of the deskew SRAM's row address
+  parameter int ADDR_W = 6
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        arm,
@@ -13,7 +16,7 @@ module bfrm_dsk_lane (
   input  logic        lw_flush,
   input  logic        scan_en,
   output logic        wr_en,
-  output logic [5:0]  wr_addr,
+  output logic [ADDR_W-1:0] wr_addr,
   output logic        mark_error,
   output logic        placed,
   output logic        row4_written,
@@ -21,7 +24,7 @@ module bfrm_dsk_lane (
 );
 
   logic        place;
-  logic [5:0]  row;
+  logic [ADDR_W-1:0] row;
   logic [14:0] position;
   logic [4:0]  position_low;
   logic [9:0]  position_high;
@@ -37,7 +40,7 @@ module bfrm_dsk_lane (
   // ---------------------------------------------------------------------------
 
   // The address starts at row 0 on the lane's own mark and then runs freely
-  // modulo 64, because a lane frame is no multiple of 64 rows.
+  // modulo the SRAM's depth, because a lane frame is no multiple of it.
   assign place   = arm & ~placed & lw_valid & lw_sof;
   assign wr_en   = (placed & lw_valid) | place;
   assign wr_addr = row;
@@ -57,12 +60,12 @@ module bfrm_dsk_lane (
   always_ff @(posedge position_clk) begin
     if (!rst_n || !arm) begin
       placed       <= 1'b0;
-      row          <= 6'd0;
+      row          <= '0;
       row4_written <= 1'b0;
     end else if (wr_en) begin
       placed       <= 1'b1;
-      row          <= row + 6'd1;
-      row4_written <= row4_written | (placed & (row == 6'd4));
+      row          <= row + 1'b1;
+      row4_written <= row4_written | (placed & (row == ADDR_W'(4)));
     end
   end
 

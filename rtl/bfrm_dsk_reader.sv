@@ -2,13 +2,16 @@
 // bfrm_dsk_reader.sv : deskew row reader and serializer phase
 // ============================================================================
 
-module bfrm_dsk_reader (
+module bfrm_dsk_reader #(
+  // Width of the deskew SRAM's row address
+  parameter int ADDR_W = 6
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       start,
   input  logic       line_ok,
   output logic       rd_issue,
-  output logic [5:0] rd_addr,
+  output logic [ADDR_W-1:0] rd_addr,
   output logic [3:0] sel_word,
   output logic       word_valid
 );
@@ -28,16 +31,16 @@ module bfrm_dsk_reader (
       running  <= 1'b0;
       phase    <= 4'd0;
       rd_issue <= 1'b0;
-      rd_addr  <= 6'd0;
+      rd_addr  <= '0;
     end else if (start && !running) begin
       running  <= 1'b1;
       phase    <= 4'd0;
       rd_issue <= 1'b1;
-      rd_addr  <= 6'd0;
+      rd_addr  <= '0;
     end else if (running) begin
       phase    <= phase + 4'd1;
       rd_issue <= (phase == 4'd15);
-      rd_addr  <= rd_addr + {5'd0, rd_issue};
+      rd_addr  <= rd_addr + ADDR_W'(rd_issue);
     end
   end
 

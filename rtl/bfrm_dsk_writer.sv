@@ -2,7 +2,10 @@
 // bfrm_dsk_writer.sv : deskew writer beside one lane pair
 // ============================================================================
 
-module bfrm_dsk_writer (
+module bfrm_dsk_writer #(
+  // Width of the deskew SRAM's row address
+  parameter int ADDR_W = 6
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -41,7 +44,7 @@ module bfrm_dsk_writer (
 
   // SRAM write port
   output logic        ram_wr_en,
-  output logic [5:0]  ram_wr_addr,
+  output logic [ADDR_W-1:0] ram_wr_addr,
   output logic [63:0] ram_wr_data,
   output logic [63:0] ram_wr_mask
 );
@@ -50,8 +53,8 @@ module bfrm_dsk_writer (
   logic       refill_copy;
   logic       wr_en_0;
   logic       wr_en_1;
-  logic [5:0] wr_addr_0;
-  logic [5:0] wr_addr_1;
+  logic [ADDR_W-1:0] wr_addr_0;
+  logic [ADDR_W-1:0] wr_addr_1;
   logic       mark_error_0;
   logic       mark_error_1;
   logic       placed_0;
@@ -90,7 +93,9 @@ module bfrm_dsk_writer (
   // Lane positions
   // ---------------------------------------------------------------------------
 
-  bfrm_dsk_lane u_lane_0 (
+  bfrm_dsk_lane #(
+    .ADDR_W (ADDR_W)
+  ) u_lane_0 (
     .clk          (clk),
     .rst_n        (rst_n),
     .arm          (arm_copy),
@@ -108,7 +113,9 @@ module bfrm_dsk_writer (
     .refilled     (refilled_0)
   );
 
-  bfrm_dsk_lane u_lane_1 (
+  bfrm_dsk_lane #(
+    .ADDR_W (ADDR_W)
+  ) u_lane_1 (
     .clk          (clk),
     .rst_n        (rst_n),
     .arm          (arm_copy),

@@ -2,7 +2,10 @@
 // bfrm_host_if.sv : AHB-Lite registers and their clock crossings
 // ============================================================================
 
-module bfrm_host_if (
+module bfrm_host_if #(
+  // Value of the ID register, which tells the tops apart
+  parameter logic [31:0] ID_VALUE = 32'h4246_524D
+) (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        scan_mode,
@@ -140,7 +143,9 @@ module bfrm_host_if (
     .read_data     (read_data)
   );
 
-  bfrm_regfile u_regfile (
+  bfrm_regfile #(
+    .ID_VALUE (ID_VALUE)
+  ) u_regfile (
     .hclk              (hclk),
     .rst_n             (hclk_rst_n),
     .core_in_reset     (core_in_reset),

@@ -2,7 +2,10 @@
 // bfrm_regfile.sv : host register file on hclk
 // ============================================================================
 
-module bfrm_regfile (
+module bfrm_regfile #(
+  // Value of the ID register, which tells the tops apart
+  parameter logic [31:0] ID_VALUE = 32'h4246_524D
+) (
   input  logic        hclk,
   input  logic        rst_n,
   input  logic        core_in_reset,
@@ -49,7 +52,6 @@ module bfrm_regfile (
   localparam logic [3:0] INDEX_B1_ERRORS = 4'd12;
   localparam logic [3:0] INDEX_STICKY    = 4'd13;
 
-  localparam logic [31:0] ID_VALUE        = 32'h4246_524D;
   localparam logic [10:0] ROW_LEN_RESET   = 11'd1080;
   localparam logic [21:0] LOF_TIME_RESET  = 22'd3732480;
   localparam logic [15:0] LOS_WORDS_RESET = 16'd192;

@@ -2,7 +2,23 @@
 // bfrm_top.sv : Bathindar-FRM receive deskew and frame aligner
 // ============================================================================
 
-module bfrm_top (
+// One RTL serves both tops (specification, section 16). The configuration
+// define BFRM_TOP_DEEP gives the deep-deskew top, bfrm_top_deep, with its
+// own module name, its skew budget and depth, and its identifier; without
+// it the module is the released bfrm_top.
+`ifdef BFRM_TOP_DEEP
+module bfrm_top_deep #(
+  // Lane skew that the deskew absorbs, in UI, and the deskew SRAM's depth
+  parameter int SKEW_UI = 2560,
+  parameter int DEPTH   = 128
+) (
+`else
+module bfrm_top #(
+  // Lane skew that the deskew absorbs, in UI, and the deskew SRAM's depth
+  parameter int SKEW_UI = 1280,
+  parameter int DEPTH   = 64
+) (
+`endif
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        lane_clk_0,
@@ -83,6 +99,28 @@ module bfrm_top (
   output logic [19:0] scan_out
 );
 
+  // ===========================================================================
+  // Deskew budget
+  // ===========================================================================
+
+  // The alarm is raised beyond LIMIT lane words: the skew and 31 UI of word
+  // phase in whole 32-bit words, and one more for the synchronizers and
+  // slots. The rows in use are the limit, the read margin of 4 and the
+  // pipelines' 2, so the SRAM must hold at least LIMIT + 6 rows.
+  localparam int LIMIT  = (SKEW_UI + 31 + 31) / 32 + 1;
+  localparam int ADDR_W = $clog2(DEPTH);
+
+`ifdef BFRM_TOP_DEEP
+  localparam logic [31:0] ID_VALUE = 32'h4246_5244;
+`else
+  localparam logic [31:0] ID_VALUE = 32'h4246_524D;
+`endif
+
+  if (DEPTH < LIMIT + 6) begin : g_depth_below_budget
+    $error("deskew SRAM depth %0d holds fewer than the %0d rows of a %0d UI skew budget",
+           DEPTH, LIMIT + 6, SKEW_UI);
+  end
+
   logic              core_rst_stage_n;
   logic              core_rst_sync_n;
 
@@ -123,15 +161,15 @@ module bfrm_top (
   logic              alarm;
 
   logic [7:0]        ram_wr_en;
-  logic [7:0][5:0]   ram_wr_addr;
+  logic [7:0][ADDR_W-1:0] ram_wr_addr;
   logic [7:0][63:0]  ram_wr_data;
   logic [7:0][63:0]  ram_wr_mask;
   logic [7:0]        ram_rd_en;
-  logic [7:0][5:0]   ram_rd_addr;
+  logic [7:0][ADDR_W-1:0] ram_rd_addr;
   logic [7:0][63:0]  ram_rd_data;
 
   logic              rd_issue;
-  logic [5:0]        rd_addr;
+  logic [ADDR_W-1:0] rd_addr;
   logic [3:0]        sel_word;
   logic              word_valid;
   logic [7:0][15:0]  byte_pair;
@@ -420,7 +458,9 @@ module bfrm_top (
   // Deskew writers and SRAMs
   // ===========================================================================
 
-  bfrm_dsk_writer u_dsk_writer_0 (
+  bfrm_dsk_writer #(
+    .ADDR_W (ADDR_W)
+  ) u_dsk_writer_0 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
@@ -456,7 +496,9 @@ module bfrm_top (
     .ram_wr_mask       (ram_wr_mask[0])
   );
 
-  bfrm_dsk_ram u_dsk_ram_0 (
+  bfrm_dsk_ram #(
+    .DEPTH (DEPTH)
+  ) u_dsk_ram_0 (
     .clk     (core_clk),
     .rd_en   (ram_rd_en[0]),
     .rd_addr (ram_rd_addr[0]),
@@ -467,7 +509,9 @@ module bfrm_top (
     .wr_mask (ram_wr_mask[0])
   );
 
-  bfrm_dsk_writer u_dsk_writer_1 (
+  bfrm_dsk_writer #(
+    .ADDR_W (ADDR_W)
+  ) u_dsk_writer_1 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
@@ -503,7 +547,9 @@ module bfrm_top (
     .ram_wr_mask       (ram_wr_mask[1])
   );
 
-  bfrm_dsk_ram u_dsk_ram_1 (
+  bfrm_dsk_ram #(
+    .DEPTH (DEPTH)
+  ) u_dsk_ram_1 (
     .clk     (core_clk),
     .rd_en   (ram_rd_en[1]),
     .rd_addr (ram_rd_addr[1]),
@@ -514,7 +560,9 @@ module bfrm_top (
     .wr_mask (ram_wr_mask[1])
   );
 
-  bfrm_dsk_writer u_dsk_writer_2 (
+  bfrm_dsk_writer #(
+    .ADDR_W (ADDR_W)
+  ) u_dsk_writer_2 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
@@ -550,7 +598,9 @@ module bfrm_top (
     .ram_wr_mask       (ram_wr_mask[2])
   );
 
-  bfrm_dsk_ram u_dsk_ram_2 (
+  bfrm_dsk_ram #(
+    .DEPTH (DEPTH)
+  ) u_dsk_ram_2 (
     .clk     (core_clk),
     .rd_en   (ram_rd_en[2]),
     .rd_addr (ram_rd_addr[2]),
@@ -561,7 +611,9 @@ module bfrm_top (
     .wr_mask (ram_wr_mask[2])
   );
 
-  bfrm_dsk_writer u_dsk_writer_3 (
+  bfrm_dsk_writer #(
+    .ADDR_W (ADDR_W)
+  ) u_dsk_writer_3 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
@@ -597,7 +649,9 @@ module bfrm_top (
     .ram_wr_mask       (ram_wr_mask[3])
   );
 
-  bfrm_dsk_ram u_dsk_ram_3 (
+  bfrm_dsk_ram #(
+    .DEPTH (DEPTH)
+  ) u_dsk_ram_3 (
     .clk     (core_clk),
     .rd_en   (ram_rd_en[3]),
     .rd_addr (ram_rd_addr[3]),
@@ -608,7 +662,9 @@ module bfrm_top (
     .wr_mask (ram_wr_mask[3])
   );
 
-  bfrm_dsk_writer u_dsk_writer_4 (
+  bfrm_dsk_writer #(
+    .ADDR_W (ADDR_W)
+  ) u_dsk_writer_4 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
@@ -644,7 +700,9 @@ module bfrm_top (
     .ram_wr_mask       (ram_wr_mask[4])
   );
 
-  bfrm_dsk_ram u_dsk_ram_4 (
+  bfrm_dsk_ram #(
+    .DEPTH (DEPTH)
+  ) u_dsk_ram_4 (
     .clk     (core_clk),
     .rd_en   (ram_rd_en[4]),
     .rd_addr (ram_rd_addr[4]),
@@ -655,7 +713,9 @@ module bfrm_top (
     .wr_mask (ram_wr_mask[4])
   );
 
-  bfrm_dsk_writer u_dsk_writer_5 (
+  bfrm_dsk_writer #(
+    .ADDR_W (ADDR_W)
+  ) u_dsk_writer_5 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
@@ -691,7 +751,9 @@ module bfrm_top (
     .ram_wr_mask       (ram_wr_mask[5])
   );
 
-  bfrm_dsk_ram u_dsk_ram_5 (
+  bfrm_dsk_ram #(
+    .DEPTH (DEPTH)
+  ) u_dsk_ram_5 (
     .clk     (core_clk),
     .rd_en   (ram_rd_en[5]),
     .rd_addr (ram_rd_addr[5]),
@@ -702,7 +764,9 @@ module bfrm_top (
     .wr_mask (ram_wr_mask[5])
   );
 
-  bfrm_dsk_writer u_dsk_writer_6 (
+  bfrm_dsk_writer #(
+    .ADDR_W (ADDR_W)
+  ) u_dsk_writer_6 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
@@ -738,7 +802,9 @@ module bfrm_top (
     .ram_wr_mask       (ram_wr_mask[6])
   );
 
-  bfrm_dsk_ram u_dsk_ram_6 (
+  bfrm_dsk_ram #(
+    .DEPTH (DEPTH)
+  ) u_dsk_ram_6 (
     .clk     (core_clk),
     .rd_en   (ram_rd_en[6]),
     .rd_addr (ram_rd_addr[6]),
@@ -749,7 +815,9 @@ module bfrm_top (
     .wr_mask (ram_wr_mask[6])
   );
 
-  bfrm_dsk_writer u_dsk_writer_7 (
+  bfrm_dsk_writer #(
+    .ADDR_W (ADDR_W)
+  ) u_dsk_writer_7 (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .scan_en           (scan_en),
@@ -785,7 +853,9 @@ module bfrm_top (
     .ram_wr_mask       (ram_wr_mask[7])
   );
 
-  bfrm_dsk_ram u_dsk_ram_7 (
+  bfrm_dsk_ram #(
+    .DEPTH (DEPTH)
+  ) u_dsk_ram_7 (
     .clk     (core_clk),
     .rd_en   (ram_rd_en[7]),
     .rd_addr (ram_rd_addr[7]),
@@ -800,7 +870,9 @@ module bfrm_top (
   // Deskew control and reader
   // ===========================================================================
 
-  bfrm_dsk_ctrl u_dsk_ctrl (
+  bfrm_dsk_ctrl #(
+    .LIMIT (LIMIT)
+  ) u_dsk_ctrl (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .cfg_row_len       (cfg_row_len),
@@ -820,7 +892,9 @@ module bfrm_top (
     .alarm             (alarm)
   );
 
-  bfrm_dsk_reader u_dsk_reader (
+  bfrm_dsk_reader #(
+    .ADDR_W (ADDR_W)
+  ) u_dsk_reader (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
     .start      (reader_start),
@@ -836,7 +910,8 @@ module bfrm_top (
   // ===========================================================================
 
   bfrm_col_slice #(
-    .GROUP (0)
+    .GROUP  (0),
+    .ADDR_W (ADDR_W)
   ) u_col_slice_0 (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
@@ -851,7 +926,8 @@ module bfrm_top (
   );
 
   bfrm_col_slice #(
-    .GROUP (0)
+    .GROUP  (0),
+    .ADDR_W (ADDR_W)
   ) u_col_slice_1 (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
@@ -866,7 +942,8 @@ module bfrm_top (
   );
 
   bfrm_col_slice #(
-    .GROUP (1)
+    .GROUP  (1),
+    .ADDR_W (ADDR_W)
   ) u_col_slice_2 (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
@@ -881,7 +958,8 @@ module bfrm_top (
   );
 
   bfrm_col_slice #(
-    .GROUP (1)
+    .GROUP  (1),
+    .ADDR_W (ADDR_W)
   ) u_col_slice_3 (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
@@ -896,7 +974,8 @@ module bfrm_top (
   );
 
   bfrm_col_slice #(
-    .GROUP (2)
+    .GROUP  (2),
+    .ADDR_W (ADDR_W)
   ) u_col_slice_4 (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
@@ -911,7 +990,8 @@ module bfrm_top (
   );
 
   bfrm_col_slice #(
-    .GROUP (2)
+    .GROUP  (2),
+    .ADDR_W (ADDR_W)
   ) u_col_slice_5 (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
@@ -926,7 +1006,8 @@ module bfrm_top (
   );
 
   bfrm_col_slice #(
-    .GROUP (3)
+    .GROUP  (3),
+    .ADDR_W (ADDR_W)
   ) u_col_slice_6 (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
@@ -941,7 +1022,8 @@ module bfrm_top (
   );
 
   bfrm_col_slice #(
-    .GROUP (3)
+    .GROUP  (3),
+    .ADDR_W (ADDR_W)
   ) u_col_slice_7 (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
@@ -1041,7 +1123,9 @@ module bfrm_top (
   // Register file
   // ===========================================================================
 
-  bfrm_host_if u_host_if (
+  bfrm_host_if #(
+    .ID_VALUE (ID_VALUE)
+  ) u_host_if (
     .hclk             (hclk),
     .hresetn          (hresetn),
     .scan_mode        (scan_mode),
