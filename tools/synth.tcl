@@ -18,6 +18,7 @@ proc setting {name} {
 set macro_libs  [setting SYNTH_MACRO_LIBS]
 set blackboxes  [setting SYNTH_BLACKBOXES]
 set parameters  [setting SYNTH_PARAMETERS]
+set defines     [setting SYNTH_DEFINES]
 set resets      [setting SYNTH_RESETS]
 set sdc_dir     [setting SYNTH_SDC_DIR]
 
@@ -72,6 +73,9 @@ foreach box $blackboxes {
 }
 foreach parameter $parameters {
   lappend read_options -parameter $parameter
+}
+foreach define $defines {
+  lappend read_options -define $define
 }
 read_rtl {*}$read_options {*}$rtl_files
 link_design

@@ -50,14 +50,14 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sha
 	env THREADS=$(THREADS) SYNTH_TOP=$($(1)_TOP) SYNTH_RTL="$($(1)_RTL)" \
 	  SYNTH_SDC=$($(1)_FLOW_SDC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
 	  SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_VT="$(SYNTH_VT)" \
-	  SYNTH_PARAMETERS="$($(1)_PARAMETERS)" SYNTH_RESETS="$($(1)_RESETS)" \
+	  SYNTH_PARAMETERS="$($(1)_PARAMETERS)" SYNTH_DEFINES="$($(1)_DEFINES)" SYNTH_RESETS="$($(1)_RESETS)" \
 	  SYNTH_MACRO_LIBS="$($(1)_SYNTH_MACRO_LIBS)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
 	  $(SYNTH) tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(BUILD)/$(1)/logs/synth.log
 	cp $(BUILD)/$(1)/synth/netlist.v $$@
 
-$(call stamp_rule,$(BUILD)/$(1)/stamps/synth.sha,tools/synth.tcl $($(1)_RTL) $($(1)_SDC_FILES) $($(1)_SYNTH_MACRO_LIBS),$(SYNTH_VERSION) $(THREADS) $(SYNTH_VT) $($(1)_TOP) $($(1)_PARAMETERS) $($(1)_RESETS) $($(1)_BLACKBOXES))
+$(call stamp_rule,$(BUILD)/$(1)/stamps/synth.sha,tools/synth.tcl $($(1)_RTL) $($(1)_SDC_FILES) $($(1)_SYNTH_MACRO_LIBS),$(SYNTH_VERSION) $(THREADS) $(SYNTH_VT) $($(1)_TOP) $($(1)_PARAMETERS) $($(1)_DEFINES) $($(1)_RESETS) $($(1)_BLACKBOXES))
 endef
 
 # ----------------------------------------------------------------------------
@@ -73,7 +73,7 @@ $(BUILD)/$(1)/equiv/pass: $(2) $(BUILD)/$(1)/stamps/equivalence.sha
 	rm -rf $(BUILD)/$(1)/equiv
 	mkdir -p $(BUILD)/$(1)/equiv/in
 	$(SYNTH) ref --top $($(1)_TOP) --remove-port scan_out \
-	  $(addprefix -G ,$($(1)_PARAMETERS)) $(addprefix --lib ,$(call liberty_files,ss)) \
+	  $(addprefix -G ,$($(1)_PARAMETERS)) $(addprefix -D ,$($(1)_DEFINES)) $(addprefix --lib ,$(call liberty_files,ss)) \
 	  -o $(BUILD)/$(1)/equiv/in/reference.v $($(1)_RTL) \
 	  > $(BUILD)/$(1)/equiv/reference.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/equiv/reference.log; exit 1; }
