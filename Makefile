@@ -64,10 +64,10 @@ script_stamp = $(call stamp_rule,$(BUILD)/$(1)/stamps/$(2).sha,$(call layout_inp
 # $(call spare_plan_rule,LEVEL)
 define spare_plan_rule
 $(BUILD)/$(1)/spares.tsv: $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/stamps/spare_plan.sha
-	python3 scripts/spares/plan_spares.py --netlist $$< --islands flow/$(1)/spare_islands.tsv \
+	python3 scripts/spares/plan_spares.py --netlist $$< --islands $(or $($(1)_SPARE_ISLANDS),flow/$(1)/spare_islands.tsv) \
 	  --bound $(SPARE_BOUND_UM) --clocked-by-tree "$($(1)_SPARE_TREE_CLOCKS)" --out $$@
 
-$(call stamp_rule,$(BUILD)/$(1)/stamps/spare_plan.sha,flow/$(1)/spare_islands.tsv scripts/spares/plan_spares.py,$(SPARE_BOUND_UM) $($(1)_SPARE_TREE_CLOCKS))
+$(call stamp_rule,$(BUILD)/$(1)/stamps/spare_plan.sha,$(or $($(1)_SPARE_ISLANDS),flow/$(1)/spare_islands.tsv) scripts/spares/plan_spares.py,$(SPARE_BOUND_UM) $($(1)_SPARE_TREE_CLOCKS))
 $(BUILD)/$(1)/stamps/spares.sha: $(BUILD)/$(1)/spares.tsv
 endef
 
@@ -206,7 +206,9 @@ endef
 # ----------------------------------------------------------------------------
 
 include flow/bfrm_lane_pair/level.mk
--include flow/bfrm_top/top.mk
+T := bfrm_top
+include flow/bfrm_top/top.mk
+include flow/bfrm_top_deep/level.mk
 
 synth:    $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 place:    $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)

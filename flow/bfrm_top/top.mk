@@ -1,20 +1,27 @@
 # ============================================================================
-# top.mk : make settings and steps of the top level
+# top.mk : make settings and steps of a top level
 # ============================================================================
 
-LEVELS        += bfrm_top
-ROUTED_LEVELS += bfrm_top
+# Included once for each top, with T naming it: bfrm_top, and the
+# deep-deskew bfrm_top_deep, whose own settings come from its level.mk. Both
+# run the scripts of this folder, so every difference between the two lies
+# in the level's settings and in the variables set before this include.
 
-T := bfrm_top
+LEVELS        += $(T)
+ROUTED_LEVELS += $(T)
 
-$(T)_TOP        := bfrm_top
+$(T)_TOP        := $(T)
 $(T)_RTL        := $(sort $(wildcard rtl/*.sv))
 $(T)_BLACKBOXES := bfrm_lane_pair
 $(T)_RESETS     := core_rst_n hresetn
 $(T)_PARAMETERS ?=
-$(T)_SETTINGS   := flow/$(T)/settings.tcl
-$(T)_FLOW_SDC   := constraints/flow/$(T).sdc
-$(T)_SDC_FILES  := $(sort $(wildcard constraints/*/$(T)*.sdc))
+$(T)_FLOW       := flow/bfrm_top
+$(T)_SETTINGS   := $(or $($(T)_SETTINGS),$($(T)_FLOW)/settings.tcl)
+$(T)_FLOW_SDC   := constraints/flow/bfrm_top.sdc
+$(T)_SDC_FILES  := $(sort $(wildcard constraints/*/bfrm_top*.sdc))
+$(T)_SRAM       := $(or $($(T)_SRAM),fakeregfile_64x64)
+$(T)_DEFINES    := $($(T)_DEFINES)
+$(T)_SPARE_ISLANDS := $($(T)_FLOW)/spare_islands.tsv
 $(T)_CLOCKS     := core_clk hclk
 
 # Spare flops of the top have their clock pins tied
@@ -30,12 +37,12 @@ $(T)_VIEW_FILES := $($(T)_VIEWS)/bfrm_lane_pair.lef \
                    $($(T)_VIEWS)/bfrm_lane_pair_ff.lib
 $(T)_VIEW_MISSING := $(filter-out $(wildcard $($(T)_VIEW_FILES)),$($(T)_VIEW_FILES))
 $(T)_SYNTH_MACRO_LIBS := $($(T)_VIEWS)/bfrm_lane_pair_ss.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+                         $(PLATFORM_DIR)/lib/NLDM/$($(T)_SRAM).lib
 
 # LEFs that the floorplan check reads
 $(T)_CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                   $(PLATFORM_DIR)/lef/$($(T)_SRAM).lef \
                    $($(T)_VIEWS)/bfrm_lane_pair.lef
 
 $(eval $(call synth_rules,$(T)))
@@ -53,7 +60,7 @@ $(BUILD)/$(T)/$(3): $(BUILD)/$(T)/$(2) $(BUILD)/$(T)/stamps/$(basename $(3)).sha
 	$$(call run_layout,$(T),$(1),$(BUILD)/$(T)/$(2),$$@)
 
 $(BUILD)/$(T)/stamps/$(basename $(3)).sha: $($(T)_VIEW_MISSING)
-$(call stamp_rule,$(BUILD)/$(T)/stamps/$(basename $(3)).sha,$(1) flow/scripts/load.tcl $(wildcard flow/$(T)/*.tcl) $(LAYOUT_HOOKS) $($(T)_SDC_FILES) $($(T)_VIEW_FILES) $(4),$(layout_words))
+$(call stamp_rule,$(BUILD)/$(T)/stamps/$(basename $(3)).sha,$(1) flow/scripts/load.tcl $(sort $(wildcard $($(T)_FLOW)/*.tcl $($(T)_SETTINGS))) $(LAYOUT_HOOKS) $($(T)_SDC_FILES) $($(T)_VIEW_FILES) $(4),$(layout_words))
 endef
 
 # Through placement, in this order:
@@ -66,16 +73,16 @@ endef
 #   scan_stitch   the top's own chains by placement
 #   spares        spare islands beside the logic they serve
 #   detail_place  repair, legal placement; spares held
-$(eval $(call top_step,flow/$(T)/floorplan.tcl,synth.v,floorplan.odb))
-$(eval $(call top_step,flow/$(T)/pins.tcl,floorplan.odb,pins.odb))
+$(eval $(call top_step,$($(T)_FLOW)/floorplan.tcl,synth.v,floorplan.odb))
+$(eval $(call top_step,$($(T)_FLOW)/pins.tcl,floorplan.odb,pins.odb))
 $(eval $(call top_step,flow/scripts/scan_swap.tcl,pins.odb,scan_swap.odb))
 $(eval $(call top_step,flow/scripts/tapcell.tcl,scan_swap.odb,taps.odb))
-$(eval $(call top_step,flow/$(T)/pdn.tcl,taps.odb,grid.odb))
+$(eval $(call top_step,$($(T)_FLOW)/pdn.tcl,taps.odb,grid.odb))
 $(eval $(call top_step,flow/scripts/global_place.tcl,grid.odb,global_place.odb))
 $(eval $(call top_step,flow/scripts/scan_stitch.tcl,global_place.odb,scan_stitch.odb))
 $(eval $(call top_step,flow/scripts/spares.tcl,scan_stitch.odb,spares.odb,$(BUILD)/$(T)/spares.tsv))
 $(eval $(call spare_plan_rule,$(T)))
-$(eval $(call top_step,flow/$(T)/detail_place.tcl,spares.odb,placed.odb))
+$(eval $(call top_step,$($(T)_FLOW)/detail_place.tcl,spares.odb,placed.odb))
 
 # After placement, in this order:
 #   cts           core tree with the SRAMs on its register tree, AHB tree,
@@ -83,10 +90,10 @@ $(eval $(call top_step,flow/$(T)/detail_place.tcl,spares.odb,placed.odb))
 #   global_route  global routes, repair on their wires
 #   detail_route  detailed routes, none of the router's violations left
 #   finish        filler cells; the final database
-$(eval $(call top_step,flow/$(T)/cts.tcl,placed.odb,cts.odb,flow/scripts/load_corners.tcl $(CLOCK_HOOKS)))
-$(eval $(call top_step,flow/$(T)/global_route.tcl,cts.odb,global_route.odb,flow/scripts/load_corners.tcl))
+$(eval $(call top_step,$($(T)_FLOW)/cts.tcl,placed.odb,cts.odb,flow/scripts/load_corners.tcl $(CLOCK_HOOKS)))
+$(eval $(call top_step,$($(T)_FLOW)/global_route.tcl,cts.odb,global_route.odb,flow/scripts/load_corners.tcl))
 $(eval $(call top_step,flow/scripts/detail_route.tcl,global_route.odb,routed.odb))
-$(eval $(call top_step,flow/$(T)/finish.tcl,routed.odb,final.odb))
+$(eval $(call top_step,$($(T)_FLOW)/finish.tcl,routed.odb,final.odb))
 
 # Reports and views of the saved steps
 # $(call top_reports,LEVEL)
@@ -115,10 +122,10 @@ $(BUILD)/$(1)/reports/floorplan_%.rpt: $(BUILD)/$(1)/%.def $($(1)_SETTINGS) \
 	cat $$@
 
 # Picture of the placed top
-$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/$(1)/image.tcl
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def $($(1)_FLOW)/image.tcl
 	env QT_QPA_PLATFORM=offscreen LEVEL_SETTINGS=$($(1)_SETTINGS) \
 	  STAGE_IN=$$< STAGE_OUT=$$@ \
-	  openroad -exit -no_splash -threads $(THREADS) flow/$(1)/image.tcl \
+	  openroad -exit -no_splash -threads $(THREADS) $($(1)_FLOW)/image.tcl \
 	  > $(BUILD)/$(1)/logs/image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/image.log; exit 1; }
 
@@ -128,9 +135,9 @@ $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb flow/scripts/extract.tcl
 
 # Extracted timing and the core clock tree, one corner a session
 $(BUILD)/$(1)/reports/routed_%.rpt: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
-    flow/$(1)/report_routed.tcl flow/$(1)/clock_report.tcl | $($(1)_VIEWS)/bfrm_lane_pair_tt.lib
+    $($(1)_FLOW)/report_routed.tcl $($(1)_FLOW)/clock_report.tcl | $($(1)_VIEWS)/bfrm_lane_pair_tt.lib
 	@mkdir -p $$(@D)
-	$$(call run_layout,$(1),flow/$(1)/report_routed.tcl,$$<,$$@,CORNER=$$*)
+	$$(call run_layout,$(1),$($(1)_FLOW)/report_routed.tcl,$$<,$$@,CORNER=$$*)
 
 # Cells added after synthesis, by class and by the path they sit on
 $(BUILD)/$(1)/reports/inserted.rpt: $(BUILD)/$(1)/final.odb flow/scripts/report_inserted.tcl \
@@ -143,7 +150,7 @@ $(BUILD)/$(1)/reports/inserted.rpt: $(BUILD)/$(1)/final.odb flow/scripts/report_
 # its content only, so that no run of the top remakes it.
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/stamps/gds.sha \
   | $($(1)_BLOCK_GDS)
-	klayout -zz -r flow/$(1)/gds.py -rd def_file=$$< -rd gds_file=$$@ \
+	klayout -zz -r $($(1)_FLOW)/gds.py -rd def_file=$$< -rd gds_file=$$@ \
 	  -rd technology_file=$(gds_technology) \
 	  -rd lef_files="$(cell_lef_files) $($(1)_MACRO_LEFS)" \
 	  -rd cell_gds_files="$(cell_gds_files)" -rd macro_gds_files="$($(1)_BLOCK_GDS)" \
@@ -152,14 +159,14 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/stamps/gds.sha \
 	tail -n 2 $(BUILD)/$(1)/logs/gds.log
 
 # Picture of the routed top
-$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/$(1)/image.tcl
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def $($(1)_FLOW)/image.tcl
 	env QT_QPA_PLATFORM=offscreen LEVEL_SETTINGS=$($(1)_SETTINGS) \
 	  STAGE_IN=$$< STAGE_OUT=$$@ \
-	  openroad -exit -no_splash -threads $(THREADS) flow/$(1)/image.tcl \
+	  openroad -exit -no_splash -threads $(THREADS) $($(1)_FLOW)/image.tcl \
 	  > $(BUILD)/$(1)/logs/final_image.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/final_image.log; exit 1; }
 
-$(call stamp_rule,$(BUILD)/$(1)/stamps/gds.sha,flow/$(1)/gds.py $($(1)_BLOCK_GDS),$(cell_lef_files) $(cell_gds_files) $(gds_technology))
+$(call stamp_rule,$(BUILD)/$(1)/stamps/gds.sha,$($(1)_FLOW)/gds.py $($(1)_BLOCK_GDS),$(cell_lef_files) $(cell_gds_files) $(gds_technology))
 
 # Constraints and taps of the placed top at sign-off, without parasitics
 $(BUILD)/$(1)/reports/early.rpt: $(BUILD)/$(1)/placed.def
@@ -172,7 +179,7 @@ endef
 # The partition's layout merged into the top's GDS, and the SRAM, which has
 # none
 $(T)_BLOCK_GDS   := $(BUILD)/bfrm_lane_pair/final.gds
-$(T)_MACRO_LEFS  := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(abspath $($(T)_VIEWS)/bfrm_lane_pair.lef)
+$(T)_MACRO_LEFS  := $(PLATFORM_DIR)/lef/$($(T)_SRAM).lef $(abspath $($(T)_VIEWS)/bfrm_lane_pair.lef)
 $(T)_EMPTY_CELLS := fakeregfile_.*
 
 $(eval $(call top_reports,$(T)))
