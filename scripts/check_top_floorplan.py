@@ -39,9 +39,14 @@ CUT_ORDER = ["V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 # ----------------------------------------------------------------------------
 
 def read_settings(path):
-    """Plain 'set name value' lines of a Tcl settings file."""
+    """Plain 'set name value' lines of a Tcl settings file, and of the
+    files that it sources first, by their path from the project's root."""
     values = {}
     for line in Path(path).read_text().splitlines():
+        source = re.match(r"\s*source\s+(\S+)\s*$", line)
+        if source:
+            values.update(read_settings(source.group(1)))
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2).strip("{}")

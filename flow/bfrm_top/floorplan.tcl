@@ -75,6 +75,19 @@ foreach inst [instances_of $sram_master] {
   set sram_x($index) $x
 }
 
+# The 128x64's M4 supply rails start 0.048 um inside its pin edge, every
+# 0.768 um, and vias that the router dropped onto the pins broke M4 spacing
+# to them at every SRAM. Where the level sets sram_pin_via_keepout, M5 is
+# blocked over the pin edge, so the pins are reached along M4 from the west.
+if {[info exists sram_pin_via_keepout]} {
+  set m5 [[$block getTech] findLayer M5]
+  foreach index [array names sram_x] {
+    odb::dbObstruction_create $block $m5 \
+      [to_dbu [expr {$sram_x($index) - 0.048}]] [to_dbu $sram_y] \
+      [to_dbu [expr {$sram_x($index) + $sram_pin_via_keepout}]] [to_dbu [expr {$sram_y + $sram_height}]]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Keep-outs and blockages
 # ----------------------------------------------------------------------------
