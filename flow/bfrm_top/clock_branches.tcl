@@ -79,6 +79,87 @@ proc sram_arrival {name} {
   arrival $name/wclk
 }
 
+# Net on the clock paths of pair index's writer and column slice registers
+# whose driver lies nearest the SRAM's clock pins, of those that every one
+# of them passes through and whose driver's arrival, with the branch's
+# delay for its length, is within the limit; else the earliest of them
+proc launching_tap_net {index limit} {
+  set count [dict create]
+  set registers 0
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {![regexp "^(u_dsk_writer_|u_col_slice_)$index\\." [get_full_name $pin]]} {
+      continue
+    }
+    incr registers
+    set sink $pin
+    while {1} {
+      set net [get_nets -of_objects $sink]
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      dict incr count [get_full_name $net]
+      set cell [get_cells -of_objects $driver]
+      set sink [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $sink] > 1} {
+        set sink [get_pins -quiet [get_full_name $cell]/CLK]
+      }
+      if {[llength $sink] != 1} {
+        break
+      }
+    }
+  }
+  set sram [$::block findInst u_dsk_ram_$index.u_dsk_ram]
+  lassign [[$sram findITerm wclk] getAvgXY] -> pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  set earliest ""
+  dict for {name pins} $count {
+    if {$pins < $registers} {
+      continue
+    }
+    set net [$::block findNet $name]
+    set time [arrival [net_driver_pin $net]]
+    if {$earliest eq "" || $time < [arrival [net_driver_pin $earliest]]} {
+      set earliest $net
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+    if {$time + $::sram_tap_delay_per_um * $distance <= $limit && $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best $earliest
+  }
+  puts [format "  pair %d taps %s at %.1f ps" $index [$best getName] [arrival [net_driver_pin $best]]]
+  return $best
+}
+
+# Repeaters on the straight line from the tap buffer to the branch buffer,
+# no further apart than sram_repeater_span, so that cells and not the wire
+# set the branch's delay
+proc add_sram_repeaters {name} {
+  set branch_buffer [[sram_branch_buffer $name] getInst]
+  set tap_buffer [sram_tap_buffer $name]
+  lassign [$tap_buffer getLocation] x0 y0
+  lassign [$branch_buffer getLocation] x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::dbu)}]
+  set count [expr {int(ceil($length / $::sram_repeater_span)) - 1}]
+  set load [$branch_buffer findITerm A]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set share [expr {$index / double($count + 1)}]
+    set x [expr {($x0 + $share * ($x1 - $x0)) / double($::dbu)}]
+    set y [expr {($y0 + $share * ($y1 - $y0)) / double($::dbu)}]
+    insert_buffer -buffer_cell $::sram_repeater -load_pins [list [[$load getInst] getName]/A] \
+      -location [list $x $y] -buffer_name sram_repeater -net_name sram_repeat
+    set load [[[$load getNet] getFirstOutput] getInst]
+    set load [$load findITerm A]
+  }
+  puts [format "  %s: %.1f um from the tap buffer, %d repeaters" $name $length $count]
+}
+
 # Delay buffers ahead of the branch buffer, each of the size that lands
 # nearest the aim, then the branch buffer's own size for the last few
 # picoseconds. Returns the distance from the aim.
@@ -132,6 +213,24 @@ proc tune_sram_branch {name target} {
   }
   replace_cell [$branch_buffer getName] $best_cell
   estimate_parasitics -placement
+
+  # Where the level lists them, the tap buffer's size takes up what the
+  # branch buffer's steps leave
+  if {[info exists ::sram_tap_trim_cells] && $best_error > $tolerance} {
+    set tap_buffer [sram_tap_buffer $name]
+    set best_cell [[$tap_buffer getMaster] getName]
+    foreach cell $::sram_tap_trim_cells {
+      replace_cell [$tap_buffer getName] $cell
+      estimate_parasitics -placement
+      set error [expr {abs($target - [sram_arrival $name])}]
+      if {$error < $best_error} {
+        set best_cell $cell
+        set best_error $error
+      }
+    }
+    replace_cell [$tap_buffer getName] $best_cell
+    estimate_parasitics -placement
+  }
   return $best_error
 }
 
@@ -140,6 +239,9 @@ proc clear_sram_branch {name} {
     remove_clock_buffer $buffer
   }
   replace_cell [[[sram_branch_buffer $name] getInst] getName] $::sram_clock_buffer
+  if {[info exists ::sram_tap_trim_cells]} {
+    replace_cell [[sram_tap_buffer $name] getName] $::sram_tap_buffer
+  }
   estimate_parasitics -placement
 }
 
@@ -176,7 +278,7 @@ proc set_sram_branch {name target choose_tap} {
   set driver [net_driver_pin $net]
   set branch_delay [expr {[sram_arrival $name] - [arrival $driver]}]
   set below ""
-  if {$choose_tap || [sram_arrival $name] > $target + $tolerance} {
+  if {($choose_tap || [sram_arrival $name] > $target + $tolerance) && ![info exists ::sram_tap_launching]} {
     while {[arrival $driver] + $branch_delay > $target + $tolerance} {
       set upper [[[$::block findInst [file dirname $driver]] findITerm A] getNet]
       set upper_driver [net_driver_pin $upper]

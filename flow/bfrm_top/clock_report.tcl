@@ -120,3 +120,31 @@ proc report_core_clock {channel partition_liberty late_derate} {
   puts $channel [format "port registers within %.1f ps of the mean arrival %.1f ps" \
     $port_offset $own_mean]
 }
+
+# ----------------------------------------------------------------------------
+# Hold at the SRAM inputs
+# ----------------------------------------------------------------------------
+
+# Worst hold slack of each SRAM's input pins by bus, and how many pins lie
+# under the margin that hold repair keeps
+proc report_sram_hold {channel margin} {
+  puts $channel [format "%-22s %-9s %6s %12s %10s" sram bus pins "worst (ps)" "under"]
+  foreach cell [lsort [lmap cell [get_cells -filter "ref_name == $::sram_master"] {get_full_name $cell}]] {
+    foreach bus {wdata_in wmask_in waddr_in raddr_in wen_in ren_in} {
+      set pins [get_pins $cell/$bus*]
+      set worst 1e30
+      set under 0
+      foreach pin $pins {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "INF"} {
+          continue
+        }
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < $margin} {
+          incr under
+        }
+      }
+      puts $channel [format "%-22s %-9s %6d %12.1f %10d" $cell $bus [llength $pins] $worst $under]
+    }
+  }
+}

@@ -70,6 +70,10 @@ proc register_leaves {} {
 # driver takes the branch's long wire off the register tree, whose nets
 # the branches had loaded by up to 19 ps.
 set leaves [register_leaves]
+if {[info exists sram_tap_launching]} {
+  set sram_tap_limit [expr {[top_mean] - $sram_clock_offset - $sram_tap_launching}]
+}
+
 foreach inst [instances_of $sram_master] {
   set wclk [$inst findITerm wclk]
   lassign [$wclk getAvgXY] -> pin_x pin_y
@@ -85,6 +89,14 @@ foreach inst [instances_of $sram_master] {
     }
   }
   set parent [[$best findITerm A] getNet]
+  # Where the level sets sram_tap_launching, the branch taps the clock path
+  # of the registers that launch into its SRAM (clock_branches.tcl)
+  if {[info exists sram_tap_launching]} {
+    set parent [launching_tap_net [instance_index [$inst getName]] $sram_tap_limit]
+    set best [[$parent getFirstOutput] getInst]
+    lassign [$best getLocation] x y
+    set best_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  }
   set name [$inst getName]
   foreach pin {wclk rclk} {
     [$inst findITerm $pin] connect $parent
@@ -101,6 +113,9 @@ foreach inst [instances_of $sram_master] {
     -buffer_name sram_tap_buffer -net_name sram_tap
   puts [format "%s clocked from %s, leaf %s at %.1f um" $name [$parent getName] \
     [$best getName] [expr {$best_distance / double($dbu)}]]
+  if {[info exists sram_repeater]} {
+    add_sram_repeaters $name
+  }
 }
 estimate_parasitics -placement
 

@@ -64,6 +64,7 @@ puts "scan flops back to x1: $recovered of [llength $flops]"
 
 # Hold repair may use the kit's hold cells, which give several times a
 # buffer's delay for their area; every other repair keeps them barred
+report_sram_hold stdout $hold_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
