@@ -21,7 +21,6 @@ RELEASE_FROZEN.1.0 := rtl constraints flow tools/synth.tcl design.json designs/b
 RELEASE_FROZEN.1.2 := $(RELEASE_FROZEN.1.0) tools/layout_hooks.tcl
 RELEASE_FROZEN.1.3 := $(RELEASE_FROZEN.1.2) Makefile scripts/spares/plan_spares.py
 RELEASE_FROZEN.1.4 := $(RELEASE_FROZEN.1.3) eco
-RELEASE_FROZEN.1.5 := $(RELEASE_FROZEN.1.3) tools/clock_hooks.tcl
 
 # Folder of the routed top in the release's build, and the release's own
 # make goals that lay it out, the partition's GDS first, which the top's
@@ -82,8 +81,9 @@ frozen-start: $(RELEASES)/$(FROZEN_RELEASE)/checked.log
 # The release that main lays out
 # ----------------------------------------------------------------------------
 
-# Release 1.5's sources are main's own, so its top is the flow's, checked
-# against its commit and its hand-off hashes without a clone
+# Main's flow lays out release 1.5's top from its own sources, which have
+# since gained the deep-deskew configuration, so they differ from release
+# 1.5's commit. Its top is held to the release's hand-off hashes alone.
 RELEASES_HERE := 1.5
 
 $(RELEASES)/1.5/checked.log: $(addprefix $(BUILD)/bfrm_top/,final.odb final.def final.v final.spef final.gds) \
@@ -91,6 +91,6 @@ $(RELEASES)/1.5/checked.log: $(addprefix $(BUILD)/bfrm_top/,final.odb final.def 
     eco/scripts/check_start.py FORCE
 	@mkdir -p $(@D)
 	python3 eco/scripts/check_start.py --commit $(RELEASE_COMMIT.1.5) --hashes eco/release_1_5.sha256 \
-	  --build $(BUILD) --frozen $(RELEASE_FROZEN.1.5) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	  --build $(BUILD) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv -f $@.new $@
 	cat $@
