@@ -231,7 +231,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=inservice",
+      "+test=skew",
+      "+test=late_mark",
+      "+test=rowlen",
+      "+test=los_lof",
+      "+test=clock_stop",
+      "+test=b1_bypass",
+      "+test=reset_lane",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=wander"
     ]
   },
   "spec": "doc/specification.rst",
@@ -244,7 +255,7 @@
   "flow": {
     "config": "flow/bfrm_top_deep/settings.tcl",
     "sdc": [
-      "constraints/flow/bfrm_top_deep.sdc"
+      "constraints/flow/bfrm_top.sdc"
     ]
   },
   "goal": {

@@ -484,7 +484,8 @@ The register map of section 4.1 holds, with one value changed:
 
 Software tells the two tops apart by this value. Every other register,
 field, reset value, access rule, response and the behaviour of sections
-4.2 and 4.3 is the same on both tops.
+4.2 and 4.3 is the same on both tops, but that in section 4.3 no writer is
+more than 88 rows ahead of the reader, of the SRAM's 128.
 
 7.3 Deskew
 ----------
@@ -503,12 +504,13 @@ Section 5.4 holds with these limits:
    ==============================================  ==============  ==================
 
 From the first mark of an acquisition, every lane must give its own mark
-within 82 lane words. Lanes skewed by exactly 2,560 UI with word phases up
-to 31 UI apart are acquired, come into frame and raise no alarm; a lane
-whose mark comes 83 words or more after the first mark misses the window,
-and two missed windows in a row raise ``STATUS.DSK_ALARM`` as in section
-5.4. Phase wander within section 2.2's bounds at 2,560 UI of skew holds the
-line in frame. The rule that a lane's later marks come exactly a lane
+within 82 lane words. Lanes skewed by 2,560 UI, with their word boundaries
+up to 31 UI further apart on top of that (2,591 UI in all), are acquired,
+come into frame and raise no alarm. A lane whose mark comes 83 words or
+more after the first mark misses the window, and two missed windows in a
+row raise ``STATUS.DSK_ALARM`` as in section 5.4. Wander within the
+elastic buffer's bounds of section 5.2 (11 words early, 15 words late) at
+2,560 UI of skew holds the line in frame. The rule that a lane's later marks come exactly a lane
 frame after the last, the drops, and ``pp_valid`` around a drop are those
 of section 5.4; at row lengths down to 40 the limit is the same 82 words.
 

@@ -8,25 +8,32 @@ SEEDS             ?= 20
 REGRESS_JOBS      ?= 6
 REGRESS_TIMEOUT   ?= 120
 REGRESS_LIMIT_NS  ?= 1000000
-REGRESS_OUT       ?= $(BUILD)/regress
 REGRESS_ARGS      ?=
 REGRESS_DESIGN    ?= design.json
+REGRESS_DEEP      := designs/bfrm_top_deep.json
 
-# The SRAM model and the kit's clock gate, beside the design's sources
-REGRESS_MODELS    := sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_R.sv
+# Results of another design than design.json go to a folder named after it
+REGRESS_OUT       ?= $(BUILD)/regress$(if $(filter design.json,$(REGRESS_DESIGN)),,_$(basename $(notdir $(REGRESS_DESIGN))))
+
+# The kit's clock gate beside the design's sources, and from sim/ the
+# model of each macro that the design names (its deskew SRAM)
+REGRESS_MODELS    := sim/ICGx1_ASAP7_75t_R.sv
 
 regress_run = python3 scripts/regress/run_regress.py --design $(REGRESS_DESIGN) \
-  --models $(REGRESS_MODELS) \
+  --models $(REGRESS_MODELS) --macro-models sim \
   --build-command '$(REGRESS_SIM_BUILD)' --run-command '$(REGRESS_SIM_RUN)' \
   --ticks-per-ns $(REGRESS_SIM_TICKS_PER_NS) --error-pattern '$(REGRESS_SIM_ERRORS)' \
   --end-pattern '$(REGRESS_SIM_END)' \
   --simulator-version '$(REGRESS_SIM_VERSION)' --jobs $(REGRESS_JOBS)
 
-.PHONY: regress regress-faults
+.PHONY: regress regress-deep regress-faults
 
 # Every bench run of REGRESS_DESIGN with seeds 1 to SEEDS; not part of make test.
-# REGRESS_ARGS="--only skew --seed-list 7" repeats one case.
-regress:
+# REGRESS_ARGS="--only skew --seed-list 7" repeats one case. regress-deep
+# runs the deep-deskew top's bench, with that design's defines.
+regress-deep: REGRESS_DESIGN = $(REGRESS_DEEP)
+
+regress regress-deep:
 	$(regress_run) --seeds $(SEEDS) --timeout $(REGRESS_TIMEOUT) \
 	  --sim-limit-ns $(REGRESS_LIMIT_NS) --out $(REGRESS_OUT) $(REGRESS_ARGS)
 

@@ -27,6 +27,8 @@ def parse_args():
     parser = argparse.ArgumentParser(description='seed regression of the testbench')
     parser.add_argument('--design', default='design.json')
     parser.add_argument('--models', nargs='*', default=[])
+    parser.add_argument('--macro-models', default='',
+                        help='folder of behavioural models, one per macro of the design, named after it')
     parser.add_argument('--build-command', required=True)
     parser.add_argument('--run-command', required=True)
     parser.add_argument('--ticks-per-ns', type=float, required=True)
@@ -136,8 +138,15 @@ def main():
     (out / 'logs').mkdir(parents=True)
     cache = out / 'cache'
 
-    # Sources as the bench check takes them, with the simulation models
-    files = [str(root / name) for name in args.models + design['files'] + bench['files']]
+    # Sources as the bench check takes them, with the simulation models and
+    # a model for each of the design's macros that has one
+    models = list(args.models)
+    if args.macro_models:
+        for macro in design.get('macros', []):
+            model = Path(args.macro_models) / f'{macro}.sv'
+            if (root / model).is_file():
+                models.append(str(model))
+    files = [str(root / name) for name in models + design['files'] + bench['files']]
     missing = [name for name in files if not Path(name).is_file()]
     if missing:
         print('missing source: ' + ' '.join(missing))
@@ -145,6 +154,12 @@ def main():
         return 2
     for folder in bench.get('inc', []) + design.get('inc', []):
         files.insert(0, '+incdir+' + str(root / folder))
+
+    # Defines of the design and of its bench, as the bench check gives them
+    defines = dict(design.get('defines') or {})
+    defines.update(bench.get('defines') or {})
+    for index, (name, value) in enumerate(defines.items()):
+        files.insert(index, f'+define+{name}' + ('' if value is None else f'={value}'))
     file_list = out / 'files.f'
     file_list.write_text('\n'.join(files) + '\n')
 
@@ -248,8 +263,11 @@ def main():
                            capture_output=True, text=True).stdout.strip()
     failed = [r for r in results if r[2] != 'PASS']
     rows = []
-    rows.append(f'Seed regression of {bench["top"]} at commit {commit}'
+    rows.append(f'Seed regression of {bench["top"]} ({args.design}) at commit {commit}'
                 + (' (with uncommitted changes)' if dirty else ''))
+    if defines:
+        rows.append('defines: ' + ' '.join(f'{name}={value}' for name, value in defines.items()))
+    rows.append('models: ' + ' '.join(models))
     rows.append(f'simulator: {args.simulator_version or "unknown"}; seeds {seeds[0]}..{seeds[-1]}'
                 if seeds == list(range(seeds[0], seeds[-1] + 1)) else
                 f'simulator: {args.simulator_version or "unknown"}; seeds {" ".join(map(str, seeds))}')
