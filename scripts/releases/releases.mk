@@ -94,3 +94,43 @@ $(RELEASES)/1.5/checked.log: $(addprefix $(BUILD)/bfrm_top/,final.odb final.def 
 	  --build $(BUILD) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv -f $@.new $@
 	cat $@
+
+# ----------------------------------------------------------------------------
+# bfrm_top's netlist against release 1.5's
+# ----------------------------------------------------------------------------
+
+# Release 1.5's synthesized top from a clone of its commit, on main's
+# partition abstract, which is release 1.5's (its hashes are checked in
+# every build); then main's synthesized bfrm_top is proved equal to it, and
+# a copy with one gate changed is seen to fail.
+RELEASE_15_SYNTH := $(RELEASES)/1.5/src/build/bfrm_top/synth.v
+RELEASE_15_EQUIV := $(BUILD)/release_1_5_equiv
+RELEASE_15_MACRO_LIBS = $(abspath $(BUILD)/bfrm_lane_pair/abstract/bfrm_lane_pair_ss.lib) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+$(RELEASE_15_SYNTH): $(BUILD)/bfrm_lane_pair/abstract/bfrm_lane_pair_ss.lib \
+    $(BUILD)/bfrm_lane_pair/abstract/bfrm_lane_pair_ff.lib $(BUILD)/bfrm_lane_pair/abstract/bfrm_lane_pair.lef
+	rm -rf $(RELEASES)/1.5/src
+	@mkdir -p $(RELEASES)/1.5
+	git clone --quiet --no-checkout $(CURDIR) $(RELEASES)/1.5/src
+	git -C $(RELEASES)/1.5/src checkout --quiet --detach $(RELEASE_COMMIT.1.5)
+	mkdir -p $(RELEASES)/1.5/src/build/bfrm_lane_pair
+	cp -r $(BUILD)/bfrm_lane_pair/abstract $(RELEASES)/1.5/src/build/bfrm_lane_pair/
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASES)/1.5/src THREADS=6 build/bfrm_top/synth.v \
+	  > $(RELEASES)/1.5/synth.log 2>&1 || { tail -n 40 $(RELEASES)/1.5/synth.log; exit 1; }
+
+.PHONY: release-1.5-equiv release-1.5-equiv-faults
+release-1.5-equiv: $(RELEASE_15_SYNTH) $(BUILD)/bfrm_top/synth.v
+	$(call netlist_equivalence,$(RELEASE_15_EQUIV)/pass,bfrm_top,$(RELEASE_15_SYNTH),$(BUILD)/bfrm_top/synth.v,$(RELEASE_15_MACRO_LIBS),$(bfrm_top_CLOCKS))
+	test "$$(cat $(RELEASE_15_EQUIV)/pass/status)" = 0
+	@if cmp -s $(RELEASE_15_SYNTH) $(BUILD)/bfrm_top/synth.v; then \
+	  echo "bfrm_top's synthesized netlist is release 1.5's, byte for byte"; \
+	else echo "bfrm_top's synthesized netlist differs in text from release 1.5's"; fi
+
+release-1.5-equiv-faults: $(RELEASE_15_SYNTH) $(BUILD)/bfrm_top/synth.v
+	@mkdir -p $(RELEASE_15_EQUIV)
+	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(BUILD)/bfrm_top/synth.v > $(RELEASE_15_EQUIV)/broken.v
+	! cmp -s $(BUILD)/bfrm_top/synth.v $(RELEASE_15_EQUIV)/broken.v
+	$(call netlist_equivalence,$(RELEASE_15_EQUIV)/fault,bfrm_top,$(RELEASE_15_SYNTH),$(RELEASE_15_EQUIV)/broken.v,$(RELEASE_15_MACRO_LIBS),$(bfrm_top_CLOCKS))
+	test "$$(cat $(RELEASE_15_EQUIV)/fault/status)" != 0
+	@echo "equivalence fails on bfrm_top's netlist with one gate changed, as it must"
