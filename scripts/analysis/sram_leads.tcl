@@ -2,19 +2,32 @@
 # sram_leads.tcl : SRAM clock leads and branch delays at SS and FF
 # ============================================================================
 
-set ::clock_tree_built 1
-source flow/scripts/load_corners.tcl
-source flow/bfrm_top/common.tcl
-source flow/bfrm_top/clock_report.tcl
-
+# On the routed top (PARASITICS=spef) one corner, CORNER, with the
+# extracted parasitics; else every repair corner of the level on the
+# global routes or the placement
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "global_routing"}]
-set_wire_rc -clock -layer $cts_wire_layer
-set_wire_rc -signal -layers $signal_wire_layers
-if {$parasitics eq "global_routing"} {
-  global_route -start_incremental
-  global_route -end_incremental
+set ::clock_tree_built 1
+if {$parasitics eq "spef"} {
+  set skip_constraints 1
+  source flow/scripts/load.tcl
+  read_spef [file rootname $stage_in].spef
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set repair_corners [list $corner]
+  source flow/bfrm_top/common.tcl
+  source flow/bfrm_top/clock_report.tcl
+} else {
+  source flow/scripts/load_corners.tcl
+  source flow/bfrm_top/common.tcl
+  source flow/bfrm_top/clock_report.tcl
+  set_wire_rc -clock -layer $cts_wire_layer
+  set_wire_rc -signal -layers $signal_wire_layers
+  if {$parasitics eq "global_routing"} {
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+  estimate_parasitics -$parasitics
 }
-estimate_parasitics -$parasitics
 
 set block [ord::get_db_block]
 set report [open $::env(STAGE_OUT) w]
@@ -44,7 +57,6 @@ proc clock_path {pin} {
 }
 
 foreach corner $repair_corners {
-  set_scene func_$corner
   set groups [core_clock_groups $partition_views/bfrm_lane_pair_$corner.lib 1.05]
   set top_mean [mean [concat [dict get $groups registers] [dict get $groups slices]]]
   set all {}
