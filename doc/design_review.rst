@@ -21,8 +21,10 @@ came from the latched LOF of release 1.4, its tests and its layout on the
 spares (specification, section 15.4). CT-1 to CT-8 came from the review
 of release 1.5's core clock tree (specification, section 15.5), whose
 cases were worked through the new plan against release 1.4's tree and the
-layout runs of the plan (Run record: core clock tree of release 1.5). The
-table gives each finding with its severity, its fix and the test or run
+layout runs of the plan (Run record: core clock tree of release 1.5).
+DD-1 to DD-5 came from the review of the deep-deskew derivative's plan, and
+DD-6 to DD-12 from its RTL, testbench and layout (specification, section
+16). The table gives each finding with its severity, its fix and the test or run
 that covers it.
 
 .. table:: Design review findings
@@ -309,4 +311,46 @@ that covers it.
           GDS without the partition's GDS, which no rule             partition's GDS first; the rebuilt top is held   release 1.4's netlist, DEF and LEF equal its
           of that commit asks for, so a rebuild from an              to the release's hand-off hashes.                hand-off hashes
           empty build stopped in the GDS merge.
+   DD-1   Both tops in one chip netlist: a module kept by  medium    One RTL whose configuration define names the     make check-handoff compares the module names
+          name in both netlists, synthesized from one RTL            top; both hand-off netlists are flat below the   of both netlists; make check-handoff-faults
+          at two depths, would be defined twice with                 top, so they share no module name but            sees it fail on a netlist with a shared name
+          different gates.                                           bfrm_lane_pair and kit cells.
+   DD-2   Alarm limit derived from the depth: any rule     medium    SKEW_UI and DEPTH parameters; the limit is       Deep bench runs skew (2,591 UI, no alarm) and
+          from the depth alone that keeps 42 at 64 gives             ceil((SKEW_UI + 31) / 32) + 1, the window and    late_mark (82 words lock, 83 raise the alarm);
+          106 or 90 at 128.                                          its count width derive from it, and elaboration  model tests of both budgets; bfrm_top's
+                                                                     fails on a depth below the limit plus 6.         synthesized netlist equal to release 1.5's
+   DD-3   Die-height rule incomplete in the plan: it gave  medium    Specification section 16.4 gives the whole       Main's bfrm_top laid out to release 1.5's
+          116.64 um for the released top.                            stack; the floorplan derives the height from     hand-off hashes (make
+                                                                     the SRAM's; every shared-script change depends   build/releases/1.5/checked.log); the floorplan
+                                                                     on a level setting.                              check on both tops
+   DD-4   SRAM area misstated: 8.36 x 33.6 um is 280.9     low       Both figures are given in section 16, the        No run needed
+          um2, not the Liberty's 275.2 um2.                          footprint for the floorplan.
+   DD-5   No requirement names the derivative, so a        medium    None to the plan: the derivative is a            Both tops signed off at every target of their
+          second top could read as a second design.                  configuration of one RTL, partition and flow,    limits; the README says what the derivative is
+                                                                     and its own figures stand in section 16.
+   DD-6   A generate block on DEPTH in the SRAM wrapper    high      The configuration define selects the macro; an   bfrm_top's synthesized netlist byte for byte
+          puts its scope into the macro's instance name              elaboration check ties DEPTH to the selected     release 1.5's; Verilator fails the elaboration
+          (u_dsk_ram_0.genblk1.u_dsk_ram) and renames                macro's depth.                                   of DEPTH 64 with the deep define
+          release 1.5's SRAMs.
+   DD-7   The 128x64's M4 supply rails start 0.048 um      high      M5 is kept off each SRAM's pin edge in the deep  Deep top's detailed routing: 2,835 violations
+          inside its pin edge every 0.768 um; vias that              top's floorplan, so the pins are reached along   without the keep-out, 0 with it
+          the router dropped onto the pins broke M4                  M4 from the west.
+          spacing to them.
+   DD-8   Release 1.5's ECO start compared main's sources  medium    Release 1.5's start is held to its hand-off      make build/releases/1.5/checked.log passes at
+          with its commit, which the deep configuration              hashes alone; releases rebuilt from clones keep  main
+          changes by design.                                         their source check.
+   DD-9   The SRAM's typical-only derate named             medium    The derate matches every fakeregfile macro.      Deep top's sign-off timing with the derate;
+          fakeregfile_64x64, so the deep top's SRAM would                                                             bfrm_top's hashes unchanged
+          have been timed without it.
+   DD-10  The deep interface left open the wander bounds,  low       Interface section 7 gives the elastic buffer's   Deep bench runs wander and skew, written from
+          whether the 31 UI of word phase lie inside the             bounds, 2,591 UI in all, and 88 of 128 rows.     the corrected text
+          2,560 UI, and the rows ahead of the reader.
+   DD-11  The SRAM lead at FF falls with the share of the  high      Branches tap the launching registers' clock      Run record: clock branches of the deep-deskew
+          branch's delay that is cell delay of light,                path near the SRAM, with repeaters, loaded RVT   top; 316 hold cells at the SRAM inputs against
+          strong buffers or wire, and long taps far from             cells and a tap trim; the lead stays 55 ps on    150, listed as missed
+          the SRAM give both; the hold repair adds cells             the global routes.
+          below about 17 ps of slack.
+   DD-12  The top floorplan check read a level's settings  low       The check follows the settings' source lines.    make bfrm_top_deep-check and bfrm_top-check
+          line by line and missed those that the deep                                                                 pass
+          top's settings source.
    =====  ===============================================  ========  ===============================================  ==============================================
