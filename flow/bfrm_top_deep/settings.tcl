@@ -54,6 +54,10 @@ set sram_trim_cells         {BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_7
                              BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_L
                              BUFx16f_ASAP7_75t_L}
 
+# Recovery of area and power on the global routes, down to this much setup
+# slack on every path
+set recover_margin          20.0
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
