@@ -108,8 +108,11 @@ set left_side [concat \
   [ports_matching ahb_hwdata*] [ports_matching ahb_hrdata*] \
   [ports_matching ahb_hreadyout] [ports_matching ahb_hresp]]
 
+# Where the level sets left_pin_top, the column starts there instead of at
+# the core's top edge
 set core [$block getCoreArea]
-set y [on_track [expr {[$core yMax] / double($dbu) - $pin_pitch_left}]]
+set left_top [expr {[info exists left_pin_top] ? $left_pin_top : [$core yMax] / double($dbu)}]
+set y [on_track [expr {$left_top - $pin_pitch_left}]]
 foreach port $left_side {
   place_pin -pin_name $port -layer $pin_layer_horizontal -location [list [expr {$pin_depth / 2}] $y] \
     -pin_size [list $pin_depth $pin_width]

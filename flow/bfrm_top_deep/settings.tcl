@@ -27,6 +27,14 @@ set typical_only_cells      {fakeregfile_128x64}
 set sram_master             fakeregfile_128x64
 
 # ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# The left edge's column starts at release 1.5's core top, 1.08 um under its
+# 124.2 um die, so that the left pins keep their places on the taller die
+set left_pin_top            123.12
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
