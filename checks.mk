@@ -7,13 +7,31 @@ SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 CHECKS        := $(BUILD)/checks
 
-.PHONY: test test-model test-function test-flow test-top test-early test-check-faults
+.PHONY: test test-model test-function test-flow test-top test-early test-check-faults \
+  test-lane-function test-lane-flow test-function-top test-function-deep test-function-partition
 
 # ----------------------------------------------------------------------------
 # Everything CI runs
 # ----------------------------------------------------------------------------
 
-test: test-model test-function test-flow test-top test-early test-check-faults
+# Two lanes side by side, each one step at a time, so that no more than two
+# heavy jobs run at once: the function checks of bfrm_top and of the
+# partition, and those of the deep-deskew top followed by the flow, both
+# placed tops, early sign-off and the fault cases. A lane's output shows as
+# each of its steps ends.
+test: test-model
+	$(MAKE) --no-print-directory -j2 --output-sync=line test-lane-function test-lane-flow
+
+test-lane-function:
+	$(MAKE) --no-print-directory test-function-top
+	$(MAKE) --no-print-directory test-function-partition
+
+test-lane-flow:
+	$(MAKE) --no-print-directory test-function-deep
+	$(MAKE) --no-print-directory test-flow
+	$(MAKE) --no-print-directory test-top
+	$(MAKE) --no-print-directory test-early
+	$(MAKE) --no-print-directory test-check-faults
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -23,16 +41,25 @@ test-model:
 	python3 -m pytest -q tests/model
 
 # ----------------------------------------------------------------------------
-# Lock, design description, bench, coverage and mutants at both levels
+# Lock, design description, bench, coverage and mutants at every level
 # ----------------------------------------------------------------------------
 
 # The top is tested as the selected top's configuration gives it: after an
-# ECO, on the ECO's patched sources.
+# ECO, on the ECO's patched sources. The deep-deskew top is tested on
+# rtl/ with its configuration define.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-test-function: $(TOP_SOURCES)
+test-function: test-function-top test-function-deep test-function-partition
+
+test-function-top: $(TOP_SOURCES)
 	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) \
 	  --out $(CHECKS)/bfrm_top.function
+
+test-function-deep:
+	$(SIGNOFF) run $(DEEP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) \
+	  --out $(CHECKS)/$(DEEP_TOP).function
+
+test-function-partition:
 	$(SIGNOFF) run signoff/bfrm_lane_pair.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) \
 	  --out $(CHECKS)/bfrm_lane_pair.function
 
@@ -43,10 +70,10 @@ test-function: $(TOP_SOURCES)
 test-flow: ci
 
 # ----------------------------------------------------------------------------
-# Top placed on the partition's views, held to its floorplan targets
+# Both tops placed on the partition's views, held to their floorplan targets
 # ----------------------------------------------------------------------------
 
-test-top: bfrm_top-check
+test-top: bfrm_top-check $(DEEP_TOP)-check
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing
@@ -57,11 +84,14 @@ test-top: bfrm_top-check
 TOP_EARLY_NETLIST = $(if $(TOP_ECO),$(ECO_FULL)/bfrm_top/synth.v,$(BUILD)/bfrm_top/synth.v)
 
 test-early: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(if $(TOP_ECO),eco-synth,$(BUILD)/bfrm_top/synth.v) \
+    $(DEEP_RESULT)/synth.v \
     $(foreach corner,ss tt ff,$(BUILD)/bfrm_lane_pair/abstract/bfrm_lane_pair_$(corner).lib)
 	$(SIGNOFF) run signoff/bfrm_lane_pair.toml -j $(SIGNOFF_JOBS) \
 	  --early $(BUILD)/bfrm_lane_pair/scan_stitch.def --out $(CHECKS)/bfrm_lane_pair.early
 	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) \
 	  --early $(TOP_EARLY_NETLIST) --out $(CHECKS)/bfrm_top.early
+	$(SIGNOFF) run $(DEEP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) \
+	  --early $(DEEP_RESULT)/synth.v --out $(CHECKS)/$(DEEP_TOP).early
 
 # ----------------------------------------------------------------------------
 # The floorplan checks must fail on layouts that break their rules
@@ -72,7 +102,7 @@ TOP_CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(BUILD)/bfrm_lane_pair/abstract/bfrm_lane_pair.lef
 
 test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pair/synth.v \
-    $(BUILD)/bfrm_top/placed.def
+    $(BUILD)/bfrm_top/placed.def $(DEEP_RESULT)/placed.def
 	@mkdir -p $(CHECKS)
 	python3 tests/cases/move_pin.py $(BUILD)/bfrm_lane_pair/scan_stitch.def lane_clk_0 top \
 	  > $(CHECKS)/pin_on_top.def
@@ -93,6 +123,16 @@ test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pa
 	grep -q "FAIL  M7 bands clear" $(CHECKS)/broken_top.rpt
 	grep -q "FAIL  channel width" $(CHECKS)/broken_top.rpt
 	@echo "top floorplan check fails on a mirrored SRAM, a wide channel and a strap in an M7 band, as it must"
+	python3 tests/cases/break_top_floorplan.py $(DEEP_RESULT)/placed.def $(CHECKS)/broken_deep.def
+	if python3 scripts/check_top_floorplan.py --def $(CHECKS)/broken_deep.def \
+	    --settings $($(DEEP_TOP)_SETTINGS) --limits signoff/$(DEEP_TOP).limits.toml \
+	    $(addprefix --lef ,$($(DEEP_TOP)_CHECK_LEFS)) > $(CHECKS)/broken_deep.rpt; then \
+	  echo "top floorplan check passed a broken floorplan of $(DEEP_TOP)"; exit 1; \
+	fi
+	grep -q "FAIL  SRAM 3 pins west" $(CHECKS)/broken_deep.rpt
+	grep -q "FAIL  M7 bands clear" $(CHECKS)/broken_deep.rpt
+	grep -q "FAIL  channel width" $(CHECKS)/broken_deep.rpt
+	@echo "top floorplan check fails on the same three faults in $(DEEP_TOP), as it must"
 	python3 tests/cases/ir/make_reports.py $(CHECKS)/ir
 	for top in top_over top_garbled top_one_rail; do \
 	  if python3 scripts/check_ir_sum.py --partition $(CHECKS)/ir/partition.json \
@@ -148,36 +188,64 @@ doc/images/bfrm_top_clock_tree.png: $(TOP_RESULT)/clock_tree_die.png $(TOP_RESUL
 # An ECO's top is signed off against the netlist of the ECO's own synthesis
 TOP_SIGNOFF_INPUTS := $(if $(TOP_ECO),eco top-result-reports eco-synth,frozen-start)
 
-# The top's level check reads the partition's run under build/signoff, so
-# the top runs even when the partition's verdict is not a pass. The flow's
-# top has release 1.4's routed top, rebuilt from its commit, as its frozen
-# start. An ECO's top is signed off on its own configuration into its own
-# folder, with the release's top built as its frozen start.
-# Then the project's own checks of what the command does not measure: the
-# netlist checks, flat timing, Gray buses and clock trees, and the static
-# drop of both levels added per rail, the spares, and each of those checks
-# seen failing on a broken input. A changed top adds the mask layers
-# against the release and the slack at its endpoints; the flow's top adds
-# the partitions' and SRAMs' places against release 1.4. Every step runs;
-# any failure fails.
-# SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv.
+# The partition is laid out once, then both tops side by side, each at
+# THREADS
+.PHONY: signoff-layouts
+signoff-layouts:
+	$(MAKE) --no-print-directory bfrm_lane_pair-final
+	$(MAKE) --no-print-directory -j2 bfrm_top-final $(DEEP_TOP)-final
+
+# Both tops' level checks read the partition's run under build/signoff, so
+# the tops run after it, even when its verdict is not a pass, and side by
+# side. A run with --record rewrites runs/signoff.csv, so then they run one
+# after the other.
+.PHONY: signoff-tops signoff-top signoff-deep
+SIGNOFF_TOP_JOBS = $(if $(filter --record,$(SIGNOFF_FLAGS)),-j1,-j2)
+
+signoff-tops: signoff-top signoff-deep
+
+signoff-top:
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(TOP_SIGNOFF)
+
+signoff-deep:
+	$(SIGNOFF) run $(DEEP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(DEEP_SIGNOFF)
+
+# The flow's top has release 1.4's routed top, rebuilt from its commit, as
+# its frozen start. An ECO's top is signed off on its own configuration
+# into its own folder, with the release's top built as its frozen start.
+# The deep-deskew top is signed off beside it into build/signoff/bfrm_top_deep.
+# Then the project's own checks of what the command does not measure, on
+# both tops: the netlist checks, flat timing, Gray buses and clock trees,
+# the static drop of the partition added to each top's per rail, the
+# spares, and each of those checks seen failing on a broken input. A
+# changed top adds the mask layers against the release and the slack at
+# its endpoints; the flow's top adds the partitions' and SRAMs' places
+# against release 1.4. Every step runs; any failure fails.
+# SIGNOFF_FLAGS=--record writes every level's figures to runs/signoff.csv.
 .PHONY: signoff check-ir
-signoff: final $(TOP_SIGNOFF_INPUTS)
+signoff: signoff-layouts $(TOP_SIGNOFF_INPUTS)
 	status=0; \
 	$(SIGNOFF) run signoff/bfrm_lane_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff/bfrm_lane_pair || status=1; \
-	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  --out $(TOP_SIGNOFF) || status=1; \
-	$(MAKE) check-netlist || status=1; \
-	$(MAKE) check-timing || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_TOP_JOBS) --output-sync=target signoff-tops || status=1; \
+	$(MAKE) -k check-netlist || status=1; \
+	$(MAKE) -k check-timing || status=1; \
 	$(MAKE) check-ir || status=1; \
-	$(MAKE) check-spares || status=1; \
-	$(MAKE) check-netlist-faults check-timing-faults check-spares-faults || status=1; \
+	$(MAKE) -k check-spares || status=1; \
+	$(MAKE) -k check-netlist-faults check-timing-faults check-spares-faults || status=1; \
 	$(MAKE) eco-start-faults b1-unit b1-unit-faults lof-unit lof-unit-faults || status=1; \
 	$(if $(TOP_ECO),$(MAKE) check-layers check-layers-faults eco-paths || status=1;) \
 	$(if $(TOP_ECO),,$(MAKE) check-macros-release check-macros-release-faults || status=1;) \
 	exit $$status
 
+# The partition's drop added to each top's
 check-ir:
-	python3 scripts/check_ir_sum.py --partition $(BUILD)/signoff/bfrm_lane_pair/report.json \
-	  --top $(TOP_SIGNOFF)/report.json
+	status=0; \
+	for report in $(TOP_SIGNOFF)/report.json $(DEEP_SIGNOFF)/report.json; do \
+	  echo "bfrm_lane_pair with $$report"; \
+	  python3 scripts/check_ir_sum.py --partition $(BUILD)/signoff/bfrm_lane_pair/report.json \
+	    --top $$report || status=1; \
+	done; \
+	exit $$status

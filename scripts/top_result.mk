@@ -9,6 +9,14 @@
 # that the flow lays out from rtl/ and constraints/.
 TOP_RESULT ?= $(BUILD)/bfrm_top
 TOP_LEVEL  := $(notdir $(TOP_RESULT))
+
+# The deep-deskew top has no ECO, and its folder is no ECO's
+ifeq ($(TOP_LEVEL),bfrm_top_deep)
+$(error TOP_RESULT selects bfrm_top or an ECO's top; the checks take bfrm_top_deep beside it)
+endif
+ifeq ($(ECO),deep)
+$(error ECO=deep would build into the deep-deskew top's folder, so no change may be named deep)
+endif
 TOP_ECO    := $(patsubst bfrm_top_%,%,$(filter bfrm_top_%,$(TOP_LEVEL)))
 
 # The flat view script finds the partition beside the top's folder
@@ -60,12 +68,26 @@ $(TOP_LEVEL)_SETTINGS := $(bfrm_top_SETTINGS)
 $(TOP_LEVEL)_FLOW_SDC := $(TOP_FLOW_SDC)
 endif
 
+# ----------------------------------------------------------------------------
+# Deep-deskew top
+# ----------------------------------------------------------------------------
+
+# The flow lays out bfrm_top_deep from rtl/ and constraints/, whose files
+# it shares with bfrm_top, and the sign-off, the own checks and the
+# hand-off take it beside the selected top
+DEEP_TOP            := bfrm_top_deep
+DEEP_RESULT         := $(BUILD)/$(DEEP_TOP)
+DEEP_SIGNOFF        := $(BUILD)/signoff/$(DEEP_TOP)
+DEEP_SIGNOFF_CONFIG := signoff/$(DEEP_TOP).toml
+DEEP_SRAM           := $($(DEEP_TOP)_SRAM)
+
 .PHONY: top-result top-result-reports top-result-routed-timing top-result-inserted top-result-picture
 
 top-result:
 	@echo "top result   $(TOP_RESULT)"
 	@echo "constraints  $(TOP_CONSTRAINTS)"
 	@echo "sign-off     $(TOP_SIGNOFF) ($(TOP_SIGNOFF_CONFIG))"
+	@echo "deep top     $(DEEP_RESULT), sign-off $(DEEP_SIGNOFF) ($(DEEP_SIGNOFF_CONFIG))"
 
 # ----------------------------------------------------------------------------
 # Reports of the routed top

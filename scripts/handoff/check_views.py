@@ -13,7 +13,6 @@ from pathlib import Path
 
 SCRIPT_DIR = Path(__file__).resolve().parent
 DESIGN_HOME = SCRIPT_DIR.parent.parent
-TOP = "bfrm_top"
 GROUPS = [
     ("lane_rxd", r"lane_rxd_\d+\[\d+\]"),
     ("pp", r"pp_\w+(\[\d+\])?"),
@@ -29,12 +28,12 @@ class CheckError(Exception):
     pass
 
 
-def write_wrapper(netlist, path):
+def write_wrapper(top, netlist, path):
     """The block as one cell, every port wired straight out."""
     text = Path(netlist).read_text()
-    body = re.search(rf"^module {TOP}\b(.*?)^endmodule", text, re.M | re.S)
+    body = re.search(rf"^module {top}\b(.*?)^endmodule", text, re.M | re.S)
     if not body:
-        raise CheckError(f"no module {TOP} in {netlist}")
+        raise CheckError(f"no module {top} in {netlist}")
     declarations = re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([^;]+);", body.group(1), re.M)
     if not declarations:
         raise CheckError(f"no ports in {netlist}")
@@ -44,8 +43,8 @@ def write_wrapper(netlist, path):
             names.append(name)
             lines.append(f"  {direction} {bus or ''}{name};")
     connections = ",\n".join(f"    .{name}({name})" for name in names)
-    path.write_text(f"module {TOP}_wrapper ({', '.join(names)});\n" + "\n".join(lines)
-                    + f"\n  {TOP} u_block (\n{connections});\nendmodule\n")
+    path.write_text(f"module {top}_wrapper ({', '.join(names)});\n" + "\n".join(lines)
+                    + f"\n  {top} u_block (\n{connections});\nendmodule\n")
 
 
 def run_session(args, source, corner, wrapper):
@@ -56,7 +55,8 @@ def run_session(args, source, corner, wrapper):
     environment = dict(os.environ, CHECK_SOURCE=source, CHECK_CORNER=corner,
                        CHECK_NETLISTS=str(args.netlists), CHECK_TOP_RESULT=str(args.top_result),
                        CHECK_TOP_CONSTRAINTS=str(args.top_constraints), CHECK_OUT=str(output),
-                       CHECK_VIEW=str(args.views / f"{TOP}_{corner}.lib"),
+                       CHECK_VIEW=str(args.views / f"{args.top}_{corner}.lib"),
+                       CHECK_TOP=args.top, CHECK_SRAM=args.sram,
                        CHECK_WRAPPER=str(wrapper), CHECK_LEF=str(args.lef), DESIGN_HOME=str(DESIGN_HOME),
                        PLATFORM_DIR=str(args.platform))
     command = [args.tool, "-exit", "-no_splash", "-threads", "1", str(SCRIPT_DIR / "port_timing.tcl")]
@@ -147,6 +147,8 @@ def compare(corner, flat, view, args, report):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="bfrm_top")
+    parser.add_argument("--sram", default="fakeregfile_64x64")
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--lef", type=Path, required=True)
     parser.add_argument("--netlists", type=Path, default=DESIGN_HOME / "build")
@@ -177,13 +179,13 @@ def main():
         if not args.lef.is_file():
             raise CheckError(f"no abstract: {args.lef}")
         for corner in args.corners:
-            if not (args.views / f"{TOP}_{corner}.lib").is_file():
-                raise CheckError(f"no view for {corner.upper()}: {args.views / f'{TOP}_{corner}.lib'}")
-        wrapper = args.out / f"{TOP}_wrapper.v"
+            if not (args.views / f"{args.top}_{corner}.lib").is_file():
+                raise CheckError(f"no view for {corner.upper()}: {args.views / f'{args.top}_{corner}.lib'}")
+        wrapper = args.out / f"{args.top}_wrapper.v"
         netlist = args.top_result / "final.v"
         if not netlist.is_file():
             raise CheckError(f"no netlist: {netlist}")
-        write_wrapper(netlist, wrapper)
+        write_wrapper(args.top, netlist, wrapper)
         with ThreadPoolExecutor(max_workers=max(1, min(args.threads, 4))) as pool:
             jobs = [pool.submit(run_session, args, source, corner, wrapper)
                     for corner in args.corners for source in ("flat", "view")]

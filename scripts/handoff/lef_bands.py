@@ -11,8 +11,16 @@ from pathlib import Path
 
 
 def read_settings(path):
+    """Plain 'set name value' lines, with those of any file sourced first.
+
+    A level's settings may source another's, as the deep-deskew top's source
+    bfrm_top's, and later lines override.
+    """
     values = {}
     for line in Path(path).read_text().splitlines():
+        source = re.match(r"\s*source\s+(\S+)\s*$", line)
+        if source:
+            values.update(read_settings(source.group(1)))
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2).strip("{}")

@@ -12,8 +12,11 @@ import sys
 from pathlib import Path
 
 DESIGN_HOME = Path(__file__).resolve().parent.parent.parent
-TOP = "bfrm_top"
 PARTITION = "bfrm_lane_pair"
+
+# Both tops, bfrm_top and the deep-deskew bfrm_top_deep, are laid out by
+# the scripts and timed on the constraints of bfrm_top
+TOP_FLOW = "bfrm_top"
 CORNERS = ("ss", "tt", "ff")
 
 # Constraint files of both levels in modes func and shift, every file they source,
@@ -26,7 +29,7 @@ SDC_HELPER = "/opt/signoff/sdc.tcl"
 def sdc_files(top_constraints):
     """Destination and source of every constraint file."""
     files = {}
-    for folder, level in ((DESIGN_HOME / "constraints", PARTITION), (top_constraints, TOP)):
+    for folder, level in ((DESIGN_HOME / "constraints", PARTITION), (top_constraints, TOP_FLOW)):
         for path in folder.glob("*/*.sdc"):
             name = path.name.removeprefix("view_")
             if path.parent.name in SDC_GROUPS and name.startswith(level):
@@ -34,28 +37,28 @@ def sdc_files(top_constraints):
 
     # The top's mode and view constraints are listed even when missing, so
     # that an empty folder fails rather than hands off no constraints
-    for name in (f"func/{TOP}.sdc", f"shift/{TOP}.sdc", f"views/view_{TOP}.sdc"):
+    for name in (f"func/{TOP_FLOW}.sdc", f"shift/{TOP_FLOW}.sdc", f"views/view_{TOP_FLOW}.sdc"):
         files.setdefault(f"constraints/{name}", top_constraints / name)
     return sorted(files.items())
 
 
-def views(build, top, top_constraints, eco):
+def views(build, top, top_constraints, eco, name):
     """Destination, source, make target and what wrote it."""
     part = build / PARTITION
     if eco:
         written = {kind: (f"ECO {eco}", "eco/") for kind in ("odb", "def", "v", "spef", "gds")}
     else:
-        written = {"odb": (f"{TOP}-finish", "flow/bfrm_top/finish.tcl"),
-                   "def": (f"{TOP}-finish", "flow/scripts/export.tcl"),
-                   "v": (f"{TOP}-finish", "flow/scripts/export.tcl"),
-                   "spef": (f"{TOP}-finish", "flow/scripts/extract.tcl"),
-                   "gds": (f"{TOP}-gds", "flow/bfrm_top/gds.py")}
-    rows = [(f"{TOP}/{TOP}.{kind}", top / f"final.{kind}", *written[kind]) for kind in written]
+        written = {"odb": (f"{name}-finish", f"flow/{TOP_FLOW}/finish.tcl"),
+                   "def": (f"{name}-finish", "flow/scripts/export.tcl"),
+                   "v": (f"{name}-finish", "flow/scripts/export.tcl"),
+                   "spef": (f"{name}-finish", "flow/scripts/extract.tcl"),
+                   "gds": (f"{name}-gds", f"flow/{TOP_FLOW}/gds.py")}
+    rows = [(f"{name}/{name}.{kind}", top / f"final.{kind}", *written[kind]) for kind in written]
     rows += [
-        (f"{TOP}/{TOP}.lef", top / "views" / f"{TOP}.lef", "handoff",
+        (f"{name}/{name}.lef", top / "views" / f"{name}.lef", "handoff",
          "flow/scripts/abstract.tcl, scripts/handoff/lef_bands.py"),
     ]
-    rows += [(f"{TOP}/{TOP}_{corner}.lib", top / "views" / f"{TOP}_{corner}.lib", "handoff",
+    rows += [(f"{name}/{name}_{corner}.lib", top / "views" / f"{name}_{corner}.lib", "handoff",
               "flow/scripts/flat_view.tcl, scripts/handoff/lib_note.py") for corner in CORNERS]
     rows += [
         (f"{PARTITION}/{PARTITION}.odb", part / "final.odb", f"{PARTITION}-finish", "flow/scripts/finish.tcl"),
@@ -69,11 +72,11 @@ def views(build, top, top_constraints, eco):
     rows += [(f"{PARTITION}/{PARTITION}_{corner}.lib", part / "abstract" / f"{PARTITION}_{corner}.lib",
               f"{PARTITION}-abstract", "flow/scripts/abstract.tcl") for corner in CORNERS]
     rows += [
-        (f"{TOP}/{TOP}_spares.tsv", top / "spares_list.tsv", "check-spares",
+        (f"{name}/{name}_spares.tsv", top / "spares_list.tsv", "check-spares",
          "scripts/spares/check_spares.py"),
         (f"{PARTITION}/{PARTITION}_spares.tsv", part / "spares_list.tsv", "check-spares",
          "scripts/spares/check_spares.py"),
-        (f"reports/{TOP}_spares.rpt", top / "reports" / "spares.rpt", "check-spares",
+        (f"reports/{name}_spares.rpt", top / "reports" / "spares.rpt", "check-spares",
          "scripts/spares/check_spares.py"),
         (f"reports/{PARTITION}_spares.rpt", part / "reports" / "spares.rpt", "check-spares",
          "scripts/spares/check_spares.py"),
@@ -107,6 +110,7 @@ def git(*words):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="bfrm_top")
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--top-result", type=Path, required=True)
     parser.add_argument("--top-constraints", type=Path, required=True)
@@ -117,7 +121,7 @@ def main():
     args = parser.parse_args()
 
     top_constraints = (DESIGN_HOME / args.top_constraints).absolute()
-    rows = views(args.build, args.top_result, top_constraints, args.eco)
+    rows = views(args.build, args.top_result, top_constraints, args.eco, args.top)
     missing = [str(source) for _, source, _, _ in rows if not source.is_file()]
     if missing:
         print("error: missing " + ", ".join(missing))
@@ -151,10 +155,10 @@ def main():
         f"# top\t{relative(args.top_result)}, "
         + (f"release {args.eco_release}'s routed top after ECO {args.eco}, with the constraints of "
            f"{relative(top_constraints)}" if args.eco else "the routed top of the flow, with the constraints of constraints/"),
-        "# GDS\tbfrm_top/bfrm_top.gds holds the eight partitions merged, as read back by scripts/handoff/check_gds.py:",
+        f"# GDS\t{args.top}/{args.top}.gds holds the eight partitions merged, as read back by scripts/handoff/check_gds.py:",
     ]
     lines += [f"#\t{line}" for line in gds_lines]
-    for level in (TOP, PARTITION):
+    for level in (args.top, PARTITION):
         spares = [line.split("\t") for line in (args.out / level / f"{level}_spares.tsv").read_text().splitlines()
                   if line and not line.startswith("#")]
         islands = sorted({row[1] for row in spares})

@@ -11,6 +11,7 @@ set lib_dir     $::env(PLATFORM_DIR)/lib/NLDM
 set netlists    $::env(CHECK_NETLISTS)
 set top_dir     $::env(CHECK_TOP_RESULT)
 set constraints $::env(CHECK_TOP_CONSTRAINTS)
+set top         $::env(CHECK_TOP)
 
 # A missing input stops the session, so that no check passes on it
 proc require {path} {
@@ -32,14 +33,14 @@ if {$source eq "flat"} {
       read_liberty [require $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_${date}.lib.gz]
     }
   }
-  read_liberty [require $lib_dir/fakeregfile_64x64.lib]
+  read_liberty [require $lib_dir/$::env(CHECK_SRAM).lib]
   read_verilog [require $netlists/bfrm_lane_pair/final.v]
   read_verilog [require $top_dir/final.v]
-  link_design bfrm_top
+  link_design $top
   read_spef [require $top_dir/final.spef]
   set partitions [get_cells -filter "ref_name == bfrm_lane_pair" *]
   if {[llength $partitions] != 8} {
-    puts "MISSING [expr {8 - [llength $partitions]}] of 8 partitions in bfrm_top"
+    puts "MISSING [expr {8 - [llength $partitions]}] of 8 partitions in $top"
     exit 2
   }
   foreach instance $partitions {
@@ -50,7 +51,7 @@ if {$source eq "flat"} {
   read_lef [require $::env(CHECK_LEF)]
   read_liberty [require $::env(CHECK_VIEW)]
   read_verilog [require $::env(CHECK_WRAPPER)]
-  link_design bfrm_top_wrapper
+  link_design ${top}_wrapper
 }
 
 # ----------------------------------------------------------------------------
@@ -113,13 +114,13 @@ puts $output "session $source $corner"
 
 # Every port of the wrapper must be a pin of both the abstract and the view
 if {$source eq "view"} {
-  set master [[ord::get_db] findMaster bfrm_top]
+  set master [[ord::get_db] findMaster $top]
   foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$master eq "NULL" || [$master findMTerm $name] eq "NULL"} {
       puts $output "nolef\t$name"
     }
-    if {[get_lib_pins -quiet */bfrm_top/$name] eq ""} {
+    if {[get_lib_pins -quiet */$top/$name] eq ""} {
       puts $output "noliberty\t$name"
     }
   }

@@ -5,7 +5,7 @@
 include tools/netlist_sim.mk
 
 NETLIST_CHECKS  := $(BUILD)/checks_netlist
-NETLIST_LEVELS  := bfrm_lane_pair bfrm_top
+NETLIST_LEVELS  := bfrm_lane_pair bfrm_top bfrm_top_deep
 NETLIST_TOOL    := python3 scripts/netlist/netlist_checks.py
 SLVT_LIMIT      ?= 25
 
@@ -13,17 +13,38 @@ SLVT_LIMIT      ?= 25
 # of the routed top that TOP_RESULT selects.
 NETLIST_bfrm_lane_pair ?= $(BUILD)/bfrm_lane_pair/final.v
 NETLIST_bfrm_top       ?= $(TOP_RESULT)/final.v
+NETLIST_bfrm_top_deep  ?= $(DEEP_RESULT)/final.v
 CHAINS_bfrm_lane_pair  ?= $(BUILD)/bfrm_lane_pair/scan_chains.tsv
 CHAINS_bfrm_top        ?= $(TOP_RESULT)/scan_chains.tsv
+CHAINS_bfrm_top_deep   ?= $(DEEP_RESULT)/scan_chains.tsv
 
 # The top's netlist instantiates the partition and the SRAMs
 sim_netlists_bfrm_lane_pair = $(NETLIST_bfrm_lane_pair)
 sim_netlists_bfrm_top       = $(NETLIST_bfrm_top) $(NETLIST_bfrm_lane_pair)
+sim_netlists_bfrm_top_deep  = $(NETLIST_bfrm_top_deep) $(NETLIST_bfrm_lane_pair)
 sim_macros_bfrm_lane_pair   =
 sim_macros_bfrm_top         = sim/fakeregfile_64x64.sv
+sim_macros_bfrm_top_deep    = sim/$(DEEP_SRAM).sv
 
 scan_plan_bfrm_lane_pair = --partition-netlist $(NETLIST_bfrm_lane_pair) --partition-chains $(CHAINS_bfrm_lane_pair)
 scan_plan_bfrm_top       = $(scan_plan_bfrm_lane_pair) --top-netlist $(NETLIST_bfrm_top) --top-chains $(CHAINS_bfrm_top)
+scan_plan_bfrm_top_deep  = $(scan_plan_bfrm_lane_pair) --top-netlist $(NETLIST_bfrm_top_deep) --top-chains $(CHAINS_bfrm_top_deep)
+
+# Benches of each level. The deep-deskew top has bfrm_top's ports, so its
+# benches are bfrm_top's with the bench and the cell renamed.
+NETLIST_BENCHES := $(NETLIST_CHECKS)/benches
+scan_bench = $(if $(filter bfrm_top_deep,$(1)),$(NETLIST_BENCHES)/$(1)_$(2)_tb.sv,tb/scan/$(1)_$(2)_tb.sv)
+
+$(NETLIST_BENCHES)/bfrm_top_deep_%_tb.sv: tb/scan/bfrm_top_%_tb.sv
+	@mkdir -p $(@D)
+	@sed -e 's/^module bfrm_top_$*_tb;/module bfrm_top_deep_$*_tb;/' \
+	  -e 's/^  bfrm_top dut (/  bfrm_top_deep dut (/' $< > $@.new
+	@test $$(grep -c -e '^module bfrm_top_deep_$*_tb;' -e '^  bfrm_top_deep dut (' $@.new) -eq 2 \
+	  || { echo "$<: bench or cell name not found"; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+
+check-scan-shift-bfrm_top_deep: $(call scan_bench,bfrm_top_deep,scan)
+check-four-state-bfrm_top_deep: $(call scan_bench,bfrm_top_deep,x)
 
 # $(call netlist_sim_files,LEVEL,CHECK,FOLDER,BENCHES[,PLUSARG FILE])
 netlist_sim_files = $(NETLIST_TOOL) sim-copy --level $(1) --check $(2) --out $(3) \
@@ -46,7 +67,7 @@ check-scan-shift-%: FORCE
 	@$(NETLIST_TOOL) scan-plan --level $* $(scan_plan_$*) \
 	  --plusargs $(NETLIST_CHECKS)/scan_$*/chains.args
 	@$(call netlist_sim_files,$*,check-scan-shift,$(NETLIST_CHECKS)/scan_$*,\
-	  tb/scan/scan_shift_check.sv tb/scan/$*_scan_tb.sv,$(NETLIST_CHECKS)/scan_$*/chains.args)
+	  tb/scan/scan_shift_check.sv $(call scan_bench,$*,scan),$(NETLIST_CHECKS)/scan_$*/chains.args)
 	@$(call sim_netlist,$(NETLIST_CHECKS)/scan_$*/files.f,$*_scan_tb,$(NETLIST_CHECKS)/scan_$*/sim.log); \
 	  $(NETLIST_TOOL) scan-result --level $* --log $(NETLIST_CHECKS)/scan_$*/sim.log \
 	  --problems $(NETLIST_CHECKS)/scan_$*/chains.problems --status $$?
@@ -59,7 +80,7 @@ check-four-state: $(addprefix check-four-state-,$(NETLIST_LEVELS))
 
 check-four-state-%: FORCE
 	@rm -rf $(NETLIST_CHECKS)/x_$* && mkdir -p $(NETLIST_CHECKS)/x_$*
-	@$(call netlist_sim_files,$*,check-four-state,$(NETLIST_CHECKS)/x_$*,tb/scan/$*_x_tb.sv)
+	@$(call netlist_sim_files,$*,check-four-state,$(NETLIST_CHECKS)/x_$*,$(call scan_bench,$*,x))
 	@$(call sim_netlist,$(NETLIST_CHECKS)/x_$*/files.f,$*_x_tb,$(NETLIST_CHECKS)/x_$*/sim.log); \
 	  $(NETLIST_TOOL) four-state-result --level $* --log $(NETLIST_CHECKS)/x_$*/sim.log --status $$?
 
@@ -77,8 +98,10 @@ check-slvt-%: FORCE
 # ----------------------------------------------------------------------------
 
 # Partition netlists with one scan input cut and one control output on an
-# undriven net, and an SLVT limit of 0%. Each run must end in its own FAIL
-# line with the expected reason, not in some other error.
+# undriven net, and an SLVT limit of 0%; the deep-deskew top's netlist with
+# one scan input of its core chain cut, and an SLVT limit of 0%. Each run
+# must end in its own FAIL line with the expected reason, not in some other
+# error.
 FAULTS       := $(NETLIST_CHECKS)/faults
 NETLIST_MAKE ?= $(MAKE) --no-print-directory
 
@@ -107,4 +130,11 @@ check-netlist-faults: FORCE
 	  check-scan-shift bfrm_lane_pair,is driven by scan_en inverted)
 	@$(call expect_fail,slvt_limit_0,check-slvt-bfrm_lane_pair SLVT_LIMIT=0,\
 	  check-slvt bfrm_lane_pair,limit 0%)
+	@python3 scripts/netlist/break_netlist.py cut-scan-in --chains $(CHAINS_bfrm_top_deep) \
+	  --chain 18 --position 100 $(NETLIST_bfrm_top_deep) $(FAULTS)/deep_scan_in_cut/final.v
+	@$(call expect_fail,deep_scan_in_cut,check-scan-shift-bfrm_top_deep \
+	  NETLIST_bfrm_top_deep=$(FAULTS)/deep_scan_in_cut/final.v NETLIST_CHECKS=$(FAULTS),\
+	  check-scan-shift bfrm_top_deep,chains that do not shift: 1)
+	@$(call expect_fail,deep_slvt_limit_0,check-slvt-bfrm_top_deep SLVT_LIMIT=0,\
+	  check-slvt bfrm_top_deep,limit 0%)
 	@echo "check-netlist-faults: PASS"

@@ -2,14 +2,18 @@
 # spares.mk : spare report of both levels, its faults and pictures
 # ============================================================================
 
-SPARE_FAULTS := $(BUILD)/checks_spares
-SPARE_LEFS   = $(addprefix --lef ,$(bfrm_top_CHECK_LEFS))
+SPARE_FAULTS      := $(BUILD)/checks_spares
+DEEP_SPARE_FAULTS := $(BUILD)/checks_spares_deep
+SPARE_LEFS         = $(addprefix --lef ,$(bfrm_top_CHECK_LEFS))
+
+# Each top with its own SRAM; the partition and an ECO's top take bfrm_top's
+spare_lefs = $(addprefix --lef ,$(or $($(1)_CHECK_LEFS),$(bfrm_top_CHECK_LEFS)))
 
 .PHONY: check-spares check-spares-faults
 
 # $(call spare_check,LEVEL,DEF,REPORT[,LIST[,CHANGES]])
 spare_check = python3 scripts/spares/check_spares.py --def $(2) --plan $(BUILD)/$(1)/spares.tsv \
-  --placed $(BUILD)/$(1)/spares_placed.tsv $(SPARE_LEFS) --report $(3) $(if $(4),--list $(4)) \
+  --placed $(BUILD)/$(1)/spares_placed.tsv $(call spare_lefs,$(1)) --report $(3) $(if $(4),--list $(4)) \
   $(if $(5),--changes $(5))
 
 # Against the plan and places of an ECO's start
@@ -30,6 +34,7 @@ $(BUILD)/%/reports/spares.rpt $(BUILD)/%/spares_list.tsv: $(BUILD)/%/final.def \
 	cat $(BUILD)/$*/reports/spares.rpt
 
 check-spares: $(BUILD)/bfrm_lane_pair/reports/spares.rpt $(BUILD)/bfrm_top/reports/spares.rpt \
+  $(DEEP_RESULT)/reports/spares.rpt \
   $(if $(TOP_ECO),$(TOP_RESULT)/reports/spares.rpt check-spares-change-faults)
 
 # ----------------------------------------------------------------------------
@@ -65,42 +70,49 @@ check-spares-change-faults: $(TOP_RESULT)/final.def $(TOP_RESULT)/changes.tsv \
 endif
 
 # ----------------------------------------------------------------------------
-# Fault cases on the placed top
+# Fault cases on the placed tops
 # ----------------------------------------------------------------------------
 
 # A spare removed, moved, resized, its output or an input on a net of the
 # function, and an island moved far from its logic: each must fail, with
 # exit status 1 and its reason, while the placed top itself passes. With
 # the bound cut to 4 um, islands must serve too few registers within it.
-# A spare renamed and connected to a function net passes with a change
-# list that uses it, and fails without that row, with a row for a spare
-# that no island plans and with a row that gives it another name.
+# Both tops are broken so. On bfrm_top, a spare renamed and connected to a
+# function net passes with a change list that uses it, and fails without
+# that row, with a row for a spare that no island plans and with a row
+# that gives it another name.
 SPARE_CASES := removed:missing moved:moved resized:resized \
   output_connected:connected_to_function input_connected:connected_to_function
 
-check-spares-faults: $(BUILD)/bfrm_top/placed.def $(BUILD)/bfrm_top/spares.tsv \
+# $(call spare_faults,LEVEL,FOLDER)
+define spare_faults
+rm -rf $(2)
+mkdir -p $(2)
+$(call spare_check,$(1),$(BUILD)/$(1)/placed.def,$(2)/placed.rpt) > /dev/null \
+  || { cat $(2)/placed.rpt; exit 1; }
+python3 tests/cases/break_spares.py $(BUILD)/$(1)/placed.def $(2) > $(2)/cases.log
+for case in $(SPARE_CASES); do \
+  name=$${case%%:*}; reason=$$(echo $${case#*:} | tr _ ' '); \
+  $(call spare_check,$(1),$(2)/$$name.def,$(2)/$$name.rpt) > /dev/null; \
+  status=$$?; \
+  if [ $$status -ne 1 ]; then echo "spare check gave exit $$status on case $$name of $(1)"; exit 1; fi; \
+  grep -q "^FAIL  .*  $$reason (" $(2)/$$name.rpt \
+    || { echo "spare check did not report '$$reason' on case $$name of $(1)"; exit 1; }; \
+done
+python3 scripts/spares/check_spares.py --def $(2)/island_far.def \
+  --plan $(BUILD)/$(1)/spares.tsv --placed $(2)/spares_placed_far.tsv $(call spare_lefs,$(1)) \
+  --report $(2)/island_far.rpt > /dev/null; test $$? -eq 1
+grep -q "^FAIL  .*  -  beyond bound (" $(2)/island_far.rpt
+python3 scripts/spares/check_spares.py --def $(BUILD)/$(1)/placed.def --plan $(BUILD)/$(1)/spares.tsv \
+  --placed $(BUILD)/$(1)/spares_placed.tsv $(call spare_lefs,$(1)) --bound 4 \
+  --report $(2)/bound_4.rpt > /dev/null; test $$? -eq 1
+grep -q "^FAIL  .*  -  serves too few within the bound (" $(2)/bound_4.rpt
+@echo "check-spares-faults: the spare check fails on a spare of $(1) removed, moved, resized or connected to the function, on an island far from its logic and on a bound of 4 um, as it must"
+endef
+
+check-spares-faults: $(foreach top,bfrm_top $(DEEP_TOP),$(BUILD)/$(top)/placed.def $(BUILD)/$(top)/spares.tsv) \
     scripts/spares/check_spares.py tests/cases/break_spares.py
-	rm -rf $(SPARE_FAULTS)
-	mkdir -p $(SPARE_FAULTS)
-	$(call spare_check,bfrm_top,$<,$(SPARE_FAULTS)/placed.rpt) > /dev/null \
-	  || { cat $(SPARE_FAULTS)/placed.rpt; exit 1; }
-	python3 tests/cases/break_spares.py $< $(SPARE_FAULTS) > $(SPARE_FAULTS)/cases.log
-	for case in $(SPARE_CASES); do \
-	  name=$${case%%:*}; reason=$$(echo $${case#*:} | tr _ ' '); \
-	  $(call spare_check,bfrm_top,$(SPARE_FAULTS)/$$name.def,$(SPARE_FAULTS)/$$name.rpt) > /dev/null; \
-	  status=$$?; \
-	  if [ $$status -ne 1 ]; then echo "spare check gave exit $$status on case $$name"; exit 1; fi; \
-	  grep -q "^FAIL  .*  $$reason (" $(SPARE_FAULTS)/$$name.rpt \
-	    || { echo "spare check did not report '$$reason' on case $$name"; exit 1; }; \
-	done
-	python3 scripts/spares/check_spares.py --def $(SPARE_FAULTS)/island_far.def \
-	  --plan $(BUILD)/bfrm_top/spares.tsv --placed $(SPARE_FAULTS)/spares_placed_far.tsv $(SPARE_LEFS) \
-	  --report $(SPARE_FAULTS)/island_far.rpt > /dev/null; test $$? -eq 1
-	grep -q "^FAIL  .*  -  beyond bound (" $(SPARE_FAULTS)/island_far.rpt
-	python3 scripts/spares/check_spares.py --def $< --plan $(BUILD)/bfrm_top/spares.tsv \
-	  --placed $(BUILD)/bfrm_top/spares_placed.tsv $(SPARE_LEFS) --bound 4 \
-	  --report $(SPARE_FAULTS)/bound_4.rpt > /dev/null; test $$? -eq 1
-	grep -q "^FAIL  .*  -  serves too few within the bound (" $(SPARE_FAULTS)/bound_4.rpt
+	$(call spare_faults,bfrm_top,$(SPARE_FAULTS))
 	$(call spare_check,bfrm_top,$(SPARE_FAULTS)/used_spare.def,$(SPARE_FAULTS)/used.rpt,$(SPARE_FAULTS)/used_list.tsv,$(SPARE_FAULTS)/changes_used.tsv) \
 	  > /dev/null || { cat $(SPARE_FAULTS)/used.rpt; exit 1; }
 	grep -q "^used  [a-z0-9_]*  *spare_[a-z0-9_]*_INV_0  *eco_case_" $(SPARE_FAULTS)/used.rpt
@@ -114,8 +126,8 @@ check-spares-faults: $(BUILD)/bfrm_top/placed.def $(BUILD)/bfrm_top/spares.tsv \
 	  grep -q "^FAIL  .*  $$reason (" $(SPARE_FAULTS)/used_$$name.rpt \
 	    || { echo "spare check did not report '$$reason' on change list $$name"; exit 1; }; \
 	done
-	@echo "check-spares-faults: the spare check fails on a spare removed, moved, resized or connected to the function, on an island far from its logic and on a bound of 4 um, as it must"
 	@echo "check-spares-faults: a used spare passes under the name that the change list gives it, and fails without its row, on a spare that no island plans and under another name, as it must"
+	$(call spare_faults,$(DEEP_TOP),$(DEEP_SPARE_FAULTS))
 
 # ----------------------------------------------------------------------------
 # Pictures with the islands marked

@@ -13,6 +13,10 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 PARTITION = "bfrm_lane_pair"
+
+# Both tops, bfrm_top and the deep-deskew bfrm_top_deep, are timed on the
+# constraints of bfrm_top
+TOP_CONSTRAINTS = "bfrm_top"
 SCRIPT_DIR = Path(__file__).resolve().parent
 DESIGN_HOME = SCRIPT_DIR.parent.parent
 
@@ -35,7 +39,7 @@ def level_inputs(args, level):
     files += [DESIGN_HOME / "constraints" / mode / f"{PARTITION}.sdc" for mode in ("func", "shift")]
     if level != PARTITION:
         files += [args.top_result / name for name in ("final.v", "final.spef")]
-        files += [args.top_constraints / mode / f"{level}.sdc" for mode in ("func", "shift")]
+        files += [args.top_constraints / mode / f"{TOP_CONSTRAINTS}.sdc" for mode in ("func", "shift")]
     return files
 
 
@@ -48,6 +52,7 @@ def run_session(args, script, level, corner, mode, checks="", extra=None):
                        TIMING_MODE=mode, TIMING_CHECKS=checks,
                        TIMING_NETLISTS=str(args.netlists), TIMING_TOP_RESULT=str(args.top_result),
                        TIMING_TOP_CONSTRAINTS=str(args.top_constraints), TIMING_OUT=str(output),
+                       TIMING_SRAM=args.sram,
                        DESIGN_HOME=str(DESIGN_HOME), PLATFORM_DIR=str(args.platform),
                        **(extra or {}))
     command = [args.tool, "-exit", "-no_splash", "-threads", "1",
@@ -453,7 +458,10 @@ VIEW_SESSIONS = [("ss", "func"), ("ss", "shift"), ("ff", "func"), ("ff", "shift"
 
 
 def check_views(args, report):
-    level = "bfrm_top"
+    tops = [level for level in args.levels if level != PARTITION]
+    if len(tops) != 1:
+        raise CheckError(f"the views are checked on one top, not on {tops or 'none'}")
+    level = tops[0]
     views = args.views.resolve()
     for path in level_inputs(args, level) + [
             views / f"{PARTITION}_{corner}.lib" for corner in ("ss", "ff")]:
@@ -515,6 +523,7 @@ def main():
     parser.add_argument("--netlists", type=Path, default=DESIGN_HOME / "build")
     parser.add_argument("--top-result", type=Path, required=True)
     parser.add_argument("--top-constraints", type=Path, required=True)
+    parser.add_argument("--sram", default="fakeregfile_64x64")
     parser.add_argument("--out", type=Path, default=DESIGN_HOME / "build" / "checks_timing")
     parser.add_argument("--tool", default="openroad")
     parser.add_argument("--platform", type=Path, default=os.environ.get(

@@ -21,7 +21,7 @@ proc tree_sinks {clock} {
 
 # Macro clock pins hang on the register tree, so they are sinks as well
 set macro_pins {}
-foreach cell [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64" *] {
+foreach cell [get_cells -hierarchical -filter "ref_name == $::env(TIMING_SRAM)" *] {
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if {[get_property $pin is_register_clock]} {
       lappend macro_pins $pin

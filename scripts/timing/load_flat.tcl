@@ -33,7 +33,7 @@ foreach vt {LVT RVT SLVT} {
 
 # The SRAM has a typical view only, which serves both corners
 if {$level ne $partition} {
-  read_liberty [require $lib_dir/fakeregfile_64x64.lib]
+  read_liberty [require $lib_dir/$::env(TIMING_SRAM).lib]
 }
 
 # ----------------------------------------------------------------------------
@@ -68,11 +68,12 @@ if {$level ne $partition} {
 
 # Port budgets in the constraints count from the mean clock arrival, which
 # the sign-off command's SDC procedures find only once the clock tree is
-# marked as built
+# marked as built. Both tops read the constraints of bfrm_top.
 set ::clock_tree_built 1
 set constraint_dir [expr {$level eq $partition ? "$::env(DESIGN_HOME)/constraints" \
                             : $::env(TIMING_TOP_CONSTRAINTS)}]
-read_sdc [require $constraint_dir/$mode/$level.sdc]
+set constraint_name [expr {$level eq $partition ? $partition : "bfrm_top"}]
+read_sdc [require $constraint_dir/$mode/$constraint_name.sdc]
 
 # The partitions' crossings and reset bounds live in their own constraints,
 # which name cells inside the partition, so each instance gets them again

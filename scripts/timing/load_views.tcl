@@ -2,7 +2,7 @@
 # load_views.tcl : top netlist on the partition's timing views
 # ============================================================================
 
-set level       bfrm_top
+set level       $::env(TIMING_LEVEL)
 set corner      $::env(TIMING_CORNER)
 set mode        $::env(TIMING_MODE)
 set partition   bfrm_lane_pair
@@ -29,7 +29,7 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [require $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_${date}.lib.gz]
   }
 }
-read_liberty [require $lib_dir/fakeregfile_64x64.lib]
+read_liberty [require $lib_dir/$::env(TIMING_SRAM).lib]
 read_liberty [require $view_dir/${partition}_${corner}.lib]
 
 # ----------------------------------------------------------------------------
@@ -41,5 +41,5 @@ link_design $level
 read_spef [require $top_dir/final.spef]
 
 set ::clock_tree_built 1
-read_sdc [require $::env(TIMING_TOP_CONSTRAINTS)/$mode/$level.sdc]
+read_sdc [require $::env(TIMING_TOP_CONSTRAINTS)/$mode/bfrm_top.sdc]
 set_propagated_clock [all_clocks]

@@ -14,23 +14,44 @@ timing_check = python3 scripts/timing/check_timing.py $(1) --tool $(LAYOUT) \
   --top-result $(TOP_RESULT) --top-constraints $(TOP_CONSTRAINTS) \
   $(if $(TOP_UNMATCHED),--allow-unmatched $(foreach name,$(TOP_UNMATCHED),'$(name)'))
 
+# The deep-deskew top alone, into a folder of its own, since the partition
+# is timed with the selected top
+DEEP_TIMING_OUT := $(TIMING_OUT)/$(DEEP_TOP)
+
+deep_timing_check = python3 scripts/timing/check_timing.py $(1) --tool $(LAYOUT) \
+  --platform $(PLATFORM_DIR) --threads $(TIMING_THREADS) --netlists $(BUILD) \
+  --top-result $(DEEP_RESULT) --top-constraints constraints --sram $(DEEP_SRAM) --levels $(DEEP_TOP)
+
 .PHONY: check-flat-timing check-gray check-clocks check-views check-timing check-timing-faults
 
 check-timing: check-flat-timing check-gray check-clocks check-views
 
+# Both tops are checked, whatever the first one gives
 check-flat-timing: $(TOP_SOURCES)
-	$(call timing_check,flat) --levels $(TIMING_LEVELS) --out $(TIMING_OUT)
+	status=0; \
+	$(call timing_check,flat) --levels $(TIMING_LEVELS) --out $(TIMING_OUT) || status=1; \
+	$(call deep_timing_check,flat) --out $(DEEP_TIMING_OUT) || status=1; \
+	exit $$status
 
 check-gray: $(TOP_SOURCES)
-	$(call timing_check,gray) --levels $(TIMING_LEVELS) --out $(TIMING_OUT)
+	status=0; \
+	$(call timing_check,gray) --levels $(TIMING_LEVELS) --out $(TIMING_OUT) || status=1; \
+	$(call deep_timing_check,gray) --out $(DEEP_TIMING_OUT) || status=1; \
+	exit $$status
 
 check-clocks: $(TOP_SOURCES)
-	$(call timing_check,clocks) --levels $(TIMING_LEVELS) --out $(TIMING_OUT)
+	status=0; \
+	$(call timing_check,clocks) --levels $(TIMING_LEVELS) --out $(TIMING_OUT) || status=1; \
+	$(call deep_timing_check,clocks) --out $(DEEP_TIMING_OUT) || status=1; \
+	exit $$status
 
 # The top's worst flat paths timed again on the partition's views, which
 # must not be kinder than flat timing
 check-views: $(TOP_SOURCES)
-	$(call timing_check,views) --out $(TIMING_OUT)
+	status=0; \
+	$(call timing_check,views) --out $(TIMING_OUT) || status=1; \
+	$(call deep_timing_check,views) --out $(DEEP_TIMING_OUT) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Each check seen to fail
@@ -39,7 +60,9 @@ check-views: $(TOP_SOURCES)
 # On the partition, with one limit tightened below its measured figure, with
 # a netlist whose pointer bit drives a long buffer chain, with a SPEF that
 # lacks one routed net, and with no inputs; on the top, with the views
-# allowed no path at all. Every run must fail for this target to pass.
+# allowed no path at all; on the deep-deskew top, with the core clock's
+# skew limit cut to 1 ps and the views allowed no path. Every run must fail
+# for this target to pass.
 TIMING_FAULTS := $(TIMING_OUT)/faults
 
 check-timing-faults: $(TOP_SOURCES)
@@ -63,4 +86,8 @@ check-timing-faults: $(TOP_SOURCES)
 	! $(call timing_check,clocks) --levels bfrm_lane_pair --out $(TIMING_FAULTS)/missing \
 	  --netlists $(TIMING_FAULTS)/empty
 	! $(call timing_check,views) --out $(TIMING_FAULTS)/views --view-tolerance -1000
+	! $(call deep_timing_check,clocks) --out $(TIMING_FAULTS)/deep_clocks --skew-limit 1
+	grep -q "^all core_clk sinks .*FAIL" $(TIMING_FAULTS)/deep_clocks/clocks_summary.txt
+	! $(call deep_timing_check,views) --out $(TIMING_FAULTS)/deep_views --view-tolerance -1000
+	grep -q "VIEW KINDER" $(TIMING_FAULTS)/deep_views/views_summary.txt
 	@echo "check-timing-faults: every check failed on its bad input"

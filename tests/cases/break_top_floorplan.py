@@ -12,7 +12,7 @@ def main():
     text = open(source).read()
 
     # SRAM 3 mirrored, so that its pins face east
-    text, count = re.subn(r'(- u_dsk_ram_3\.u_dsk_ram fakeregfile_64x64 .*?\+ FIXED \( \d+ \d+ \) )N',
+    text, count = re.subn(r'(- u_dsk_ram_3\.u_dsk_ram fakeregfile_\w+ .*?\+ FIXED \( \d+ \d+ \) )N',
                           r'\1FN', text, count=1)
     assert count == 1, 'SRAM 3 not found'
 

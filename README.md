@@ -101,10 +101,11 @@ synthesis, layout, simulation and equivalence, with its version.
 
 | Command | Does |
 |---|---|
-| `make test` | what CI runs: model tests, function checks of both levels (the top's on rtl/), the flow to placement, early sign-off, fault cases and unit benches |
-| `make final` | both levels routed to GDS, with the partition's views |
-| `make signoff` | `make final`, then sign-off of the partition and of the top laid out from rtl/, and the own checks. `SIGNOFF_FLAGS=--record` writes [runs/signoff.csv](runs/signoff.csv), `--release` applies the release bars |
-| `make handoff` | views and manifest in `build/handoff/`, with the abstract and macro places against release 1.4's, checked by `make check-handoff` |
+| `make test` | what CI runs: model tests, function checks of every level (the top's on rtl/), the flow to placement of both tops, early sign-off, fault cases and unit benches |
+| `make final` | the partition and both tops routed to GDS, with the partition's views |
+| `make signoff` | `make final`, then sign-off of the partition, of the top laid out from rtl/ and of `bfrm_top_deep`, and the own checks of both tops. `SIGNOFF_FLAGS=--record` writes [runs/signoff.csv](runs/signoff.csv), `--release` applies the release bars |
+| `make handoff` | views and manifest in `build/handoff/`, with the abstract and macro places against release 1.4's, and those of `bfrm_top_deep` in `build/handoff_deep/`, checked by `make check-handoff` |
+| `make compare-lef-deep` | every difference of `bfrm_top_deep`'s abstract from `bfrm_top`'s, failing on any but the height, the raised top-edge pins and what grows with the height |
 | `make regress` | the seed regression outside CI, every bench run over seeds 1 to `SEEDS` (20) |
 | `make eco` | the change set `eco/NAME` (`ECO=NAME`) laid into the top of release `ECO_RELEASE` (1.2, 1.3 rebuilt from their commits, or 1.5) |
 | `make eco-paths` | slack at a change's endpoints and its leaves' arrival, before and after |
