@@ -63,35 +63,38 @@ foreach flop $flops {
 puts "scan flops back to x1: $recovered of [llength $flops]"
 
 # Where the level sets recover_margin, each buffer that the placement's
-# repair added for slew and load goes one size down where every path
-# through it keeps that much setup slack and no slew or load limit breaks
+# repair added for slew and load goes one size down, in each of
+# recover_passes passes, where every path through it keeps that much setup
+# slack and no slew or load limit breaks
 if {[info exists recover_margin]} {
   set sizes {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx3 BUFx2}
-  set smaller 0
   set slew_violations [sta::max_slew_violation_count]
   set capacitance_violations [sta::max_capacitance_violation_count]
   set buffers [get_cells -quiet {load_slew* max_length* max_cap* fanout*}]
-  foreach buffer $buffers {
-    set master [get_property $buffer ref_name]
-    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size vt]} {
-      continue
+  for {set pass 1} {$pass <= $recover_passes} {incr pass} {
+    set smaller 0
+    foreach buffer $buffers {
+      set master [get_property $buffer ref_name]
+      if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+        continue
+      }
+      set index [lsearch -exact $sizes $size]
+      if {$index < 0 || $index == [llength $sizes] - 1} {
+        continue
+      }
+      set name [get_full_name $buffer]
+      replace_cell $buffer [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt
+      set slack [tcl::mathfunc::min [get_property [get_pins $name/Y] slack_max] \
+        [get_property [get_pins $name/A] slack_max]]
+      if {$slack < $recover_margin || [sta::max_slew_violation_count] > $slew_violations || \
+          [sta::max_capacitance_violation_count] > $capacitance_violations} {
+        replace_cell $buffer $master
+      } else {
+        incr smaller
+      }
     }
-    set index [lsearch -exact $sizes $size]
-    if {$index < 0 || $index == [llength $sizes] - 1} {
-      continue
-    }
-    set name [get_full_name $buffer]
-    replace_cell $buffer [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt
-    set slack [tcl::mathfunc::min [get_property [get_pins $name/Y] slack_max] \
-      [get_property [get_pins $name/A] slack_max]]
-    if {$slack < $recover_margin || [sta::max_slew_violation_count] > $slew_violations || \
-        [sta::max_capacitance_violation_count] > $capacitance_violations} {
-      replace_cell $buffer $master
-    } else {
-      incr smaller
-    }
+    puts "slew and load buffers one size down, pass $pass: $smaller of [llength $buffers]"
   }
-  puts "slew and load buffers one size down: $smaller of [llength $buffers]"
   report_design_area
 }
 

@@ -63,8 +63,9 @@ set sram_trim_cells         {BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_7
                              BUFx16f_ASAP7_75t_L}
 
 # Recovery of area and power on the global routes, down to this much setup
-# slack on every path
+# slack on every path, in up to two size steps a buffer
 set recover_margin          20.0
+set recover_passes          2
 
 # ----------------------------------------------------------------------------
 # Routing
