@@ -10,7 +10,7 @@
 # is not a filler, tap or end cap came from synthesis
 set classes {
   hold               {^hold\d}
-  "clock tree"       {^(clkbuf|clkload|sram_clock_buffer|partition_clock_buffer|cts_)}
+  "clock tree"       {^(clkbuf|clkload|sram_clock_buffer|sram_tap_buffer|sram_delay_buffer|sram_repeater|partition_clock_buffer|cts_)}
   "port buffers"     {^(input|output)\d}
   "slew and load"    {^(load_slew|max_length|max_cap|fanout)\d}
   "timing repair"    {^(rebuffer|split|remap|gate_clone|clone|sizeup)\d}
