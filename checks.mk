@@ -145,7 +145,7 @@ test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pa
 	grep -q "VSS    measured at one level only" $(CHECKS)/ir/top_one_rail.rpt
 	@echo "IR sum check fails on a sum over 3%, an unreadable drop and a missing rail, as it must"
 	$(MAKE) --no-print-directory eco-start-faults b1-unit b1-unit-faults check-spares-faults \
-	  check-layers-faults-small lof-unit lof-unit-faults
+	  check-layers-faults-small lof-unit lof-unit-faults depth-check-faults
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed top and both routed levels
@@ -222,7 +222,9 @@ signoff-deep:
 # spares, and each of those checks seen failing on a broken input. A
 # changed top adds the mask layers against the release and the slack at
 # its endpoints; the flow's top adds the partitions' and SRAMs' places
-# against release 1.4. Every step runs; any failure fails.
+# against release 1.4, and its layout and synthesized netlist are held to
+# release 1.5's. Both tops' elaboration checks are seen failing. Every step
+# runs; any failure fails.
 # SIGNOFF_FLAGS=--record writes every level's figures to runs/signoff.csv.
 .PHONY: signoff check-ir
 signoff: signoff-layouts $(TOP_SIGNOFF_INPUTS)
@@ -238,6 +240,8 @@ signoff: signoff-layouts $(TOP_SIGNOFF_INPUTS)
 	$(MAKE) eco-start-faults b1-unit b1-unit-faults lof-unit lof-unit-faults || status=1; \
 	$(if $(TOP_ECO),$(MAKE) check-layers check-layers-faults eco-paths || status=1;) \
 	$(if $(TOP_ECO),,$(MAKE) check-macros-release check-macros-release-faults || status=1;) \
+	$(if $(TOP_ECO),,$(MAKE) $(RELEASES)/1.5/checked.log release-1.5-equiv release-1.5-equiv-faults || status=1;) \
+	$(MAKE) depth-check-faults || status=1; \
 	exit $$status
 
 # The partition's drop added to each top's
