@@ -154,13 +154,18 @@ test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pa
 .PHONY: pictures
 pictures: doc/images/bfrm_top_placed.png doc/images/bfrm_top_final.png \
   doc/images/bfrm_lane_pair_final.png doc/images/bfrm_top_spares.png \
-  doc/images/bfrm_lane_pair_spares.png doc/images/bfrm_top_clock_tree.png
+  doc/images/bfrm_lane_pair_spares.png doc/images/bfrm_top_clock_tree.png \
+  doc/images/bfrm_top_deep_final.png
 
 doc/images/bfrm_top_placed.png: $(BUILD)/bfrm_top/placed.png
 	@mkdir -p $(@D)
 	convert $< -resize 1200x $@
 
 doc/images/bfrm_top_final.png: $(TOP_RESULT)/final.png
+	@mkdir -p $(@D)
+	convert $< -resize 1200x $@
+
+doc/images/bfrm_top_deep_final.png: $(BUILD)/bfrm_top_deep/final.png
 	@mkdir -p $(@D)
 	convert $< -resize 1200x $@
 

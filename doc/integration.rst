@@ -599,3 +599,59 @@ results below, from the run's log.
    ``check-macros-release``             PASS (16 macros at release 1.4's places)
    ``check-macros-release-faults``      PASS (an SRAM moved by 0.432 um fails)
    ===================================  ==========================================
+
+9 Deep-deskew top
+=================
+
+``bfrm_top_deep`` is a second hardened top built from the same RTL, the
+same partition views and the same flow as ``bfrm_top``. It absorbs 2,560 UI
+of lane skew with eight ``fakeregfile_128x64`` SRAMs (Bathindar-FRM
+specification, section 16; interface, section 7). A chip holds one of the
+two tops, or both: their hand-off netlists share no module name but
+``bfrm_lane_pair`` and kit cells, and ``make check-handoff`` confirms it.
+Everything in sections 2 to 7 holds for it but for what this section
+lists.
+
+9.1 Outline and pins
+--------------------
+
+The die is 420.768 x 129.87 um (54,645 um\ :sup:`2`), 5.67 um taller than
+``bfrm_top``'s, and grows at the top edge only. The partitions, channels,
+SRAM x places and the 14 M7 bands are ``bfrm_top``'s. The ports have the
+same names, directions and order. ``make compare-lef-deep`` compares the
+two abstracts and lists every difference (``compare_lef_deep.rpt`` in the
+hand-off folder), as the table gives.
+
+.. table:: Abstract of bfrm_top_deep against bfrm_top's
+
+   ==============================  ===========================================
+   Item                            Difference
+   ==============================  ===========================================
+   Size                            420.768 x 129.87 um against 420.768 x 124.2
+   Bottom- and left-edge pins      674 pins at the same places
+   Top-edge pins                   87 pins at the same x, raised by 5.67 um
+                                   with the edge
+   Supply pins                     56 shapes of the same layer, x and bottom,
+                                   grown with the height
+   Obstructions                    every rectangle kept or grown with the
+                                   height
+   M7 band openings                the same 14
+   ==============================  ===========================================
+
+9.2 Registers and behaviour
+---------------------------
+
+``ID`` reads 0x42465244 ("BFRD"), where ``bfrm_top`` reads 0x4246524D.
+Every other register is the same. The alarm limit is 82 lane words, and a
+lane that arrives early waits up to 1,312 core cycles (1.055 us) in the
+SRAM; the latency of the last lane is ``bfrm_top``'s.
+
+9.3 Clocks, timing and power
+----------------------------
+
+The port budgets, constraints and modes are ``bfrm_top``'s, and the views
+are made the same way. The core clock tree differs in its SRAM branches
+(specification, section 16.5). Section 8's figures for the deep top are
+given in the Bathindar-FRM README's targets table and in the run record of
+release 1.6, and ``make handoff`` writes its views and manifest into
+``build/handoff_deep/``.

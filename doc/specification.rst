@@ -2068,3 +2068,95 @@ change is the derivative's alone; ``bfrm_top`` keeps release 1.5's tree.
 
 Targets: ``core_clk`` skew over partitions, top and SRAMs at most 70 ps at
 SS and at FF, and at most 150 hold cells at the SRAM inputs.
+
+The trials showed the cause more closely than release 1.5's record. An
+SRAM's lead at FF is what is left of its lead at SS after every delay on
+its branch and on the registers' paths below the tap has scaled from SS to
+FF. Wire delay does not scale, and neither, nearly, does the cell delay of
+a strong buffer that drives a light load (about 0.6 of its SS delay at FF,
+against 0.45 to 0.5 for a loaded RVT buffer). Release 1.5's branches and
+branches that tap the root and reach the far SRAMs through repeaters are
+both made of these, so the lead falls to about half at FF. Hold at an SRAM
+input also depends on the common path that the SRAM's branch shares with
+the register that launches into it, since the timer removes the derates'
+pessimism only there.
+
+The derivative's branches are therefore built as follows:
+
+* Each branch taps the clock path of its own pair's writer and column
+  slice registers, the registers that launch into the SRAM, at the net
+  nearest the SRAM whose arrival leaves room for a branch of its length
+  (45 ps plus 0.6 ps a micron of Manhattan distance), or at the earliest
+  net of that path where none does.
+* A branch longer than 60 um gets ``BUFx12f`` repeaters, no further apart.
+* The delay that sets the lead is made of loaded RVT cells: delay buffers
+  ``BUFx2`` to ``BUFx4f`` (RVT, or a ``BUFx2`` of LVT for a small step) and
+  an RVT branch buffer beside the SRAM's clock pins, which drives both
+  pins. The tap buffer's size is the last trim.
+* The lead is 55 ps on the global routes, set again there as in release
+  1.5, against 50 ps in release 1.5.
+
+Every change to the shared scripts is taken only where the level's
+settings name it, so ``bfrm_top`` keeps release 1.5's tree. The trials and
+the routed results are in the run record of the derivative's clock
+branches; section 16.7 gives the targets met and missed.
+
+16.6 Verification
+-----------------
+
+The derivative has a testbench of its own, written from this section and
+the Bathindar-FRM interface, section 7, by an engineer who did not write
+the RTL. Its 12 runs take 20.9 s together. The workload run is the
+released bench's and gives 32 bits a core cycle and the activity for
+power. The other runs are as follows:
+
+* ``skew``: 2,560 UI between the extreme lanes plus 31 UI of word phase,
+  2,591 UI in all, in both directions, with no alarm.
+* ``late_mark``: a mark 82 words after the first locks, and one 83 words
+  after raises the alarm.
+* ``wander``: wander at 2,560 UI of skew.
+* ``rowlen``: row lengths 40 and 57 with 77 words of skew.
+* ``reset_lane``, ``reset_core`` and ``reset_ahb``: each reset alone in
+  traffic, with an access in the first cycle after it.
+* ``clock_stop``: a lane clock stopped and restarted.
+* ``inservice``, ``los_lof`` and ``b1_bypass``: the released bench's.
+
+Every run reads ``ID`` as 0x42465244. The seed regression draws every run
+over 20 seeds (``make regress-deep``).
+
+The elaboration checks are seen failing by ``make depth-check-faults``:
+``bfrm_top`` at 2,560 UI and 64 rows, and ``bfrm_top_deep`` at 64 rows.
+``make release-1.5-equiv`` proves main's synthesized ``bfrm_top`` equal to
+release 1.5's, synthesized in a clone of its commit, and sees the proof
+fail with one gate changed.
+
+16.7 Results
+------------
+
+The table gives the derivative's targets, from the sign-off run and the
+own checks of the layout of commit 1d98d02 (Run record: clock branches of
+the deep-deskew top). Every locked limit and own check is met with
+``bfrm_top``'s derates, uncertainties, hold margin and port budgets.
+
+.. table:: Targets of bfrm_top_deep
+
+   ==============================================  ============  ==============  ==============
+   Figure                                          Release 1.5   bfrm_top_deep   Target
+   ==============================================  ============  ==============  ==============
+   ``core_clk`` skew over every sink, SS (ps)      60.4          65.4            at most 70
+   ``core_clk`` skew over every sink, FF (ps)      34.1          45.2            at most 70
+   ``core_clk`` insertion delay, SS (ps)           247.2         333.1           at most 595
+   Hold cells at the SRAM inputs                   539           388             at most 150,
+                                                                                 missed
+   Cell area of the top (um2)                      1,912.8       1,945.7         at most 1,970
+   Own cells' power, ``power_mw`` less the         5.822         6.099           at most 6.11
+   SRAMs' (mW)
+   Die (um2)                                       52,259.4      54,645          at most 54,700
+   Setup, hold at sign-off (ps)                    +87.7, +7.9   +62.1, +5.7     at least 0
+   ==============================================  ============  ==============  ==============
+
+The hold cells at the SRAM inputs are above their target after the
+attempts of the run record, and are listed as open. The SRAM leads at FF
+are about 0.7 of those at SS, against 0.54 in release 1.5, but the global
+routes read them about 17 ps larger than the extracted wires, unevenly
+between SRAMs, and the far SRAMs' branches keep about 25 ps of lead at FF.

@@ -190,3 +190,30 @@ record.
    wander      20                   none            38.7
    slip        20                   none            93.7 to 93.9
    ==========  ===================  ==============  ========================
+
+Deep-deskew top
+===============
+
+``make regress-deep SEEDS=20`` ran the deep top's testbench
+(``tb/bfrm_top_deep_tb.sv``) with the configuration define and the 128x64
+SRAM's model at commit a755e8f, whose uncommitted changes were documents
+only. Every run passed at every seed.
+
+.. table:: Deep top's runs over seeds 1 to 20 at commit a755e8f
+
+   ==========  ===================  ==============
+   Run         Seeds passed of 20   Failing seeds
+   ==========  ===================  ==============
+   workload    20                   none
+   inservice   20                   none
+   skew        20                   none
+   late_mark   20                   none
+   rowlen      20                   none
+   los_lof     20                   none
+   clock_stop  20                   none
+   b1_bypass   20                   none
+   reset_lane  20                   none
+   reset_core  20                   none
+   reset_ahb   20                   none
+   wander      20                   none
+   ==========  ===================  ==============

@@ -59,3 +59,19 @@ bfrm_top-lof_seen,setup_slack_ns,0.049312
 bfrm_top-lof_seen,synth_cells,8286
 bfrm_top-lof_seen,timed_endpoints,15334
 bfrm_top-lof_seen,wire_length_um,162161
+bfrm_top_deep,bench_cycles,35741
+bfrm_top_deep,bench_out_bits_per_cycle,32
+bfrm_top_deep,cell_area_um2,1945.66
+bfrm_top_deep,core_area_um2,53460.4
+bfrm_top_deep,die_area_um2,54645.1
+bfrm_top_deep,excepted_endpoints,624
+bfrm_top_deep,exceptions,28
+bfrm_top_deep,hold_slack_ns,0.005715
+bfrm_top_deep,max_delays_ns,1.27
+bfrm_top_deep,own_cells_power_mw,6.09874
+bfrm_top_deep,period_ns,0.80376
+bfrm_top_deep,power_mw,93.0469
+bfrm_top_deep,setup_slack_ns,0.062144
+bfrm_top_deep,synth_cells,8376
+bfrm_top_deep,timed_endpoints,15502
+bfrm_top_deep,wire_length_um,173007

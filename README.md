@@ -4,17 +4,25 @@ Bathindar-FRM is the receive deskew and frame aligner of a 40G SONET/SDH
 (OC-768/STM-256) line port in ASAP7. It takes 16 byte-interleaved SerDes
 lanes of 32-bit words, each on its own 77.76 MHz recovered clock, finds the
 frame in every lane, moves the lanes into the 1.24416 GHz core clock and
-removes their skew through eight 64x64 SRAMs. It delivers one deskewed,
+removes their skew through eight deskew SRAMs. It delivers one deskewed,
 descrambled 32-bit stream with start-of-frame and J0 markers, the section
-defects and a B1 count of bit errors or errored blocks. The top `bfrm_top`
-holds eight hardened lane-pair partitions `bfrm_lane_pair`, and both levels
-carry spare cells for later changes in metal and via layers alone. Release
-1.5, the current one, lays the top out again with a new core clock tree
-and keeps release 1.4's abstract, byte for byte.
+defects and a B1 count of bit errors or errored blocks. Both levels carry
+spare cells for later changes in metal and via layers alone.
 
-<img src="doc/images/bfrm_top_final.png" width="600" alt="Routed top of release 1.5">
+One RTL gives two tops, each holding eight hardened lane-pair partitions
+`bfrm_lane_pair`, the same views byte for byte:
 
-*Routed top of release 1.5, drawn by `make pictures` from the layout of commit c21009f, which the release run laid out again byte for byte.*
+- `bfrm_top`, with 64x64 SRAMs, absorbs 1,280 UI of lane skew. Its layout
+  is release 1.5's, byte for byte.
+- `bfrm_top_deep`, with 128x64 SRAMs on a die 5.67 um taller, absorbs
+  2,560 UI for line cards whose optics skew the lanes further
+  ([specification](doc/specification.rst), section 16). It is a
+  configuration of the same design, not a second design: the define
+  `BFRM_TOP_DEEP` gives its module name, skew budget, depth and `ID` value.
+
+<img src="doc/images/bfrm_top_deep_final.png" width="600" alt="Routed deep-deskew top">
+
+*Routed `bfrm_top_deep`, drawn by `make pictures` from the layout of commit 1d98d02.*
 
 ## Releases
 
@@ -34,42 +42,51 @@ report, design review row, test or specification section that needs it.
 
 ## Targets and results
 
-The figures come from the sign-off checks and make targets named in the
-release run of release 1.5 at commit 2fb5ca0 ([Run record: release
-1.5](runs/2026-12-22_release_1_5.rst)), unless a row names another run.
+The figures of `bfrm_top` and the partition come from release 1.5's
+release run at commit 2fb5ca0 ([Run record: release
+1.5](runs/2026-12-22_release_1_5.rst)), whose layouts main's flow
+rebuilds byte for byte. Those of `bfrm_top_deep` come from the sign-off run
+and own checks of its layout at commit 1d98d02 ([Run record: clock branches
+of the deep-deskew top](runs/2026-12-22_deep_clock.rst)).
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Throughput | ≥ 32 bits a core cycle | 32.000 | top goals, bench run workload | 2fb5ca0 |
-| Testbench | 12 runs pass, < 40 s | 12 pass | top bench | 2fb5ca0 |
-| Testbench draws | every run over 20 draws | 240 of 240 on the folded RTL, 960 of 960 over seeds 21 to 100 at release 1.0 | `regress` | 609b301, 57a6bfd |
-| Mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | top mutants | 2fb5ca0 |
-| Mutants, partition | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | partition mutants | 2fb5ca0 |
-| Coverage, top | 90% lines and branches | 99.6%, 97.5% | top coverage, unit benches | 2fb5ca0 |
-| Coverage, partition | 90% lines and branches | 100%, 95.1% | partition coverage | 2fb5ca0 |
-| Partition size | 11,000 cells planned, ≤ 33,000 synthesized (1.5 × 22,000) | 10,956 synthesized, 12,001 placed with 208 spares, `EB_DEPTH` 32 | partition size | 2fb5ca0 |
-| Top size | 8,200 planned, ≤ 24,600 synthesized (1.5 × 16,400), ≤ 12,500 placed (goal) | 8,227 synthesized, 12,123 placed with 260 spares | top size, goals | 2fb5ca0 |
-| Partition outline | die ≤ 3,250 um2 | 40.608 x 79.92 um, 3,245.4 um2 | partition goals | 2fb5ca0 |
-| Top outline, cell area | die ≤ 52,300 um2, cells ≤ 1,950 um2 (goal), release 1.4's abstract | 420.768 x 124.2 um, 52,259.4 um2, cells 1,912.8 um2 (spares 33.2); LEF equal to release 1.4's | top goals, frozen, `check-lef-release` | 2fb5ca0 |
-| Partition setup, hold (SS, FF, both modes) | ≥ 0 | +48.4 ps, +9.6 ps | partition slack | 2fb5ca0 |
-| Top setup, hold (SS, FF, both modes) | ≥ 0 | +87.7 ps, +7.9 ps | top slack | 2fb5ca0 |
-| Flat setup, hold | ≥ 0, views never kinder | +65.0 ps (SS), +8.4 ps (FF), no path kinder on the views | `check-flat-timing`, `check-views` | 2fb5ca0 |
-| Drivers without parasitics, flat | none with a DEF wire or unmatched SPEF net | partition 194, top 1,801 (2 and 25 unloaded nets, the rest open spare outputs) | `check-flat-timing` | 2fb5ca0 |
-| Lane clock insertion, skew | ≤ 350 ps, 80 ps | 125.7 ps, 4.3 ps (SS, from the partition pin) | `check-clocks` | 2fb5ca0 |
-| `core_clk` insertion, skew | ≤ 595 ps, 100 ps; skew ≤ 70 ps at SS and FF (release 1.5) | 247.2 ps, 60.4 ps (SS), 34.1 ps (FF), SRAMs 45.2 ps early (SS) | `check-clocks` | 2fb5ca0 |
-| Port registers from the mean clock | ≤ 40 ps | top 7.2 ps, partition 1.6 ps | clocks | 2fb5ca0 |
-| Gray buses, delay and spread | ≤ 600 ps, 250 ps | SS 125.8 ps, 61.3 ps, FF 57.3 ps, 28.1 ps | `check-gray` | 2fb5ca0 |
-| SLVT share | ≤ 25% | partition 0.07%, top 4.81% | `check-slvt` | 2fb5ca0 |
-| Static IR drop | partition 1%, top 2%, added 3% | 0.16%, 1.52%, 1.66% (VSS) | ir, `check-ir` | 2fb5ca0 |
-| Power, sustained workload | `power_mw` ≤ 93.070 mW, own cells ≤ 6.238 mW (goals) | 92.771 mW, own cells 5.822 mW (core clock tree 2.251 mW), 1.043 mW a partition, SRAMs at 3 mW | top power, goals | 2fb5ca0 |
-| DRC, LVS, routing | clean | clean, DRC in partition 36 of 40 and top 112 of 559 windows | each level | 2fb5ca0 |
-| Spare cells | about 2% of cells, within 20 um of their logic, unused, held | partition 8 islands, 208 cells, top 10 islands, 260 cells, all within bound | `check-spares` | 2fb5ca0 |
-| Latched LOF | a one-cycle LOF sets `LOF_SEEN` within 40 hclk, no clear loses one | read in 4 to 12 hclk at 100 phases, clears from -45 to +45 hclk, every fault case fails | `lof-unit`, `lof-unit-faults` | 2fb5ca0 |
+| Target | Limit | `bfrm_top` | `bfrm_top_deep` |
+|---|---|---|---|
+| Throughput | ≥ 32 bits a core cycle | 32.000 | 32.000 |
+| Testbench | 12 runs pass, < 40 s | 12 pass | 12 pass, 20.9 s |
+| Testbench draws | every run over 20 draws | 240 of 240 (`regress`, 609b301) | 240 of 240 (`regress-deep`, a755e8f) |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 18 of 20 |
+| Coverage | 90% lines and branches | 99.6%, 97.5% | 99.6%, 97.5% |
+| Top size | ≤ 24,600 synthesized | 8,227 synthesized, 12,123 placed | 8,376 synthesized, 12,348 placed |
+| Outline | die ≤ 52,300 / 54,700 um2 | 420.768 x 124.2 um, LEF equal to release 1.4's | 420.768 x 129.87 um, LEF against `bfrm_top`'s in `make compare-lef-deep` |
+| Cell area (goal) | ≤ 1,950 / 1,970 um2 | 1,912.8 | 1,945.7 |
+| Setup, hold (SS, FF, both modes) | ≥ 0 | +87.7 ps, +7.9 ps | +62.1 ps, +5.7 ps |
+| Flat setup, hold | ≥ 0, views never kinder | +65.0 ps, +8.4 ps | +61.0 ps, +2.8 ps |
+| `core_clk` insertion, skew | ≤ 595 ps, 100 ps; skew ≤ 70 ps at SS and FF | 247.2 ps, 60.4 ps, 34.1 ps (FF) | 333.1 ps, 65.4 ps, 45.2 ps (FF) |
+| Hold cells at the SRAM inputs | ≤ 150 (deep) | 539 | 388, **missed** |
+| Port registers from the mean clock | ≤ 40 ps | 7.2 ps | 16.2 ps |
+| Lane clock insertion, skew | ≤ 350 ps, 80 ps | 125.7 ps, 4.3 ps | 125.7 ps, 4.3 ps |
+| Gray buses, delay and spread | ≤ 600 ps, 250 ps | SS 125.8, 61.3 ps, FF 57.3, 28.1 ps | SS 125.8, 70.5 ps, FF 57.3, 33.5 ps |
+| SLVT share | ≤ 25% | 4.81% | 4.51% |
+| Static IR drop, added to the partition's | 3% a rail | 1.66% (VSS) | 1.22% (VSS) |
+| Power, sustained workload (goal) | own cells ≤ 6.238 / 6.11 mW | 92.771 mW, own 5.822 mW | 93.047 mW, own 6.099 mW |
+| DRC, LVS, routing | clean | clean | clean |
+| Spare cells | about 2%, within 20 um, unused | 260 in 10 islands | 260 in 10 islands |
+
+The partition: 10,956 cells synthesized, 12,001 placed with 208 spares,
+40.608 x 79.92 um, +48.4 ps setup and +9.6 ps hold, mutants 29 of 30 and
+16 of 20, coverage 100% and 95.1%, SLVT 0.07%, drop 0.16%. The latched LOF
+and B1 saturation pass their unit benches (`make lof-unit`, `make b1-unit`).
 
 ## Open items
 
-`signoff/pending`, what sign-off still waits on, is empty. The items below
-are left out of sign-off, only estimated or known to be weak.
+`signoff/pending` holds one row, for a target of the project's own that
+sign-off does not measure: the deep top's SRAM input hold cells. Sign-off
+itself waits on nothing. The items below are left out of sign-off, only
+estimated or known to be weak.
+
+- `bfrm_top_deep`'s SRAM inputs take 388 hold cells against a target of 150. Its SRAM branches keep 0.7 of their lead at FF, against 0.54 in release 1.5, but the global routes read the leads about 17 ps larger than the extracted wires, unevenly, and the far SRAMs' branches keep about 25 ps of lead at FF. Three approaches were kept in trials, the best 309 cells at a skew of 73 ps on the global routes (Run record: clock branches of the deep-deskew top, section 6).
+- `bfrm_top_deep` keeps +2.8 ps of hold at FF in flat timing (+5.7 ps in sign-off) and 0.011 mW under its own-cell power goal, so a small change may move either over.
+- `bfrm_top_deep`'s scan-shift and four-state benches are `bfrm_top`'s with the module and cell names changed.
 
 - DRC runs on sampled windows and skips rules that stock ASAP7 blocks also break (Run record: metal-only change of the latched LOF, section 8).
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device. At the top it traces the partitions to their pins.
@@ -84,7 +101,7 @@ are left out of sign-off, only estimated or known to be weak.
 - The B1 counter's saturation and a one-cycle LOF are reached only by `make b1-unit` and `make lof-unit`, outside sign-off's counts (design review LS-4).
 - One arm of each deskew lane's gated write position gets no clock edge, so it counts as a missed branch, and the clock gates' power saving rests on the workload's activity (Run record: area and power recovery of the top, sections 6 and 7).
 - A LOF that ends within the 40 hclk bound before a clear can set LOF_SEEN again, and one held in the core when `core_rst_n` falls is dropped (interface, sections 5.6 and 6.1).
-- The SRAMs' 50 ps lead is set on the global routes and comes to 40.9 to 51.2 ps after routing; no step corrects it on the routed top. The lead at FF fell to 24.6 ps, so the SRAM inputs take 539 hold cells, 425 more than release 1.4 (Run record: core clock tree of release 1.5, section 11).
+- `bfrm_top`'s SRAM lead (50 ps) is set on the global routes and comes to 40.9 to 51.2 ps after routing; on both tops no step corrects it on the routed top. `bfrm_top`'s SRAM inputs take 539 hold cells (Run record: core clock tree of release 1.5, section 11).
 - The top's sign-off rebuilds release 1.4 from its commit as the start of the frozen abstract (`make frozen-start`), which adds about ten minutes to `make signoff`.
 - The partition has no ECO path, and the spares leave out the per-lane logic, where a change would touch every lane (specification, section 15.3.1).
 - The top's repair adds no buffers at placement and uses the kit's hold cells, new in release 1.3 (design review SP-8).
