@@ -538,6 +538,15 @@ allow for each:
 8 Status
 ========
 
+Release 1.6 (commit 0c140f4) adds the deep-deskew top of section 9 and
+leaves ``bfrm_top`` as release 1.5's, byte for byte; what follows for
+``bfrm_top`` holds unchanged. A fresh clone of commit 0c140f4 gave SIGNOFF
+PASS with the release bars on the partition (28 checks), ``bfrm_top`` (31)
+and ``bfrm_top_deep`` (30), every own check passed, and both tops' hand-off
+folders were written. The deep top's timing view misses the view check at
+one port, ``scan_out[16]``'s minimum delay at SS, by 1.19 ps on the
+pessimistic side (Run record: release 1.6, section 3).
+
 The hand-off is release 1.5: release 1.3's partition, byte for byte, and
 the top laid out again from the RTL with the latched loss of frame in it
 and the core clock tree of the specification, section 15.5, with release

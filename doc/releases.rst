@@ -475,3 +475,48 @@ release run laid out again byte for byte.
 
 .. image:: images/bfrm_top_clock_tree.png
    :width: 100%
+
+7 Release 1.6
+=============
+
+Release 1.6 is commit 0c140f4 (Run record: release 1.6). It adds a second
+top, ``bfrm_top_deep``, which absorbs 2,560 UI of lane skew with eight
+128x64 SRAMs on a die 5.67 um taller (Bathindar-FRM specification, section
+16). It is a configuration of the same RTL, partition and flow, and
+``bfrm_top`` stays release 1.5's, byte for byte. The derivative's branches
+of the core clock tree are new (section 16.5), its faults are in the
+design review (DD-1 to DD-12), and its clock trials in a run record (Run
+record: clock branches of the deep-deskew top).
+
+The table compares the two tops, from the release run.
+
+.. table:: The two tops of release 1.6
+
+   ====================================================  ==============  ==============
+   Figure                                                bfrm_top        bfrm_top_deep
+   ====================================================  ==============  ==============
+   Skew budget, alarm limit                              1,280 UI, 42    2,560 UI, 82
+   Die (um)                                              420.768 x       420.768 x
+                                                         124.2           129.87
+   Synthesized cells, placed cells                       8,227,          8,376,
+                                                         12,123          12,348
+   Cell area (um2)                                       1,912.8         1,945.7
+   ``power_mw``, own cells (mW)                          92.771, 5.822   93.047, 6.099
+   Setup, hold at sign-off (ps)                          +87.7, +7.9     +62.1, +5.7
+   ``core_clk`` insertion, skew SS, skew FF (ps)         247.2, 60.4,    333.1, 65.4,
+                                                         34.1            45.2
+   Hold cells at the SRAM inputs                         539             388
+   ====================================================  ==============  ==============
+
+A fresh clone of commit 0c140f4 gave SIGNOFF PASS on the partition, both
+tops with the release bars (28, 31 and 30 checks), with the netlists of
+main's runs, and every own check passed. Its hand-off passed its checks
+but for the deep top's view of ``scan_out[16]`` at SS (Run record: release
+1.6, section 3). The release is rebuilt with the command below.
+
+::
+
+   git checkout 0c140f4 && make signoff
+
+.. image:: images/bfrm_top_deep_final.png
+   :width: 100%

@@ -66,6 +66,9 @@ runs and is written by ``signoff run --record``.
    2fb5ca0  top        release        +87.7     0         +7.9       0         0    52,259      2026-12-22_release_1_5.rst
    ac6f264  deep top   routed         +57.2     0         +3.2       0         0    54,645      2026-12-22_deep_clock.rst
    1d98d02  deep top   sign-off       +62.1     0         +5.7       0         0    54,645      2026-12-22_deep_clock.rst
+   0c140f4  partition  release        +48.4     0         +9.6       0         0    3,245       2026-12-22_release_1_6.rst
+   0c140f4  top        release        +87.7     0         +7.9       0         0    52,259      2026-12-22_release_1_6.rst
+   0c140f4  deep top   release        +62.1     0         +5.7       0         0    54,645      2026-12-22_release_1_6.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The first run marked "(none)" was a trial of the layout constraints that

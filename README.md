@@ -22,7 +22,7 @@ One RTL gives two tops, each holding eight hardened lane-pair partitions
 
 <img src="doc/images/bfrm_top_deep_final.png" width="600" alt="Routed deep-deskew top">
 
-*Routed `bfrm_top_deep`, drawn by `make pictures` from the layout of commit 1d98d02.*
+*Routed `bfrm_top_deep`, drawn by `make pictures` from the layout of commit 1d98d02, which release 1.6's release run laid out again byte for byte.*
 
 ## Releases
 
@@ -39,15 +39,18 @@ report, design review row, test or specification section that needs it.
 | 1.3 | 4df75e4 | `git checkout 4df75e4 && make signoff` | both levels laid out again with the spare cells of section 15.3 |
 | 1.4 | bedde6c | `git checkout bedde6c && make signoff` | the latched LOF `STICKY.LOF_SEEN` (section 15.4) on 13 of release 1.3's spares, in M1 to M6 and V1 to V5 |
 | 1.5 | 2fb5ca0 | `git checkout 2fb5ca0 && make signoff` | the latched LOF in the RTL, the top laid out again with the core clock tree of section 15.5 and release 1.4's abstract |
+| 1.6 | 0c140f4 | `git checkout 0c140f4 && make signoff` | the deep-deskew top `bfrm_top_deep` (section 16) beside release 1.5's `bfrm_top`, unchanged |
 
 ## Targets and results
 
 The figures of `bfrm_top` and the partition come from release 1.5's
 release run at commit 2fb5ca0 ([Run record: release
 1.5](runs/2026-12-22_release_1_5.rst)), whose layouts main's flow
-rebuilds byte for byte. Those of `bfrm_top_deep` come from the sign-off run
-and own checks of its layout at commit 1d98d02 ([Run record: clock branches
-of the deep-deskew top](runs/2026-12-22_deep_clock.rst)).
+rebuilds byte for byte, as release 1.6's release run at commit 0c140f4 did
+([Run record: release 1.6](runs/2026-12-22_release_1_6.rst)). Those of
+`bfrm_top_deep` come from that release run, whose layout is that of commit
+1d98d02 ([Run record: clock branches of the deep-deskew
+top](runs/2026-12-22_deep_clock.rst)).
 
 | Target | Limit | `bfrm_top` | `bfrm_top_deep` |
 |---|---|---|---|
@@ -79,13 +82,14 @@ and B1 saturation pass their unit benches (`make lof-unit`, `make b1-unit`).
 
 ## Open items
 
-`signoff/pending` holds one row, for a target of the project's own that
-sign-off does not measure: the deep top's SRAM input hold cells. Sign-off
-itself waits on nothing. The items below are left out of sign-off, only
+`signoff/pending` holds two rows of the project's own, which sign-off does
+not measure: the deep top's SRAM input hold cells and its view check.
+Sign-off itself waits on nothing. The items below are left out of sign-off, only
 estimated or known to be weak.
 
 - `bfrm_top_deep`'s SRAM inputs take 388 hold cells against a target of 150. Its SRAM branches keep 0.7 of their lead at FF, against 0.54 in release 1.5, but the global routes read the leads about 17 ps larger than the extracted wires, unevenly, and the far SRAMs' branches keep about 25 ps of lead at FF. Three approaches were kept in trials, the best 309 cells at a skew of 73 ps on the global routes (Run record: clock branches of the deep-deskew top, section 6).
 - `bfrm_top_deep` keeps +2.8 ps of hold at FF in flat timing (+5.7 ps in sign-off) and 0.011 mW under its own-cell power goal, so a small change may move either over.
+- `make check-handoff` fails on one port of `bfrm_top_deep`'s timing view: `scan_out[16]`'s minimum delay at SS is 15.18 ps earlier through the view than flat, against a limit of 13.99 ps (the pessimistic side for hold). The cause, in how the view takes the partitions' clock latency, was not traced (Run record: release 1.6, section 3).
 - `bfrm_top_deep`'s scan-shift and four-state benches are `bfrm_top`'s with the module and cell names changed.
 
 - DRC runs on sampled windows and skips rules that stock ASAP7 blocks also break (Run record: metal-only change of the latched LOF, section 8).
