@@ -252,7 +252,9 @@ resource.
    0x020 to 0x030                                              phase
    ``lw_flush`` and ``lw_sof`` in one cycle                    the flush wins, and the line reacquires
    Lane reset and clock loss of the same lane                  the lane reset wins, and clock loss is not judged
-   ``core_rst_n`` falls during an AHB transfer                 the transfer completes as for a core in reset
+   ``core_rst_n`` falls during an AHB transfer                 the outcome follows ``CORE_IN_RESET`` at the end of
+                                                               the data phase (6.3), and a write that ends before
+                                                               it is set takes effect once the core leaves reset
    ``hresetn`` falls during an AHB transfer                    the transfer is abandoned with ``ahb_hreadyout`` high
    SRAM read and write of one row                              cannot happen, because the reader trails every
                                                                writer by at least 4 rows and no writer is more
@@ -271,6 +273,8 @@ apart, at the same offset, and out of frame (OOF) after four errored
 patterns in a row at the expected place. While out of frame it hunts again.
 Loss of signal (LOS) is declared after ``LOS_WORDS`` consecutive all-zeros
 words and cleared after two good patterns with no such run between them.
+LOS counts all-zeros words as they arrive on ``lane_rxd_k``, before the bit
+aligner.
 
 5.2 Elastic buffer
 ------------------
@@ -280,7 +284,7 @@ mark and in-frame bit. After a flush the read side waits until the buffer
 is half full, then takes one word in its slot every 16 core cycles. An
 underflow, or a fill of ``EB_DEPTH - 4`` words, flushes the buffer. Every
 flush of a read side is reported by ``lw_flush``. ``EB_DEPTH`` is 32, so a
-lane can wander at least 11 words early or 15 words late from its fill at
+lane can wander at least 10.8 words early or 15 words late from its fill at
 the last flush without a flush, and is flushed before it has wandered 13
 words early or 17 words late. The exact point depends on the lane's clock
 phase.
@@ -289,13 +293,19 @@ phase.
 --------------
 
 Clock loss of lane ``k`` (``dfct_loc[k]``) is declared after 64 core cycles
-with no lane clock edge. It clears within 2 lane clock periods of the clock's
-return, or within 4 if the lane's reset was released while its clock was
-stopped, because the lane's reset synchronizer must first see two edges. It
-is not judged while ``lane_rst_n_k`` is low. When the clock returns the lane
-returns to hunting, and ``dfct_oof[k]`` stays high until the lane has been
-seen out of frame and then in frame again. The same holds after each lane
-reset, even one whose clock was stopped throughout.
+with no lane clock edge. A gap of 63 core cycles or less between lane clock
+edges is never declared, one of 66 or more always is, and ``dfct_loc[k]``
+rises 67 to 70 core cycles after the last edge. It clears within 2 lane
+clock periods of the clock's return, or within 4 if the lane's reset was
+released while its clock was stopped, because the lane's reset synchronizer
+must first see two edges. It is not judged while ``lane_rst_n_k`` is low.
+After ``lane_rst_n_k`` rises the count starts again from the release, and
+the lane's first two edges only release its reset synchronizer, so a clock
+that starts less than 64 core cycles after a release made while it was
+stopped can still be declared lost until it clears as above. When the clock
+returns the lane returns to hunting, and ``dfct_oof[k]`` stays high until
+the lane has been seen out of frame and then in frame again. The same holds
+after each lane reset, even one whose clock was stopped throughout.
 
 5.4 Deskew
 ----------
@@ -329,11 +339,16 @@ The table gives the defect outputs. All are registered core outputs.
    Output               Raised when
    ===================  ========================================================================
    ``dfct_los[k]``      lane k is in LOS
-   ``dfct_oof[k]``      lane k is out of frame as the core sees it (5.3)
+   ``dfct_oof[k]``      lane k is out of frame as the core sees it (5.3). It rises within 3 lane clock
+                        periods of the lane leaving frame and falls within 32 of its coming into frame,
+                        because the in-frame bit reaches the core with the words through the elastic
+                        buffer
    ``dfct_loc[k]``      lane k is in clock loss
    ``dfct_line_oof``    any lane is out of frame or in clock loss, or the deskew is not locked
    ``dfct_lof``         line OOF has been high for ``LOF_TIME`` cycles, and it clears after line
-                        OOF has been low for ``LOF_TIME`` cycles
+                        OOF has been low for ``LOF_TIME`` cycles: it rises ``LOF_TIME`` core cycles
+                        after ``dfct_line_oof`` rises and falls ``LOF_TIME`` cycles after it falls,
+                        one cycle for a ``LOF_TIME`` of 0 or 1
    ===================  ========================================================================
 
 BIP-8 is taken over every byte of a frame as received (before
@@ -344,8 +359,10 @@ a comparison with one or more differing bits adds 1, which counts errored
 blocks of the regenerator section, the STM-N frame being its block and B1
 its error detection code (ITU-T G.829, Error performance events for SDH
 multiplex and regenerator sections). The first frame after each acquisition
-gives no comparison. ``DESCR_BYPASS`` changes only ``pp_data``, not the B1
-check.
+gives no comparison. A drop in the last 8 core cycles before a frame's B1
+word reaches ``pp_data`` may or may not count that frame's comparison, which
+is counted wholly or not at all. ``DESCR_BYPASS`` changes only ``pp_data``,
+not the B1 check.
 
 The mode is read once for each comparison, when its count is formed one
 core cycle after the B1 byte has been compared, so a comparison is never
@@ -410,16 +427,20 @@ receiving domain leaves reset.
    ==================  =======================================================================================
    ``lane_rst_n_k``    Lane k hunts again and its elastic buffer is flushed on both sides. The lane is out of
                        frame and the deskew drops the line. Clock loss is not judged. Other lanes keep running.
-                       No word that reached the lane after the reset port fell is ever delivered.
+                       No word that reached the lane between the fall of ``lane_rst_n_k`` and the end of
+                       the lane's reset (6.2) is ever delivered.
    ``core_rst_n``      Every core register in partitions and top resets, the elastic buffers are flushed on
                        both sides and ``pp_valid`` is low until the deskew has reacquired. The lanes keep
-                       framing. All ``dfct_`` outputs take their reset values: ``dfct_oof`` all ones,
+                       framing. The ``pp_`` and ``dfct_`` outputs take their reset values at the second
+                       ``core_clk`` edge after ``core_rst_n`` falls: ``dfct_oof`` all ones,
                        ``dfct_line_oof`` high, the rest low. ``LOF_SEEN`` keeps its value. A LOF that the
                        core holds and no status copy has brought in is dropped, so a LOF that ended
                        within 40 ``hclk`` cycles before ``core_rst_n`` fell may not set ``LOF_SEEN``.
    ``hresetn``         Registers return to their reset values and ``ahb_hreadyout`` is high. The reset values
                        are then sent to the core and lane domains, so a frame length other than 1,080 is lost.
-                       Framing keeps running. ``B1_ERRORS`` is a core register and keeps its count.
+                       Framing keeps running. ``B1_ERRORS`` is a core register and keeps its count. Until
+                       the first status copy after ``hresetn`` rises, within 40 ``hclk`` cycles, the status
+                       registers read their reset values (``B1_ERRORS`` 0, ``LANE_OOF`` 0xFFFF).
                        ``LOF_SEEN`` returns to 0. The core keeps a LOF that it holds through the reset,
                        and the first status copy after ``hresetn`` rises sets ``LOF_SEEN`` for it.
    ==================  =======================================================================================
@@ -509,7 +530,7 @@ up to 31 UI further apart on top of that (2,591 UI in all), are acquired,
 come into frame and raise no alarm. A lane whose mark comes 83 words or
 more after the first mark misses the window, and two missed windows in a
 row raise ``STATUS.DSK_ALARM`` as in section 5.4. Wander within the
-elastic buffer's bounds of section 5.2 (11 words early, 15 words late) at
+elastic buffer's bounds of section 5.2 (10.8 words early, 15 words late) at
 2,560 UI of skew holds the line in frame. The rule that a lane's later marks come exactly a lane
 frame after the last, the drops, and ``pp_valid`` around a drop are those
 of section 5.4; at row lengths down to 40 the limit is the same 82 words.

@@ -285,9 +285,14 @@ A lane can thus wander about ``EB_DEPTH / 2 - 4`` words early and
 ``EB_DEPTH / 2`` words late from its fill at the last flush. The fill that
 the read side sees in its slot runs up to one word high, because the writes
 that it counts lag by up to four core cycles, so one word of each figure
-depends on the lane's clock phase. The bench runs wander and slip measured
-flushes at 11.0 to 12.0 words early and 15.3 to 16.0 words late at depth 32
-(commit a7460c6), and the interface, section 5.2, guarantees 11 and 15.
+depends on the lane's clock phase. The read side starts one cycle after the
+fill first shows half. When that cycle is the lane's own slot, the first
+read waits a lane cycle and finds 17 words, so the fill of ``EB_DEPTH - 4``
+can come after 175 core cycles (10.94 words) of early wander from the
+refill, and the pointer's synchronizer can take one cycle more. The bench
+runs wander and slip measured flushes at 11.0 to 12.0 words early and 15.3
+to 16.0 words late at depth 32 (commit a7460c6), and the interface, section
+5.2, guarantees 10.8 words early and 15 late.
 The table gives the nominal figures for the allowed depths, with a lane word
 of 32 UI and 12.86 ns.
 
@@ -311,9 +316,10 @@ figures above.
 4.2 Latency
 -----------
 
-Latency is counted from the lane clock edge at which the SerDes launches a
-lane word to the core clock edge at which its first byte is loaded into
-``pp_data``, for the last lane to arrive. The table gives the terms. They
+Latency is counted from the lane clock edge at which the SerDes launches
+the ``lane_rxd`` word that holds the last bit of a lane word to the core
+clock edge at which the lane word's first byte is loaded into ``pp_data``,
+for the last lane to arrive. The table gives the terms. They
 are derived by reading the RTL of the lane side, the elastic buffer, the
 deskew writer and reader, the column slices, the serializer and the
 descrambler, with the top's wiring taken to add no register. No simulation
@@ -324,8 +330,7 @@ has measured the latency yet.
    ================================  ===============================  ==============================================
    Term                              Cycles                           Stages
    ================================  ===============================  ==============================================
-   Lane side                         4 lane cycles                    input register, previous-word register,
-                                                                      shifter, entry write
+   Lane side                         3 lane cycles                    input register, shifter, entry write
    Elastic buffer residency          ``8 EB_DEPTH - 12`` to           ``EB_DEPTH / 2 - 1`` later words, 3 to 4
                                      ``8 EB_DEPTH + 4`` core cycles   cycles of pointer crossing, up to one slot
                                                                       of phase, ending at the ``lw_`` register
@@ -337,10 +342,10 @@ has measured the latency yet.
    Position in the column            ``j`` core cycles                output word ``j`` (0 to 15) of the column
    ================================  ===============================  ==============================================
 
-The latency is thus 4 lane cycles plus ``8 EB_DEPTH + 61`` to
-``8 EB_DEPTH + 77`` core cycles, plus ``j``. At ``EB_DEPTH`` 32 this is 4
-lane cycles (51.4 ns) and 317 to 333 core cycles (254.8 to 267.7 ns), about
-306 to 319 ns in all for word 0 of a column. The spread of 16 core cycles
+The latency is thus 3 lane cycles plus ``8 EB_DEPTH + 61`` to
+``8 EB_DEPTH + 77`` core cycles, plus ``j``. At ``EB_DEPTH`` 32 this is 3
+lane cycles (38.6 ns) and 317 to 333 core cycles (254.8 to 267.7 ns), about
+293 to 306 ns in all for word 0 of a column. The spread of 16 core cycles
 comes from the phase of the lane against its read slot, which stays fixed
 while the lane runs. A lane that arrives earlier than the last waits longer
 in the SRAM by its skew.
@@ -552,11 +557,15 @@ each bit's delay and each bus's spread at both corners.
 Each domain has its own active-low reset port, asserted asynchronously and
 released through a two-flop reset synchronizer (``bfrm_rst_sync``) in that
 domain. Its flops are ``DFFASRHQNx1``, so its output asserts at once, and
-``scan_mode`` bypasses it. ASAP7's scan flops have no asynchronous reset,
-so every other register resets synchronously from its domain's synchronizer
-output. The table gives, in terms of the block's structure, what a reset of
-one domain alone does. The outcome at the ports and the first access after
-each reset are given in the Bathindar-FRM interface, sections 6.1 to 6.3.
+``scan_mode`` bypasses it. ASAP7's scan flops have no asynchronous reset, so
+every other register resets synchronously from its domain's synchronizer
+output. In the core domain one register after the synchronizer drives every
+core register, so that all partitions leave reset in the same cycle, and the
+core registers with the ``pp_`` and ``dfct_`` outputs take their reset
+values at the second ``core_clk`` edge after ``core_rst_n`` falls. The table
+gives, in terms of the block's structure, what a reset of one domain alone
+does. The outcome at the ports and the first access after each reset are
+given in the Bathindar-FRM interface, sections 6.1 to 6.3.
 
 .. table:: Reset of one domain alone
 
