@@ -3009,6 +3009,375 @@ module bfrm_top_tb;
   endtask
 
   // ==========================================================================
+  // Lowered LOF time, row length change and LOS through clock loss
+  // ==========================================================================
+
+  localparam int        ConfigLate = 4;
+  localparam int        LofLane    = 3;
+  localparam int        LocLane    = 5;
+  localparam bit [31:0] A1Word     = 32'hF6F6_F6F6;
+
+  // End of the data phase of the latest write
+  logic    ahb_data_write = 1'b0;
+  realtime write_end_time = 0.0;
+
+  always @(posedge hclk)
+    if (ahb_hready === 1'b1) begin
+      if (ahb_data_write)
+        write_end_time = $realtime;
+      ahb_data_write <= hresetn & ahb_hsel & ahb_htrans[1] & ahb_hwrite;
+    end
+
+  // A core register written is in effect within 40 hclk of the end of the
+  // write. The margin covers the register behind the change, the output
+  // register and the sampling at the falling edge.
+  function automatic realtime core_deadline();
+    return write_end_time + ConfigHclk * HclkPeriod + ConfigLate * core_period;
+  endfunction
+
+  task automatic wait_line_oof_edge(logic level, string what);
+    longint limit;
+    limit = core_cycle + 200;
+    while ((level ? line_oof_rise : line_oof_fall) == 0 && core_cycle < limit)
+      @(posedge core_clk);
+    if ((level ? line_oof_rise : line_oof_fall) == 0) begin
+      fail($sformatf("%s: dfct_line_oof did not %s", what, level ? "rise" : "fall"));
+      finish_run();
+    end
+  endtask
+
+  // Same tolerance as run los_lof
+  task automatic expect_lof_timing(logic level, int lof_time, string what);
+    longint oof_edge;
+    longint change;
+    oof_edge = level ? line_oof_rise : line_oof_fall;
+    while (dfct_lof !== level && core_cycle < oof_edge + lof_time + 3)
+      @(negedge core_clk);
+    @(posedge core_clk);
+    change = level ? lof_rise : lof_fall;
+    if (dfct_lof !== level)
+      fail($sformatf("lof_lowered: %s: dfct_lof still %b %0d cycles after line OOF %s, LOF_TIME %0d", what, dfct_lof,
+                     core_cycle - oof_edge, level ? "rose" : "fell", lof_time));
+    else if (change < oof_edge + lof_time - 2 || change > oof_edge + lof_time + 2)
+      fail($sformatf("lof_lowered: %s: dfct_lof %s %0d cycles after line OOF, LOF_TIME %0d", what,
+                     level ? "rose" : "fell", change - oof_edge, lof_time));
+    else
+      note($sformatf("%s: dfct_lof %s %0d cycles after line OOF", what, level ? "rose" : "fell", change - oof_edge));
+  endtask
+
+  // LOF_TIME written below the count of line OOF already made
+  task automatic lower_lof_time(logic level, int lof_time, string what);
+    longint  oof_edge;
+    longint  counted;
+    realtime start;
+    realtime change;
+    oof_edge = level ? line_oof_rise : line_oof_fall;
+    if (dfct_lof !== ~level)
+      fail($sformatf("lof_lowered: %s: dfct_lof %b before LOF_TIME was lowered", what, dfct_lof));
+    counted = core_cycle - oof_edge;
+    start = $realtime;
+    ahb_write(RegLofTime, lof_time);
+    while (dfct_lof !== level && $realtime < core_deadline())
+      @(negedge core_clk);
+    @(posedge core_clk);
+    change = level ? lof_pulse_time : lof_pulse_end_time;
+    if (dfct_lof !== level)
+      fail($sformatf({"lof_lowered: %s: dfct_lof still %b %0d hclk and %0d core cycles after LOF_TIME %0d was ",
+                      "written below the %0d cycles of line OOF %s already counted"}, what, dfct_lof, ConfigHclk,
+                     ConfigLate, lof_time, counted, level ? "high" : "low"));
+    else if (change < start)
+      fail($sformatf("lof_lowered: %s: dfct_lof changed before LOF_TIME %0d was written", what, lof_time));
+    else
+      note($sformatf("%s: dfct_lof %s %0.1f hclk after LOF_TIME %0d was written below the %0d cycles counted", what,
+                     level ? "rose" : "fell", (change - write_end_time) / HclkPeriod, lof_time, counted));
+  endtask
+
+  // Core reset, with line OOF counted again from its release
+  task automatic restart_core(string what);
+    note({what, ": core reset"});
+    core_reset(1'b0);
+    wait_cycles(20);
+    core_reset(1'b1);
+  endtask
+
+  task automatic test_lof_lowered();
+    longint limit;
+    longint drop;
+    set_lanes_random(320);
+    bring_up(40, 1);
+    wait_lock(6);
+    lof_allowed = 1'b1;
+
+    // Raising: 1,112 written after about 2,465 cycles of line OOF
+    config_write(RegLofTime, 100000);
+    chk_drop_ok = 1'b1;
+    line_oof_rise = 0;
+    lane_reset(LofLane, 1'b0);
+    wait_line_oof_edge(1'b1, "lane 3 in reset");
+    wait_cycles(int'(line_oof_rise + 2465 - core_cycle));
+    lower_lof_time(1'b1, 1112, "raising");
+
+    // A LOF missed above is raised by counting line OOF again after a core
+    // reset, with lane 3 still in reset
+    if (dfct_lof !== 1'b1) begin
+      restart_core("no LOF");
+      limit = core_cycle + 1112 + 200;
+      while (dfct_lof !== 1'b1 && core_cycle < limit)
+        @(posedge core_clk);
+      if (dfct_lof !== 1'b1) begin
+        fail("lof_lowered: no LOF after the core reset with LOF_TIME 1,112");
+        finish_run();
+      end
+    end
+
+    // Clearing: 100,000 written during the LOF, then 203 after about 1,329
+    // cycles of the line in frame
+    config_write(RegLofTime, 100000);
+    if (dfct_lof !== 1'b1)
+      fail("lof_lowered: dfct_lof fell with line OOF high when LOF_TIME was raised to 100,000");
+    line_oof_fall = 0;
+    lane_reset(LofLane, 1'b1);
+    wait_lock(6);
+    chk_drop_ok = 1'b0;
+    wait_line_oof_edge(1'b0, "lane 3 back in frame");
+    wait_cycles(int'(line_oof_fall + 1329 - core_cycle));
+    lower_lof_time(1'b0, 203, "clearing");
+
+    // A LOF left above is cleared by a core reset and the lock after it
+    if (dfct_lof !== 1'b0) begin
+      chk_drop_ok = 1'b1;
+      restart_core("LOF held");
+      wait_lock(6);
+      chk_drop_ok = 1'b0;
+      limit = core_cycle + 203 + 200;
+      while (dfct_lof !== 1'b0 && core_cycle < limit)
+        @(posedge core_clk);
+      if (dfct_lof !== 1'b0) begin
+        fail("lof_lowered: LOF still high after the core reset with LOF_TIME 203");
+        finish_run();
+      end
+    end
+
+    // LOF_TIME kept, then raised and lowered above the count
+    config_write(RegLofTime, 1500);
+    line_oof_rise = 0;
+    drop_line(drop);
+    wait_line_oof_edge(1'b1, "line dropped");
+    expect_lof_timing(1'b1, 1500, "LOF_TIME 1,500 kept");
+    line_oof_fall = 0;
+    wait_lock(6);
+    chk_drop_ok = 1'b0;
+    wait_line_oof_edge(1'b0, "line back");
+    expect_lof_timing(1'b0, 1500, "LOF_TIME 1,500 kept");
+
+    line_oof_rise = 0;
+    drop_line(drop);
+    wait_line_oof_edge(1'b1, "line dropped");
+    wait_cycles(int'(line_oof_rise + 300 - core_cycle));
+    ahb_write(RegLofTime, 2500);
+    expect_lof_timing(1'b1, 2500, "LOF_TIME raised to 2,500 after 300 cycles");
+    line_oof_fall = 0;
+    wait_lock(6);
+    chk_drop_ok = 1'b0;
+    wait_line_oof_edge(1'b0, "line back");
+    wait_cycles(int'(line_oof_fall + 300 - core_cycle));
+    ahb_write(RegLofTime, 2000);
+    expect_lof_timing(1'b0, 2000, "LOF_TIME lowered to 2,000 after 300 cycles");
+
+    check_frames(1);
+    expect_b1_errors("lof_lowered");
+  endtask
+
+  // Word 0 of every frame delivered is A1. Sampled a quarter cycle after
+  // the edge, so that a misframed start is reported ahead of the output
+  // checker's word compare.
+  task automatic watch_frame_starts();
+    forever begin
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      if (pp_valid === 1'b1 && pp_sof === 1'b1 && pp_data !== A1Word)
+        fail($sformatf("rowlen_change: frame delivered with word 0 %08h, not the A1 bytes, after ROW_LEN changed",
+                       pp_data));
+    end
+  endtask
+
+  function automatic int lane_frame_word(int k);
+    longint first_byte;
+    first_byte = (32 * lane_next[k] - lane_delay[k]) >>> 3;
+    return int'((first_byte - lane_start(lane_frame[k])) / 4);
+  endfunction
+
+  task automatic test_rowlen_change();
+    realtime first_end;
+    realtime in_effect;
+    realtime limit;
+    int      frame;
+    int      earliest;
+    int      latest;
+    set_lanes_random(320);
+    bring_up(40, 1);
+    wait_lock(6);
+    check_frames(1);
+
+    // ROW_LEN 80 from about word 140 of every lane's frame
+    frame = newest_lane_frame() + 1;
+    while (oldest_lane_frame() != frame)
+      @(posedge core_clk);
+    wait_lane_words(140);
+    earliest = lane_frame_word(0);
+    latest = earliest;
+    for (int k = 1; k < Lanes; k++) begin
+      if (lane_frame_word(k) < earliest)
+        earliest = lane_frame_word(k);
+      if (lane_frame_word(k) > latest)
+        latest = lane_frame_word(k);
+    end
+    chk_drop_ok = 1'b1;
+    fork
+      watch_frame_starts();
+    join_none
+    ahb_write(RegRowLen, 80);
+    first_end = write_end_time;
+    while (chk_synced && $realtime < core_deadline())
+      @(negedge core_clk);
+    if (chk_synced)
+      fail("rowlen_change: pp_valid still high 40 hclk after ROW_LEN 80 was written");
+    note($sformatf("ROW_LEN 80 written at lane words %0d to %0d of a frame", earliest, latest));
+
+    // ROW_LEN 40 again 400 lane words later. No lane can have confirmed a
+    // frame of 80 by then, and the word counts begun at 40 stand past 359.
+    #(first_end + 400 * lane_period_nominal - $realtime);
+    ahb_write(RegRowLen, 40);
+    in_effect = write_end_time + ConfigHclk * HclkPeriod + ConfigLate * core_period
+                + ConfigLane * lane_period_nominal;
+    note($sformatf("ROW_LEN 40 written %0.1f lane words after 80, at word %0d to %0d of the lanes' count",
+                   (write_end_time - first_end) / lane_period_nominal,
+                   earliest + int'((write_end_time - first_end) / lane_period_nominal),
+                   latest + int'((write_end_time - first_end) / lane_period_nominal)));
+
+    // Three lane frames for every lane to frame, three for the deskew to
+    // acquire within its alarm window, and 80 lane words for the mark window
+    // and the latency
+    limit = in_effect + (6 * 9 * 40 + 80) * lane_period_nominal;
+    while (!chk_synced && $realtime < limit)
+      @(posedge core_clk);
+    if (!chk_synced) begin
+      fail($sformatf("rowlen_change: line not acquired within %0.1f us of ROW_LEN 40 in effect again",
+                     (limit - in_effect) / 1000.0));
+      finish_run();
+    end
+    note($sformatf("line back %0.1f lane words after ROW_LEN 40 was in effect again",
+                   (chk_lock_time - in_effect) / lane_period_nominal));
+    chk_drop_ok = 1'b0;
+    if (chk_len != 40)
+      fail($sformatf("rowlen_change: output frames of row length %0d after ROW_LEN 40", chk_len));
+    check_frames(3);
+    expect_b1_errors("rowlen_change");
+    expect_locked_status("rowlen_change");
+  endtask
+
+  bit      los_watch = 1'b0;
+  realtime los_stop_edge = 0.0;
+  int      los_stop_cycles = 0;
+
+  // LOS of lane 5 held from its rise to the second good pattern after the zeros
+  always @(negedge core_clk)
+    if (los_watch && dfct_los[LocLane] !== 1'b1) begin
+      los_watch = 1'b0;
+      if (los_stop_edge > 0.0 && lane_last_edge[LocLane] > los_stop_edge && lane_zeros[LocLane] > 0)
+        fail($sformatf({"loc_los: dfct_los[5] fell %0.1f core cycles after lane 5's clock returned from a stop of ",
+                        "%0d cycles, with its data still all zeros"},
+                       ($realtime - lane_resume_edge[LocLane]) / core_period, los_stop_cycles));
+      else if (lane_zeros[LocLane] > 0)
+        fail($sformatf("loc_los: dfct_los[5] fell during the all-zeros run, clock stop of %0d cycles",
+                       los_stop_cycles));
+      else
+        fail($sformatf("loc_los: dfct_los[5] fell before the second good pattern after the zeros, clock stop of %0d",
+                       los_stop_cycles));
+    end
+
+  task automatic loc_los_case(int stop_cycles);
+    realtime zero_start;
+    realtime stop;
+    realtime limit;
+    int      frame;
+
+    // Lane 5 all zeros until LOS
+    los_stop_edge = 0.0;
+    los_stop_cycles = stop_cycles;
+    lane_zeros[LocLane] = 1000000;
+    zero_start = $realtime;
+    limit = zero_start + (LosWordsReset + 8) * lane_period_nominal;
+    while (dfct_los[LocLane] !== 1'b1 && $realtime < limit)
+      @(negedge core_clk);
+    @(posedge core_clk);
+    if (dfct_los[LocLane] !== 1'b1) begin
+      fail($sformatf("loc_los: dfct_los[5] not raised by %0d all-zeros words", LosWordsReset + 8));
+      finish_run();
+    end
+    if (los_rise_time[LocLane] < zero_start + LosWordsReset * lane_period_nominal
+        || los_rise_time[LocLane] > zero_start + (LosWordsReset + 6) * lane_period_nominal)
+      fail($sformatf("loc_los: dfct_los[5] rose %0.1f lane words after the run began, LOS_WORDS %0d",
+                     (los_rise_time[LocLane] - zero_start) / lane_period_nominal, LosWordsReset));
+    los_watch = 1'b1;
+
+    // Clock stopped 100 cycles after LOS rose, back with the data still zeros
+    wait_cycles(100);
+    stop_lane_clock(LocLane, stop);
+    los_stop_edge = stop;
+    #(stop_cycles * core_period - ($realtime - stop));
+    lane_hold[LocLane] = 1'b0;
+    while (lane_last_edge[LocLane] <= stop)
+      @(posedge core_clk);
+    if (loc_rise_time[LocLane] < stop)
+      fail($sformatf("loc_los: dfct_loc[5] did not rise while lane 5's clock was stopped for %0d cycles",
+                     stop_cycles));
+    note($sformatf("lane 5 clock stopped for %0.1f core cycles with LOS high",
+                   (lane_last_edge[LocLane] - stop) / core_period));
+
+    // Zeros for 400 more words or so, ending clear of the pattern
+    wait_lane_words(400);
+    wait_lane_frame_start(LocLane);
+    wait_lane_words(100);
+    lane_zeros[LocLane] = 0;
+    frame = lane_frame[LocLane];
+
+    // The second good pattern comes within two lane frames, and LOS then
+    // clears within 8 lane words
+    limit = $realtime + 2 * 9 * 40 * lane_period_nominal;
+    while (lane_pattern_frame[LocLane] < frame + 2 && $realtime < limit)
+      @(posedge core_clk);
+    if (lane_pattern_frame[LocLane] < frame + 2)
+      fail("testbench: no second pattern on lane 5 after the all-zeros run");
+    los_watch = 1'b0;
+    wait_lane_words(8);
+    if (dfct_los[LocLane] !== 1'b0)
+      fail($sformatf("loc_los: dfct_los[5] still high 8 lane words after the second good pattern, clock stop of %0d",
+                     stop_cycles));
+    else
+      note($sformatf("LOS of lane 5 cleared %0.1f lane words after the second good pattern",
+                     (los_fall_time[LocLane] - lane_pattern_time[LocLane]) / lane_period_nominal));
+  endtask
+
+  task automatic test_loc_los();
+    int stops [3] = '{150, 1000, 2900};
+    set_lanes_random(320);
+    bring_up(40, 1);
+    wait_lock(6);
+    ahb_expect(RegLosWords, LosWordsReset, "LOS_WORDS reset value");
+    los_allowed[LocLane] = 1'b1;
+    chk_drop_ok = 1'b1;
+    foreach (stops[i])
+      loc_los_case(stops[i]);
+    los_allowed = '0;
+    wait_lock(6);
+    chk_drop_ok = 1'b0;
+    check_frames(2);
+    expect_b1_errors("loc_los");
+    expect_locked_status("loc_los");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3043,6 +3412,7 @@ module bfrm_top_tb;
       "b1_bypass": watchdog_us = 220.0;
       "lof_seen":  watchdog_us = 250.0;
       "los_lof":   watchdog_us = 350.0;
+      "loc_los":   watchdog_us = 200.0;
       default:     watchdog_us = 120.0;
     endcase
     fork
@@ -3070,6 +3440,9 @@ module bfrm_top_tb;
       "wander":     test_wander();
       "slip":       test_slip();
       "lof_seen":   test_lof_seen();
+      "lof_lowered":   test_lof_lowered();
+      "rowlen_change": test_rowlen_change();
+      "loc_los":       test_loc_los();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
