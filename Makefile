@@ -35,6 +35,7 @@ endef
 include tools/tools.mk
 include scripts/netlist/netlist.mk
 include scripts/regress/regress.mk
+include scripts/regress/port_rules.mk
 
 # ----------------------------------------------------------------------------
 # Layout steps

@@ -15,8 +15,9 @@ CHECKS        := $(BUILD)/checks
 # ----------------------------------------------------------------------------
 
 # Two lanes side by side, each one step at a time, so that no more than two
-# heavy jobs run at once: the function checks of bfrm_top and of the
-# partition, and those of the deep-deskew top followed by the flow, both
+# heavy jobs run at once: the function checks of bfrm_top, the runs of the
+# rules mended at the ports and the function checks of the partition, and
+# those of the deep-deskew top followed by the flow, both
 # placed tops, early sign-off and the fault cases. A lane's output shows as
 # each of its steps ends.
 test: test-model
@@ -24,6 +25,7 @@ test: test-model
 
 test-lane-function:
 	$(MAKE) --no-print-directory test-function-top
+	$(MAKE) --no-print-directory port-rules port-rules-faults
 	$(MAKE) --no-print-directory test-function-partition
 
 test-lane-flow:
@@ -243,6 +245,7 @@ signoff: signoff-layouts $(TOP_SIGNOFF_INPUTS)
 	$(MAKE) -k check-spares || status=1; \
 	$(MAKE) -k check-netlist-faults check-timing-faults check-spares-faults || status=1; \
 	$(MAKE) eco-start-faults b1-unit b1-unit-faults lof-unit lof-unit-faults || status=1; \
+	$(MAKE) port-rules port-rules-faults || status=1; \
 	$(if $(TOP_ECO),$(MAKE) check-layers check-layers-faults eco-paths || status=1;) \
 	$(if $(TOP_ECO),,$(MAKE) check-macros-release check-macros-release-faults || status=1;) \
 	$(if $(TOP_ECO),,$(MAKE) $(RELEASES)/1.5/checked.log release-1.5-equiv release-1.5-equiv-faults || status=1;) \

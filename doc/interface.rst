@@ -305,7 +305,9 @@ that starts less than 64 core cycles after a release made while it was
 stopped can still be declared lost until it clears as above. When the clock
 returns the lane returns to hunting, and ``dfct_oof[k]`` stays high until
 the lane has been seen out of frame and then in frame again. The same holds
-after each lane reset, even one whose clock was stopped throughout.
+after each lane reset, even one whose clock was stopped throughout. A clock
+loss keeps the lane's LOS, which only two good patterns or the lane's reset
+clear.
 
 5.4 Deskew
 ----------
@@ -323,7 +325,10 @@ alarm stays high until an acquisition succeeds.
 
 The deskew drops the line, and starts again, when a lane goes out of frame
 or into clock loss, when a read side flushes, when a mark is out of place,
-or when the row length in effect changes. ``pp_valid`` falls in the cycle
+or when the row length in effect changes. A change of the row length in
+effect also takes every lane that is in frame out of frame, so that it hunts
+and frames again at the new length as in section 5.1, while a lane that is
+hunting or confirming goes on undisturbed. ``pp_valid`` falls in the cycle
 after the cause is seen at the top and stays low until the deskew has
 reacquired. The first word after acquisition is word 0 of a frame, with
 ``pp_sof`` high.
@@ -350,6 +355,9 @@ The table gives the defect outputs. All are registered core outputs.
                         after ``dfct_line_oof`` rises and falls ``LOF_TIME`` cycles after it falls,
                         one cycle for a ``LOF_TIME`` of 0 or 1
    ===================  ========================================================================
+
+A ``LOF_TIME`` written below the run of line OOF already counted changes
+``dfct_lof`` as soon as it is in effect (4.2).
 
 BIP-8 is taken over every byte of a frame as received (before
 descrambling), and compared with the descrambled B1 byte of the next frame.

@@ -1116,6 +1116,26 @@ gives what each run adds to the output comparison.
                LOF_TIME 0                                    line OOF
    ==========  ============================================  ============================================
 
+Three runs of the same bench check the rules mended in release 1.7
+(section 15.6). They are a further bench of sign-off's coverage and
+mutants, since the bench check takes twelve runs, and ``make port-rules``
+runs them.
+
+.. table:: Runs of the rules mended at the ports
+
+   =============  ============================================  ============================================
+   Run            Stimulus                                      Checks beyond the output comparison
+   =============  ============================================  ============================================
+   lof_lowered    LOF_TIME 100,000 lowered to 1,112 during      ``dfct_lof`` within 40 ``hclk`` cycles of
+                  line OOF and to 203 in frame, then 1,500      each lowering, and exactly ``LOF_TIME``
+                  kept, raised to 2,500 and lowered to 2,000    cycles after line OOF changes otherwise
+                  above the count
+   rowlen_change  ROW_LEN 80 written with every lane in         Word 0 of every delivered frame is A1, and
+                  frame, and 40 again 400 lane words later      the line is back within 6 lane frames
+   loc_los        Lane 5 all zeros, its clock stopped for 150,  ``dfct_los[5]`` high through each stop until
+                  1,000 and 2,900 core cycles during LOS        two good patterns, then cleared
+   =============  ============================================  ============================================
+
 The plusarg ``+seed=N`` draws the lanes' bit delays and clock phases, and
 is 1 unless a run names it. Run skew uses seed 3, with which a refill
 ended while some lanes' marks were passing (design review TB-2).
@@ -1190,8 +1210,9 @@ release 1.3 it can be made in metal and vias alone with those spares.
 Release 1.4 is the first such change (section 15.4): release 1.3's base
 layers with metal and via layers changed. Release 1.5 takes that change
 into the RTL and lays the top out again from RTL with a new core clock
-tree (section 15.5), keeping release 1.4's abstract. The table lists the
-changes.
+tree (section 15.5), keeping release 1.4's abstract. Release 1.7 mends
+three rules at the ports in the RTL of both levels (section 15.6) and lays
+the partition and both tops out again. The table lists the changes.
 
 .. table:: Changes after release 1.0
 
@@ -1209,6 +1230,8 @@ changes.
                                            release 1.5
    15.5    Core clock tree of release 1.5  top only, laid out again from RTL with release
                                            1.4's abstract in release 1.5
+   15.6    Rules mended at the ports       both levels and both tops, laid out again from
+                                           RTL in release 1.7 with their abstracts
    ======  ==============================  ================================================
 
 15.1 Errored-block counting of B1
@@ -1897,6 +1920,43 @@ record: core clock tree of release 1.5).
 Every limit and own check stays met with the same derates, uncertainties,
 hold margin and port budgets, and the abstract written by ``make handoff``
 is release 1.4's, byte for byte.
+
+15.6 Rules mended at the ports
+------------------------------
+
+Three rules of the Bathindar-FRM interface failed at the ports of both
+tops with legal input. One lies in the top's LOF timer and two in the
+partition's lane framer, so both levels change and both tops are laid out
+again on the partition's new views. The table gives each rule, its cause
+and the change. Nothing else at the ports or registers changes, and no
+port is added.
+
+.. table:: Rules mended in release 1.7
+
+   ==========================  ======================================  ======================================
+   Rule (interface)            Cause                                   Change
+   ==========================  ======================================  ======================================
+   A ``LOF_TIME`` written      ``bfrm_lof`` compared the run count     The run count is compared with
+   below the run already       with ``LOF_TIME`` for equality, so a    ``count >= lof_time``, and a toggle of
+   counted changes             time below the count already run was    ``dfct_lof`` starts the next run at 2,
+   ``dfct_lof`` at once (5.5)  met only once the 22-bit count had      so a time that is not lowered keeps
+                               wrapped, about 4.19 million cycles      its exact timing and one that is met
+                               later                                   at once toggles once
+   A change of the row length  the framer kept ``in_frame`` while its  The lane's configuration receiver
+   in effect takes a lane in   counter moved to 0 wherever it stood    marks the cycle in which a new frame
+   frame out of frame (5.4)    when the new length arrived, so the     length takes effect, and a lane in
+                               start-of-frame mark stood where no      frame then leaves frame. A hunting or
+                               pattern had been found                  confirming lane is not disturbed
+   A clock loss keeps the      the restart after a clock loss reset    LOS, its good-pattern flag and its
+   lane's LOS (5.3)            the framer through the lane reset's     zero run are reset by the lane reset
+                               path, which also cleared LOS            alone, and good patterns count only
+                                                                       once the framer is out of reset
+   ==========================  ======================================  ======================================
+
+The top-level testbench has a run for each rule, ``lof_lowered``,
+``rowlen_change`` and ``loc_los`` (section 14.1), and ``make
+port-rules-faults`` sees each fail on a copy of the RTL with its change
+taken out.
 
 16 Deep-deskew derivative
 =========================

@@ -10,6 +10,7 @@ module bfrm_lane_cfg_receive (
   input  logic [15:0] los_words,
   output logic        acknowledge,
   output logic [14:0] frame_last,
+  output logic        frame_change,
   output logic [15:0] los_limit
 );
 
@@ -18,6 +19,7 @@ module bfrm_lane_cfg_receive (
   logic [10:0] row_len_q;
   logic [15:0] los_words_q;
   logic [10:0] row_len_floor;
+  logic [14:0] frame_last_next;
 
   bfrm_sync2 #(
     .WIDTH (1)
@@ -45,15 +47,19 @@ module bfrm_lane_cfg_receive (
   end
 
   // Values in effect
-  assign row_len_floor = (row_len_q < 11'd40) ? 11'd40 : row_len_q;
+  assign row_len_floor   = (row_len_q < 11'd40) ? 11'd40 : row_len_q;
+  assign frame_last_next = {4'd0, row_len_floor} * 15'd9 - 15'd1;
 
+  // frame_change marks the cycle in which a new length takes effect
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_last <= 15'd9719;
-      los_limit  <= 16'd192;
+      frame_last   <= 15'd9719;
+      frame_change <= 1'b0;
+      los_limit    <= 16'd192;
     end else begin
-      frame_last <= {4'd0, row_len_floor} * 15'd9 - 15'd1;
-      los_limit  <= (los_words_q == 16'd0) ? 16'd1 : los_words_q;
+      frame_last   <= frame_last_next;
+      frame_change <= (frame_last_next != frame_last);
+      los_limit    <= (los_words_q == 16'd0) ? 16'd1 : los_words_q;
     end
   end
 

@@ -5,7 +5,9 @@
 module bfrm_lane_framer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        los_rst_n,
   input  logic [14:0] frame_last,
+  input  logic        frame_change,
   input  logic [15:0] los_limit,
   input  logic        found,
   input  logic        found_offset_high,
@@ -58,6 +60,9 @@ module bfrm_lane_framer (
       error_count_q <= 2'd0;
     end else if (load_shift) begin
       confirm_q     <= 1'b1;
+    end else if (in_frame && frame_change) begin
+      in_frame      <= 1'b0;
+      error_count_q <= 2'd0;
     end else if (confirm_q && check_place) begin
       confirm_q     <= 1'b0;
       in_frame      <= expected_hit;
@@ -82,8 +87,11 @@ module bfrm_lane_framer (
   end
 
   // All-zeros run
+  // LOS and its zero run are reset by the lane reset alone, so that they
+  // survive the restart after a clock loss. Patterns count only once the
+  // framer is out of reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!los_rst_n) begin
       zero_run_q <= 16'd0;
     end else if (!zero_word) begin
       zero_run_q <= 16'd0;
@@ -96,13 +104,13 @@ module bfrm_lane_framer (
 
   // Loss of signal
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!los_rst_n) begin
       loss_of_signal <= 1'b0;
       good_seen_q    <= 1'b0;
     end else if (zero_run_reached) begin
       loss_of_signal <= 1'b1;
       good_seen_q    <= 1'b0;
-    end else if (good_pattern) begin
+    end else if (good_pattern && rst_n) begin
       loss_of_signal <= loss_of_signal && !good_seen_q;
       good_seen_q    <= 1'b1;
     end

@@ -36,6 +36,7 @@ module bfrm_lane_side #(
   logic [31:0] aligned_word;
   logic        start_of_frame;
   logic [14:0] frame_last;
+  logic        frame_change;
   logic [15:0] los_limit;
 
   // Reset synchronizers
@@ -76,14 +77,15 @@ module bfrm_lane_side #(
 
   // Configuration
   bfrm_lane_cfg_receive u_cfg_receive (
-    .clk         (lane_clk),
-    .rst_n       (lane_reset_n),
-    .request     (cfg_request),
-    .row_len     (cfg_row_len),
-    .los_words   (cfg_los_words),
-    .acknowledge (cfg_acknowledge),
-    .frame_last  (frame_last),
-    .los_limit   (los_limit)
+    .clk          (lane_clk),
+    .rst_n        (lane_reset_n),
+    .request      (cfg_request),
+    .row_len      (cfg_row_len),
+    .los_words    (cfg_los_words),
+    .acknowledge  (cfg_acknowledge),
+    .frame_last   (frame_last),
+    .frame_change (frame_change),
+    .los_limit    (los_limit)
   );
 
   // Aligner and framer
@@ -102,7 +104,9 @@ module bfrm_lane_side #(
   bfrm_lane_framer u_framer (
     .clk               (lane_clk),
     .rst_n             (framer_reset_n),
+    .los_rst_n         (lane_reset_n),
     .frame_last        (frame_last),
+    .frame_change      (frame_change),
     .los_limit         (los_limit),
     .found             (found),
     .found_offset_high (found_offset_high),

@@ -139,6 +139,17 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+
+# Runs of the rules mended at the ports (specification, section 15.6),
+# beyond the twelve of the design description
+[[extra_bench]]
+top      = "bfrm_top_tb"
+files    = ["tb/bfrm_top_tb.sv"]
+plusargs = ["+test=lof_lowered", "+test=rowlen_change", "+test=loc_los"]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
