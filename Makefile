@@ -86,7 +86,7 @@ SPARE_BOUND_UM := 20.0
 #   detail_place port buffers, repair, legal placement; spares held
 # $(call placement_rules,LEVEL)
 define placement_rules
-$(call layout_step,$(1),floorplan,synth.v,floorplan.odb)
+$(call layout_step,$(1),floorplan,synth.v,floorplan.odb,$($(1)_FLOORPLAN_FILES))
 $(call layout_step,$(1),scan_swap,floorplan.odb,scan_swap.odb)
 $(call layout_step,$(1),tapcell,scan_swap.odb,taps.odb)
 $(call layout_step,$(1),pdn,taps.odb,grid.odb)

@@ -10,19 +10,31 @@ set core  [$block getCoreArea]
 # Pins
 # ----------------------------------------------------------------------------
 
+# Pins stand where release 1.3 placed them, which the top's lane ports and
+# its routes follow, so a change of the netlist moves none of them
 set placed_ports {}
-foreach {patterns edge from to} $pin_sides {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
+set places [open $pin_places]
+foreach line [split [read $places] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
   }
-  set x1 [format %.3f [expr {$from * $die_width}]]
-  set x2 [format %.3f [expr {$to * $die_width}]]
-  set_io_pin_constraint -pin_names $names -region $edge:$x1-$x2
-  lappend placed_ports {*}$names
+  lassign [split $line "\t"] name layer x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[$block getTech] findLayer $layer] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  $bpin setPlacementStatus PLACED
+  lappend placed_ports $name
 }
+close $places
 
-# Every port must have a side
+# Every port must have a place
 set missing {}
 foreach port [get_ports *] {
   if {[lsearch -exact $placed_ports [get_full_name $port]] < 0} {
@@ -30,12 +42,8 @@ foreach port [get_ports *] {
   }
 }
 if {[llength $missing] > 0} {
-  error "ports without a side: $missing"
+  error "ports without a place: $missing"
 }
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-  -exclude left:* -exclude right:*
 
 # ----------------------------------------------------------------------------
 # Cells of each clock domain

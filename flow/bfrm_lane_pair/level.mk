@@ -20,6 +20,7 @@ $(L)_FLOW_SDC   := constraints/flow/$(L).sdc
 $(L)_VIEW_SDC   := constraints/views/$(L).sdc
 $(L)_SDC_FILES  := $(sort $(wildcard constraints/*/$(L)*.sdc))
 $(L)_CLOCKS     := core_clk lane_clk_0 lane_clk_1
+$(L)_FLOORPLAN_FILES := flow/$(L)/pin_places.tsv
 
 # Spare flops on the lane clocks hang on the tree, which costs little at
 # 77.76 MHz; those on core_clk have their clock tied

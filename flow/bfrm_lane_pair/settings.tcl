@@ -36,12 +36,11 @@ set target_utilization  58.0
 set utilization_band    4.0
 set site_name           asap7sc7p5t
 
-# Pins: vertical layer on the top and bottom edges
-set pin_layer_vertical    M3
-set pin_layer_horizontal  M4
-set pin_spacing_tracks    2
+# Pins at release 1.3's places, on M3 along the top and bottom edges
+set pin_places          flow/bfrm_lane_pair/pin_places.tsv
 
-# Port patterns, edge, and the stretch of that edge as shares of its length
+# Port patterns, edge, and the stretch of that edge as shares of its length,
+# which the floorplan check holds the pins to
 set pin_sides {
   {lane_clk_0 lane_rst_n_0 lane_rxd_0*}     bottom  0.00  0.50
   {lane_clk_1 lane_rst_n_1 lane_rxd_1*}     bottom  0.50  1.00
