@@ -229,8 +229,8 @@ signoff-deep:
 # spares, and each of those checks seen failing on a broken input. A
 # changed top adds the mask layers against the release and the slack at
 # its endpoints; the flow's top adds the partitions' and SRAMs' places
-# against release 1.4, and its layout and synthesized netlist are held to
-# release 1.5's. Both tops' elaboration checks are seen failing. Every step
+# against release 1.4. The runs of the rules mended at the ports and both
+# tops' elaboration checks are seen failing. Every step
 # runs; any failure fails.
 # SIGNOFF_FLAGS=--record writes every level's figures to runs/signoff.csv.
 .PHONY: signoff check-ir
@@ -248,7 +248,6 @@ signoff: signoff-layouts $(TOP_SIGNOFF_INPUTS)
 	$(MAKE) port-rules port-rules-faults || status=1; \
 	$(if $(TOP_ECO),$(MAKE) check-layers check-layers-faults eco-paths || status=1;) \
 	$(if $(TOP_ECO),,$(MAKE) check-macros-release check-macros-release-faults || status=1;) \
-	$(if $(TOP_ECO),,$(MAKE) $(RELEASES)/1.5/checked.log release-1.5-equiv release-1.5-equiv-faults || status=1;) \
 	$(MAKE) depth-check-faults || status=1; \
 	exit $$status
 

@@ -2195,9 +2195,9 @@ over 20 seeds (``make regress-deep``).
 
 The elaboration checks are seen failing by ``make depth-check-faults``:
 ``bfrm_top`` at 2,560 UI and 64 rows, and ``bfrm_top_deep`` at 64 rows.
-``make release-1.5-equiv`` proves main's synthesized ``bfrm_top`` equal to
-release 1.5's, synthesized in a clone of its commit, and sees the proof
-fail with one gate changed.
+In release 1.6 ``bfrm_top`` was release 1.5's, its synthesized netlist
+proved equal to release 1.5's, synthesized in a clone of its commit.
+Release 1.7 changes both tops alike (section 15.6).
 
 16.7 Results
 ------------

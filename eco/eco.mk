@@ -20,9 +20,9 @@ ECO_FROZEN   := $(sort $(wildcard rtl/*.sv tb/*.sv constraints/*/*.sdc))
 # ----------------------------------------------------------------------------
 
 # A start is the routed top of a release, proved to be that release by its
-# commit and the hashes of its hand-off manifest. Releases 1.2 and 1.3 are
-# rebuilt from clones of their commits (releases.mk), and release 1.5 is
-# the top that main's flow lays out. Releases 1.1 and 1.4 were themselves
+# commit and the hashes of its hand-off manifest. Releases 1.2, 1.3 and
+# 1.5 are rebuilt from clones of their commits (releases.mk). Releases 1.1
+# and 1.4 were themselves
 # ECOs, so they are rebuilt from their own commits and are no start here.
 # Release 1.0 starts only from a checkout of its own commit. The check runs
 # on every call, and the start is copied only when it differs, so that a
@@ -39,6 +39,10 @@ START_BUILD       := $(if $(START_HERE),$(BUILD),$(RELEASES)/$(ECO_RELEASE)/src/
 START_TOP         := $(START_BUILD)/$(RELEASE_TOP.$(ECO_RELEASE))
 START_CHECK       := $(RELEASES)/$(ECO_RELEASE)/checked.log
 START_CONSTRAINTS := $(if $(START_HERE),constraints,$(RELEASES)/$(ECO_RELEASE)/src/constraints)
+
+# A change is made on the start's own sources and partition, which the
+# release's clone holds where main's differ
+START_SOURCES     := $(if $(START_HERE),.,$(RELEASES)/$(ECO_RELEASE)/src)
 
 .PHONY: eco eco-start eco-start-faults eco-sources eco-synth eco-full-place eco-pictures eco-paths
 
@@ -115,10 +119,10 @@ ECO_KIND := cells
 
 eco-sources: $(ECO_SRC)/applied
 
-$(ECO_SRC)/applied: $(ECO_BUILD)/stamps/sources.sha
+$(ECO_SRC)/applied: $(ECO_BUILD)/stamps/sources.sha $(if $(START_HERE),,$(START_CHECK))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb constraints $(ECO_SRC)/
+	cp -r $(addprefix $(START_SOURCES)/,rtl tb constraints) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	  patch --quiet --forward -p1 -d $(ECO_SRC) < $$patch || exit 1; \
 	done
@@ -142,7 +146,7 @@ ECO_FULL_MAKE  = $(MAKE) --no-print-directory BUILD=$(ECO_FULL) \
 # The partition is not rebuilt: its folder in the full build is a link
 $(ECO_FULL)/bfrm_lane_pair:
 	mkdir -p $(ECO_FULL)
-	ln -sfn $(abspath $(BUILD)/bfrm_lane_pair) $@
+	ln -sfn $(abspath $(START_BUILD)/bfrm_lane_pair) $@
 
 eco-synth: $(ECO_SRC)/applied | $(ECO_FULL)/bfrm_lane_pair
 	$(ECO_FULL_MAKE) $(ECO_FULL)/bfrm_top/synth.v
