@@ -122,39 +122,3 @@ liberty_files = $(strip $(foreach vt,$(SYNTH_VT),\
     SIMPLE_$(vt)_$(call corner_tag,$(1))_nldm_211120.lib.gz,\
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))))
 corner_tag = $(if $(filter ss,$(1)),SS,$(if $(filter ff,$(1)),FF,TT))
-
-# ----------------------------------------------------------------------------
-# Equivalence of two netlists of one top
-# ----------------------------------------------------------------------------
-
-# The reference is written from the first netlist with the kit's and the
-# macros' Liberty, and the second is proved against it with the scan
-# outputs off both. FOLDER/run.log holds the log and FOLDER/status the
-# exit status, 0 for a proof; the caller judges it.
-# $(call netlist_equivalence,FOLDER,TOP,REFERENCE NETLIST,NETLIST,MACRO LIBERTY,CLOCKS)
-define netlist_equivalence
-rm -rf $(1) && mkdir -p $(1)/in
-$(SYNTH) ref --top $(2) --remove-port scan_out $(addprefix --lib ,$(call liberty_files,ss) $(5)) \
-  -o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1 || { tail -n 20 $(1)/reference.log; exit 1; }
-python3 tools/strip_ports.py --top $(2) --port scan_out $(4) $(1)/in/netlist.v
-printf '%s\n' \
-  "input_paths:" \
-  "  - ['in/reference.v', 'in/reference.v.boxes']" \
-  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
-  "verilog_design1_top: $(2)" \
-  "verilog_design2_top: $(2)" \
-  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(call liberty_files,ss) $(5)))]" \
-  "mode: replace" \
-  "golden_x: free" \
-  "coarse_cells: true" \
-  "clock: [$(subst $(space),$(comma) ,$(6))]" \
-  "constants: {scan_en: 0}" \
-  "control_rule: off" \
-  "threads: $(THREADS)" \
-  "budget_wall_s: $(EQUIVALENCE_BUDGET_S)" \
-  "report_json: report.json" \
-  "log_file: eqcheck.log" \
-  > $(1)/job.yaml
-cd $$(readlink -f $(1)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
-  status=$$?; tail -n 1 run.log; echo "equivalence exit $$status"; echo $$status > status
-endef
