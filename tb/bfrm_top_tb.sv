@@ -41,7 +41,11 @@ module bfrm_top_tb;
   localparam bit [11:0] RegB1Errors = 12'h030;
   localparam bit [11:0] RegSticky   = 12'h034;
 
+`ifdef BFRM_TOP_DEEP
+  localparam bit [31:0] IdValue       = 32'h4246_5244;
+`else
   localparam bit [31:0] IdValue       = 32'h4246_524D;
+`endif
   localparam bit [31:0] LofTimeReset  = 32'd3_732_480;
   localparam bit [31:0] LosWordsReset = 32'd192;
 
@@ -89,7 +93,11 @@ module bfrm_top_tb;
       lane_rxd[k] = 32'hFFFF_FFFF;
   end
 
+`ifdef BFRM_TOP_DEEP
+  bfrm_top_deep dut (
+`else
   bfrm_top dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .lane_clk_0     (lane_clk[0]),
@@ -3016,6 +3024,12 @@ module bfrm_top_tb;
   localparam int        LofLane    = 3;
   localparam int        LocLane    = 5;
   localparam bit [31:0] A1Word     = 32'hF6F6_F6F6;
+  localparam int        OofRise    = 3;
+`ifdef BFRM_TOP_DEEP
+  localparam int        MarkWindow = 82;
+`else
+  localparam int        MarkWindow = 42;
+`endif
 
   // End of the data phase of the latest write
   logic    ahb_data_write = 1'b0;
@@ -3207,13 +3221,49 @@ module bfrm_top_tb;
     return int'((first_byte - lane_start(lane_frame[k])) / 4);
   endfunction
 
+  function automatic logic [15:0] lanes_low(logic [15:0] bits);
+    logic [15:0] low;
+    for (int k = 0; k < Lanes; k++)
+      low[k] = bits[k] !== 1'b1;
+    return low;
+  endfunction
+
+  function automatic string lane_names(logic [15:0] lanes);
+    string text;
+    text = $countones(lanes) == 1 ? "lane" : "lanes";
+    for (int k = 0; k < Lanes; k++)
+      if (lanes[k])
+        text = {text, $sformatf(" %0d", k)};
+    return text;
+  endfunction
+
+  // Lanes out of frame after ROW_LEN 80 stay out until 40 is written again,
+  // each lane reported once
+  bit          oof_hold_watch = 1'b0;
+  realtime     oof_hold_write = 0.0;
+  logic [15:0] oof_hold_lost  = '0;
+
+  always @(negedge core_clk)
+    if (oof_hold_watch) begin : hold_check
+      logic [15:0] fallen;
+      fallen = lanes_low(dfct_oof) & ~oof_hold_lost;
+      if (fallen != '0) begin
+        oof_hold_lost |= fallen;
+        fail($sformatf({"rowlen_change: %s back in frame %0.1f lane words after ROW_LEN 80 was written, ",
+                        "sooner than two patterns 720 words apart allow"}, lane_names(fallen),
+                       ($realtime - oof_hold_write) / lane_period_nominal));
+      end
+    end
+
   task automatic test_rowlen_change();
-    realtime first_end;
-    realtime in_effect;
-    realtime limit;
-    int      frame;
-    int      earliest;
-    int      latest;
+    realtime     first_end;
+    realtime     in_effect;
+    realtime     limit;
+    realtime     oof_limit;
+    logic [15:0] missing;
+    int          frame;
+    int          earliest;
+    int          latest;
     set_lanes_random(320);
     bring_up(40, 1);
     wait_lock(6);
@@ -3236,6 +3286,9 @@ module bfrm_top_tb;
     fork
       watch_frame_starts();
     join_none
+    if (dfct_oof !== 16'h0)
+      fail($sformatf("rowlen_change: %s out of frame just before ROW_LEN 80 was written",
+                     lane_names(lanes_low(~dfct_oof))));
     ahb_write(RegRowLen, 80);
     first_end = write_end_time;
     while (chk_synced && $realtime < core_deadline())
@@ -3244,9 +3297,29 @@ module bfrm_top_tb;
       fail("rowlen_change: pp_valid still high 40 hclk after ROW_LEN 80 was written");
     note($sformatf("ROW_LEN 80 written at lane words %0d to %0d of a frame", earliest, latest));
 
+    // Every lane in frame must leave it at the new length. The change is in
+    // the lanes within 40 hclk and 8 lane cycles of the write, and dfct_oof
+    // rises within 3 lane periods more. The margin is the core's ConfigLate
+    // cycles and one lane period for the lane's clock phase.
+    oof_limit = core_deadline() + (ConfigLane + OofRise + 1) * lane_period_nominal;
+    while (dfct_oof !== 16'hFFFF && $realtime < oof_limit)
+      @(negedge core_clk);
+    missing = lanes_low(dfct_oof);
+    if (missing != '0)
+      fail($sformatf({"rowlen_change: %s still in frame %0.1f lane words after ROW_LEN 80 was written, ",
+                      "where a change of the row length in effect takes every lane in frame out of frame"},
+                     lane_names(missing), ($realtime - first_end) / lane_period_nominal));
+    else
+      note($sformatf("every lane out of frame %0.1f lane words after ROW_LEN 80 was written",
+                     ($realtime - first_end) / lane_period_nominal));
+    oof_hold_write = first_end;
+    oof_hold_lost = missing;
+    oof_hold_watch = 1'b1;
+
     // ROW_LEN 40 again 400 lane words later. No lane can have confirmed a
     // frame of 80 by then, and the word counts begun at 40 stand past 359.
     #(first_end + 400 * lane_period_nominal - $realtime);
+    oof_hold_watch = 1'b0;
     ahb_write(RegRowLen, 40);
     in_effect = write_end_time + ConfigHclk * HclkPeriod + ConfigLate * core_period
                 + ConfigLane * lane_period_nominal;
@@ -3256,9 +3329,9 @@ module bfrm_top_tb;
                    latest + int'((write_end_time - first_end) / lane_period_nominal)));
 
     // Three lane frames for every lane to frame, three for the deskew to
-    // acquire within its alarm window, and 80 lane words for the mark window
-    // and the latency
-    limit = in_effect + (6 * 9 * 40 + 80) * lane_period_nominal;
+    // acquire within its alarm window, the mark window, and 38 lane words for
+    // the latency
+    limit = in_effect + (6 * 9 * 40 + MarkWindow + 38) * lane_period_nominal;
     while (!chk_synced && $realtime < limit)
       @(posedge core_clk);
     if (!chk_synced) begin
