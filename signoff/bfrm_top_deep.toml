@@ -120,6 +120,18 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+
+# Runs of the rules mended at the ports (specification, section 15.6), in
+# bfrm_top's bench, which the define turns to this top
+[[extra_bench]]
+top      = "bfrm_top_tb"
+files    = ["tb/bfrm_top_tb.sv"]
+defines  = { BFRM_TOP_DEEP = "1" }
+plusargs = ["+test=lof_lowered", "+test=rowlen_change", "+test=loc_los"]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

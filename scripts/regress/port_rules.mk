@@ -5,9 +5,10 @@
 # The runs lof_lowered, rowlen_change and loc_los (specification, section
 # 15.6) stand in the top-level testbench beside the design description's
 # twelve, which is as many as sign-off's bench check takes. Sign-off's
-# coverage and mutants take them as a further bench; here they run on
-# rtl/ over three seeds, and each must fail on a copy of the RTL with its
-# mend taken out.
+# coverage and mutants take them as a further bench of both tops; here
+# they run on rtl/ over three seeds on both tops, the define BFRM_TOP_DEEP
+# turning the bench to bfrm_top_deep, and each must fail on a copy of the
+# RTL with its mend taken out.
 PORT_RULES       := $(BUILD)/port_rules
 PORT_RULE_RUNS   := lof_lowered rowlen_change loc_los
 PORT_RULE_SEEDS  ?= 3
@@ -15,9 +16,20 @@ PORT_RULE_ARGS    = $(foreach run,$(PORT_RULE_RUNS),--plusargs +test=$(run))
 
 .PHONY: port-rules port-rules-faults
 
-port-rules:
+# The deep top's design description with bfrm_top's bench in place of its own
+PORT_RULES_DEEP := $(PORT_RULES)/bfrm_top_deep.json
+
+$(PORT_RULES_DEEP): designs/bfrm_top_deep.json design.json scripts/regress/port_rules.mk
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["bench"].update(json.load(open("design.json"))["bench"]); \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' designs/bfrm_top_deep.json $@
+
+port-rules: $(PORT_RULES_DEEP)
 	$(regress_run) --seeds $(PORT_RULE_SEEDS) --timeout $(REGRESS_TIMEOUT) \
 	  --sim-limit-ns $(REGRESS_LIMIT_NS) --out $(PORT_RULES)/rtl $(PORT_RULE_ARGS)
+	$(subst --design $(REGRESS_DESIGN),--design $(PORT_RULES_DEEP),$(regress_run)) --seeds $(PORT_RULE_SEEDS) \
+	  --timeout $(REGRESS_TIMEOUT) --sim-limit-ns $(REGRESS_LIMIT_NS) --out $(PORT_RULES)/deep $(PORT_RULE_ARGS)
 
 # ----------------------------------------------------------------------------
 # Each run seen to fail with its mend taken out
@@ -36,7 +48,7 @@ PORT_FAULT_WHY.lof_equal    := lof_lowered: raising: dfct_lof still 0
 PORT_FAULT_FILE.rowlen_kept := bfrm_lane_framer.sv
 PORT_FAULT_SED.rowlen_kept  := s/if (in_frame \&\& frame_change)/if (in_frame \&\& frame_change \&\& !in_frame)/
 PORT_FAULT_RUN.rowlen_kept  := rowlen_change
-PORT_FAULT_WHY.rowlen_kept  := rowlen_change: frame delivered with word 0
+PORT_FAULT_WHY.rowlen_kept  := rowlen_change: lanes 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 still in frame
 
 PORT_FAULT_FILE.los_restart := bfrm_lane_side.sv
 PORT_FAULT_SED.los_restart  := s/\.los_rst_n         (lane_reset_n)/.los_rst_n         (framer_reset_n)/
