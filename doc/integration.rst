@@ -20,18 +20,18 @@ the Bathindar-FRM interface, and the structure, clocking and floorplan in
 the Bathindar-FRM specification. The outline is derived in the Bathindar-FRM
 specification, section 9.
 
-These notes describe release 1.5. Its RTL holds the changes of the
-Bathindar-FRM specification, sections 15.1 and 15.4 (``STICKY.LOF_SEEN``),
-and the top is laid out again from it with the spare cells of section
-15.3, the recovery of section 15.2 and the core clock tree of section
-15.5. The partition is release 1.3's, byte for byte, and the top's
-abstract is release 1.4's, byte for byte, with its partitions and SRAMs at
-the same places, so the top drops in where release 1.4's was. Every
-measured figure in these notes comes from the sign-off run of the layout
-of commit c21009f, which took the sign-off command through the partition
-and then the top, followed by the project's own netlist, timing and drop
-checks on the same layouts, unless it names another source. Each figure
-names the report it was taken from.
+These notes describe release 1.7. Its RTL holds the changes of the
+Bathindar-FRM specification, sections 15.1, 15.4 (``STICKY.LOF_SEEN``) and
+15.6 (three rules mended at the ports), and both levels are laid out again
+from it with the spare cells of section 15.3, the recovery of section 15.2
+and the core clock tree of section 15.5. The partition's pins are release
+1.3's and the top's abstract is release 1.4's, byte for byte, with its
+partitions and SRAMs at the same places, so the top drops in where release
+1.4's was. Every measured figure in these notes comes from the sign-off
+runs of the layouts of commit 9acdf82, which took the sign-off command
+through the partition and then both tops, followed by the project's own
+netlist, timing and drop checks on the same layouts, unless it names
+another source. Each figure names the report it was taken from.
 
 2 Clocks and resets
 ===================
@@ -76,36 +76,37 @@ the clock. The budget edge is the mean arrival midway between early and
 late, which is the edge that the port budgets of section 3 count from.
 
 The table gives the insertion at SS and FF, from the clock tables of
-``make check-clocks`` in the sign-off run of commit c21009f, which times
-both routed netlists flat with their parasitics.
+``make check-clocks`` on the layouts of commit 9acdf82, which times both
+routed netlists flat with their parasitics.
 
 .. table:: Clock insertion from the block's clock ports (ps)
 
    =================================  ======  ==========  ========  ======  ==============  ==============
    Clock                              Corner  Sinks       Earliest  Latest  Mean            Budget edge
    =================================  ======  ==========  ========  ======  ==============  ==============
-   ``core_clk``                       SS      4,632       186.8     247.2   237.4           219.6
-   ``core_clk``                       FF      4,632       104.3     138.4   132.6           123.4
-   ``hclk``                           SS      253         89.7      95.8    93.6            86.0
-   ``hclk``                           FF      253         49.8      55.0    53.1            49.1
-   ``lane_clk_0`` to ``lane_clk_15``  SS      1,331 each  126.2     132.8   128.3 to 131.0  117.3 to 119.8
-   ``lane_clk_0`` to ``lane_clk_15``  FF      1,331 each  73.2      78.6    75.3 to 77.0    69.6 to 71.2
+   ``core_clk``                       SS      4,632       235.9     295.3   283.8           263.5
+   ``core_clk``                       FF      4,632       129.5     170.3   160.4           149.7
+   ``hclk``                           SS      253         87.5      91.4    90.0            82.6
+   ``hclk``                           FF      253         49.2      51.9    50.6            46.9
+   ``lane_clk_0`` to ``lane_clk_15``  SS      1,332 each  128.5     133.2   130.0 to 131.4  118.9 to 120.1
+   ``lane_clk_0`` to ``lane_clk_15``  FF      1,332 each  74.7      79.0    76.5 to 77.1    70.8 to 71.2
    =================================  ======  ==========  ========  ======  ==============  ==============
 
 The earliest ``core_clk`` arrival is at an SRAM clock pin. The SRAMs are
 clocked ahead of the top's registers on purpose (the Bathindar-FRM
-specification, section 10), by 45.2 ps at SS and 24.6 ps at FF on average
+specification, section 10), by 42.1 ps at SS and 23.7 ps at FF on average
 against the mean late arrival at the top's own registers in the same
 tables. The tree is built with its own skew bounded, so the partitions'
-core registers lie within 4.6 ps of that mean at SS without clock buffers
-on their pins, and the latest core sink is 9.2 ps (SS) and 6.9 ps (FF)
+core registers lie within 9.7 ps of that mean at SS without clock buffers
+on their pins, and the latest core sink is 11.7 ps (SS) and 12.6 ps (FF)
 after it. The lane clocks' sinks include 12 spare flops in each lane,
 whose clock pins hang on the tree (section 5.4).
 
 The sign-off command times the top through the partition's views, so it
 takes the mean over the top's own registers alone. Its sign-off report of
-the top in the same run gives a mean ``core_clk`` arrival of 221.1 ps at SS
-and 123.7 ps at FF, and 84.8 ps and 48.6 ps for ``hclk``. The top's
+the top in the sign-off run of the same layout gives a mean ``core_clk``
+arrival of 263.3 ps at SS and 147.6 ps at FF, and 81.4 ps and 46.4 ps for
+``hclk``. The top's
 constraints take 15 ps off output setup and input hold, and 5 ps off input
 setup and output hold, behind the views for this reason (the Bathindar-FRM
 specification, section 12.3).
@@ -229,19 +230,19 @@ table gives the chains, with the flops of each.
    =======  =================================  ==============  ==========  ================================================
    Chain    Ports                              Shift clock     Flops       Contents
    =======  =================================  ==============  ==========  ================================================
-   0 to 15  ``scan_in[k]``, ``scan_out[k]``    ``lane_clk_k``  1,306 each  lane ``k``, through its partition's lane chain
+   0 to 15  ``scan_in[k]``, ``scan_out[k]``    ``lane_clk_k``  1,307 each  lane ``k``, through its partition's lane chain
    16       ``scan_in[16]``, ``scan_out[16]``  ``core_clk``    944         core chains of partitions 0 to 3, 236 flops each
    17       ``scan_in[17]``, ``scan_out[17]``  ``core_clk``    944         core chains of partitions 4 to 7, 236 flops each
    18       ``scan_in[18]``, ``scan_out[18]``  ``core_clk``    2,540       the top's own core flops
    19       ``scan_in[19]``, ``scan_out[19]``  ``hclk``        246         the top's ``hclk`` flops
    =======  =================================  ==============  ==========  ================================================
 
-The lengths are counted from the chain tables of both levels' layouts in
-release 1.5, whose top stitches the latched LOF's three flops (the
-specification, section 15.4) with its other flops, as release 1.4's change
-had spliced them in metal. The spare flops of section 5.4 stay off the
-chains. ``make check-scan-shift`` in the sign-off run of commit c21009f
-shifted through all 20 chains at these lengths.
+The lengths are counted from the chain tables of both levels' layouts of
+commit 9acdf82. Each lane chain holds the lane's frame-change flop of the
+specification, section 15.6, and the top's core chain the latched LOF's
+flops of section 15.4. The spare flops of section 5.4 stay off the
+chains. ``make check-scan-shift`` on the same layouts shifted through all
+20 chains at these lengths.
 
 Every ``scan_out`` is held low by ``scan_en``, so the scan outputs are
 constant whenever the chains do not shift, in mode ``func`` among others.
@@ -275,29 +276,28 @@ should feed the block's M7 straps at as many points along its 420.768 um
 width as its grid allows.
 
 The table gives the static drop of each rail, from the sign-off reports of
-both levels in the sign-off run recorded at commit 1880b18.
-``make check-ir`` in the same run adds the two levels per rail and gave
-PASS.
+both levels on the layouts of commit 9acdf82. ``make check-ir`` adds the
+two levels per rail and gave PASS.
 
 .. table:: Static IR drop per rail (%)
 
    ====  =========  ====  ====  ======
    Rail  Partition  Top   Sum   Budget
    ====  =========  ====  ====  ======
-   VDD   0.16       1.31  1.47  3.00
-   VSS   0.13       1.52  1.66  3.00
+   VDD   0.12       1.32  1.43  3.00
+   VSS   0.11       1.52  1.63  3.00
    ====  =========  ====  ====  ======
 
 5.3 Power
 ---------
 
-The block draws 92.8 mW on the sustained workload (bench run ``workload``,
-mode ``func``, TT), from the sign-off report of the top in the sign-off run
-of commit c21009f, which counts each partition at the 1.043 mW that the
-partition's sign-off in the same run gives. The top's own cells draw
-5.8 mW of it, of which the core clock tree 2.3 mW, and the partitions and
-SRAMs the rest. The spare cells
-draw 0.02 mW of it, almost all in the partitions' lane-clock spare flops. The activity
+The block draws 92.6 mW on the sustained workload (bench run ``workload``,
+mode ``func``, TT), from the sign-off report of the top on the layout of
+commit 9acdf82, which counts each partition at the 1.018 mW that the
+partition's sign-off gives. The top's own cells draw 5.9 mW of it, of
+which the core clock tree 2.3 mW, and the partitions and SRAMs the rest.
+In release 1.5's run the spare cells drew 0.02 mW, almost all in the
+partitions' lane-clock spare flops. The activity
 comes from a run without cell delays, so glitch power is left out, and the
 SRAMs' share rests on the 3 mW setting and the typical view, so the figure
 is an estimate.
@@ -309,8 +309,8 @@ Both levels carry spare cells for later changes in metal and via layers
 alone (the Bathindar-FRM specification, section 15.3). They are standard
 cells of the kit, placed and held, with every input tied low by a tie cell
 of their island and every output open, so they have no function. Release
-1.4's change used 13 of the top's spares; release 1.5 holds that change in
-its RTL, and its top's 260 spares are all unused again. The chip flow must keep them: it must not remove, resize, move or reconnect
+1.4's change used 13 of the top's spares; from release 1.5 that change is
+in the RTL, and the top's 260 spares are all unused again. The chip flow must keep them: it must not remove, resize, move or reconnect
 them, and it must not take their tie cells as spare logic of its own. The
 table gives the islands of each level.
 
@@ -342,12 +342,12 @@ A later change of function can be laid into the routed top of a release
 instead of a new layout. ``make eco ECO=NAME`` takes the change set
 ``eco/NAME`` (its change list, settings and any RTL, bench and constraint
 patches, which make applies to a copy of the sources) and lays it into the
-routed top of release ``ECO_RELEASE``: release 1.5, by default, is the top
-that the flow lays out from the current sources, and releases 1.2 and 1.3
-are rebuilt for it from clones of their commits by their own ``make``
-(``make release-tops``, which also rebuilds release 1.4). Before the change is applied, this start is checked
-against the release's commit and the hashes of its hand-off manifest, and
-any difference stops the flow. The changed top is
+routed top of release ``ECO_RELEASE``, 1.5 by default, or 1.2 or 1.3. Each
+is rebuilt for it from a clone of its commit by its own ``make`` (``make
+release-tops``, which also rebuilds release 1.4), and the change is made on
+that clone's sources and partition. Before the change is applied, this
+start is checked against the release's commit and the hashes of its
+hand-off manifest, and any difference stops the flow. The changed top is
 written to ``build/bfrm_top_NAME`` and has its own sign-off configuration,
 ``signoff/bfrm_top_NAME.toml``. Without ``ECO``, ``make eco`` builds and
 checks the start alone.
@@ -442,7 +442,7 @@ pin, on the edge of the Bathindar-FRM specification, section 9.5, with
 over the whole die, and M7 everywhere but in the bands, with no M7
 obstruction entering a band.
 
-Release 1.5 replaces release 1.4 at the chip, so ``make handoff`` also
+Release 1.7 replaces release 1.4 at the chip, so ``make handoff`` also
 compares its abstract with release 1.4's, which it rebuilds from commit
 bedde6c and holds to that release's hand-off hashes (``make
 frozen-start``), and its partitions' and SRAMs' places with release 1.4's
@@ -450,7 +450,7 @@ routed top. The reports ``reports/compare_lef.rpt`` and
 ``reports/compare_macros.rpt`` of the hand-off folder give the result.
 Class, size, origin, every pin's direction, use and shapes and the M7 band
 openings must be equal, and every other difference is listed. Release
-1.5's abstract is release 1.4's, byte for byte.
+1.7's abstract is release 1.4's, byte for byte.
 
 6.4 Top timing views
 --------------------
@@ -473,7 +473,7 @@ than 5 ps or 2% of the flat figure, whichever is larger, or if either side
 has no figure for it. The 2% is needed because the view's delay tables have
 few points on their load axis. At the 10 fF load of section 3.1 the early
 falling delay of ``scan_out[16]`` lies between points at 5.76 and 46.08 fF,
-and the view reads it up to 1.1% short, which is on the safe side for hold.
+and the view reads it up to 0.9% short, which is on the safe side for hold.
 The table gives the largest difference of each corner.
 
 .. table:: Views against flat timing, largest difference, view less flat
@@ -481,15 +481,13 @@ The table gives the largest difference of each corner.
    ======  =======================================  ==================================  ===============
    Corner  Port and figure                          Difference                          Every other
    ======  =======================================  ==================================  ===============
-   SS      ``scan_out[11]``, longest delay          +2.21 ps of 1,193.42 ps (0.2%)      within 1.3 ps
-   TT      ``scan_out[16]``, shortest delay         -3.79 ps of 465.88 ps (0.8%)        within 1.8 ps
-   FF      ``scan_out[16]``, shortest delay         -3.72 ps of 347.38 ps (1.1%)        within 1.3 ps
+   SS      ``scan_out[16]``, shortest delay         -3.19 ps of 669.46 ps (0.5%)        within 2.2 ps
+   TT      ``scan_out[16]``, shortest delay         -4.08 ps of 468.09 ps (0.9%)        within 1.8 ps
+   FF      ``scan_out[16]``, shortest delay         -3.04 ps of 352.92 ps (0.9%)        within 1.3 ps
    ======  =======================================  ==================================  ===============
 
-The figures come from ``make check-handoff`` in the release run of release
-1.4 (commit bedde6c), on the layout that the sign-off run recorded at
-commit 1880b18 signed off, with all 723 clocked ports compared at each
-corner. They are those of release 1.3.
+The figures come from ``make check-handoff`` on the layout of commit
+9acdf82, with all 723 clocked ports compared at each corner.
 
 The reset ports and ``scan_en`` carry no clocked budget in mode ``func`` and
 are not compared. ``make check-handoff-faults`` sees the check fail on an SS
@@ -531,9 +529,8 @@ allow for each:
 
 * DRC ran the deck on 112 of the top's 559 windows and 36 of the partition's
   40, and does not judge the markers of rules that stock ASAP7 blocks also
-  break (71,025 at the top and 12,468 in the partition), as the sign-off
-  reports of both levels in the sign-off run recorded at commit 1880b18
-  give them.
+  break (71,043 at the top and 12,234 in the partition), as the sign-off
+  reports of both levels on the layouts of commit 9acdf82 give them.
 
 8 Status
 ========
@@ -662,5 +659,5 @@ The port budgets, constraints and modes are ``bfrm_top``'s, and the views
 are made the same way. The core clock tree differs in its SRAM branches
 (specification, section 16.5). Section 8's figures for the deep top are
 given in the Bathindar-FRM README's targets table and in the run record of
-release 1.6, and ``make handoff`` writes its views and manifest into
+the rules mended at the ports, and ``make handoff`` writes its views and manifest into
 ``build/handoff_deep/``.

@@ -1954,9 +1954,30 @@ port is added.
    ==========================  ======================================  ======================================
 
 The top-level testbench has a run for each rule, ``lof_lowered``,
-``rowlen_change`` and ``loc_los`` (section 14.1), and ``make
-port-rules-faults`` sees each fail on a copy of the RTL with its change
-taken out.
+``rowlen_change`` and ``loc_los`` (section 14.1), which serve both tops,
+and ``make port-rules-faults`` sees each fail on a copy of the RTL with its
+change taken out.
+
+The partition and both tops are laid out again with their scripts,
+settings, derates, uncertainties, margins and budgets unchanged. The pin
+placer had chosen the partition's pins from its netlist, and the changed
+netlist moved them, so the floorplan places them from a table of release
+1.3's places, and the partition's abstract and the tops' abstracts stay as
+they were. Every locked limit and own check is met. The table gives the
+main figures, from the sign-off runs of the layouts of commit 9acdf82 (Run
+record: rules mended at the ports).
+
+.. table:: Targets of release 1.7
+
+   =====================================  =============  =============  =================
+   Figure                                 Partition      ``bfrm_top``   ``bfrm_top_deep``
+   =====================================  =============  =============  =================
+   Setup, hold at sign-off (ps)           +36.1, +10.3   +67.4, +5.0    +25.9, +4.5
+   Cell area (um2)                        1,927.0        1,895.6        1,926.5
+   ``power_mw`` (mW)                      1.018          92.625         92.794
+   ``core_clk`` skew SS, FF (ps)          3.7, 3.9       59.4, 40.8     64.0, 43.8
+   Hold cells at the SRAM inputs          no SRAM        490            200 (target 150)
+   =====================================  =============  =============  =================
 
 16 Deep-deskew derivative
 =========================

@@ -69,6 +69,9 @@ runs and is written by ``signoff run --record``.
    0c140f4  partition  release        +48.4     0         +9.6       0         0    3,245       2026-12-22_release_1_6.rst
    0c140f4  top        release        +87.7     0         +7.9       0         0    52,259      2026-12-22_release_1_6.rst
    0c140f4  deep top   release        +62.1     0         +5.7       0         0    54,645      2026-12-22_release_1_6.rst
+   9acdf82  partition  sign-off       +36.1     0         +10.3      0         0    3,245       2026-12-23_port_rules.rst
+   9acdf82  top        sign-off       +67.4     0         +5.0       0         0    52,259      2026-12-23_port_rules.rst
+   9acdf82  deep top   sign-off       +25.9     0         +4.5       0         0    54,645      2026-12-23_port_rules.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The first run marked "(none)" was a trial of the layout constraints that

@@ -1,34 +1,34 @@
 name,figure,value
 bfrm_lane_pair,bench_cycles,35741
 bfrm_lane_pair,bench_out_bits_per_cycle,32
-bfrm_lane_pair,cell_area_um2,1927.84
+bfrm_lane_pair,cell_area_um2,1927.04
 bfrm_lane_pair,core_area_um2,3056.9
 bfrm_lane_pair,die_area_um2,3245.39
 bfrm_lane_pair,excepted_endpoints,668
 bfrm_lane_pair,exceptions,25
-bfrm_lane_pair,hold_slack_ns,0.009577
+bfrm_lane_pair,hold_slack_ns,0.01031
 bfrm_lane_pair,max_delays_ns,0.6
 bfrm_lane_pair,period_ns,0.80376
-bfrm_lane_pair,power_mw,1.04287
-bfrm_lane_pair,setup_slack_ns,0.048413
-bfrm_lane_pair,synth_cells,10956
-bfrm_lane_pair,timed_endpoints,11663
-bfrm_lane_pair,wire_length_um,49986.4
+bfrm_lane_pair,power_mw,1.0175
+bfrm_lane_pair,setup_slack_ns,0.036109
+bfrm_lane_pair,synth_cells,10988
+bfrm_lane_pair,timed_endpoints,11671
+bfrm_lane_pair,wire_length_um,51020.5
 bfrm_top,bench_cycles,35741
 bfrm_top,bench_out_bits_per_cycle,32
-bfrm_top,cell_area_um2,1912.78
+bfrm_top,cell_area_um2,1895.6
 bfrm_top,core_area_um2,51086.9
 bfrm_top,die_area_um2,52259.4
 bfrm_top,excepted_endpoints,624
 bfrm_top,exceptions,28
-bfrm_top,hold_slack_ns,0.007877
+bfrm_top,hold_slack_ns,0.005029
 bfrm_top,max_delays_ns,1.27
 bfrm_top,period_ns,0.80376
-bfrm_top,power_mw,92.7709
-bfrm_top,setup_slack_ns,0.087685
-bfrm_top,synth_cells,8227
+bfrm_top,power_mw,92.6253
+bfrm_top,setup_slack_ns,0.067365
+bfrm_top,synth_cells,8252
 bfrm_top,timed_endpoints,15334
-bfrm_top,wire_length_um,161734
+bfrm_top,wire_length_um,165398
 bfrm_top-b1_block,bench_cycles,35741
 bfrm_top-b1_block,bench_out_bits_per_cycle,32
 bfrm_top-b1_block,cell_area_um2,2261.59
@@ -61,17 +61,17 @@ bfrm_top-lof_seen,timed_endpoints,15334
 bfrm_top-lof_seen,wire_length_um,162161
 bfrm_top_deep,bench_cycles,35741
 bfrm_top_deep,bench_out_bits_per_cycle,32
-bfrm_top_deep,cell_area_um2,1945.66
+bfrm_top_deep,cell_area_um2,1926.54
 bfrm_top_deep,core_area_um2,53460.4
 bfrm_top_deep,die_area_um2,54645.1
 bfrm_top_deep,excepted_endpoints,624
 bfrm_top_deep,exceptions,28
-bfrm_top_deep,hold_slack_ns,0.005715
+bfrm_top_deep,hold_slack_ns,0.004511
 bfrm_top_deep,max_delays_ns,1.27
-bfrm_top_deep,own_cells_power_mw,6.09874
+bfrm_top_deep,own_cells_power_mw,6.04869
 bfrm_top_deep,period_ns,0.80376
-bfrm_top_deep,power_mw,93.0469
-bfrm_top_deep,setup_slack_ns,0.062144
-bfrm_top_deep,synth_cells,8376
+bfrm_top_deep,power_mw,92.7939
+bfrm_top_deep,setup_slack_ns,0.025852
+bfrm_top_deep,synth_cells,8340
 bfrm_top_deep,timed_endpoints,15502
-bfrm_top_deep,wire_length_um,173007
+bfrm_top_deep,wire_length_um,169945
