@@ -24,7 +24,9 @@ cases were worked through the new plan against release 1.4's tree and the
 layout runs of the plan (Run record: core clock tree of release 1.5).
 DD-1 to DD-5 came from the review of the deep-deskew derivative's plan, and
 DD-6 to DD-12 from its RTL, testbench and layout (specification, section
-16). The table gives each finding with its severity, its fix and the test or run
+16). PR-1 to PR-3 were found at the ports of both tops with legal input,
+and PR-4 to PR-6 by the work of mending them (specification, section
+15.6). The table gives each finding with its severity, its fix and the test or run
 that covers it.
 
 .. table:: Design review findings
@@ -353,4 +355,25 @@ that covers it.
    DD-12  The top floorplan check read a level's settings  low       The check follows the settings' source lines.    make bfrm_top_deep-check and bfrm_top-check
           line by line and missed those that the deep                                                                 pass
           top's settings source.
+   PR-1   A LOF_TIME written below the line-OOF run        high      The count is compared with >=, and a toggle      Run lof_lowered, with the exact timing of
+          already counted was never met, since bfrm_lof              starts the next run at 2.                        section 5.5 for times not lowered
+          compared its count for equality, and dfct_lof
+          moved only when the count wrapped; a run
+          starting in the cycle of a toggle also kept the
+          old count.
+   PR-2   A change of the row length in effect left lanes  high      The lane's configuration receiver marks a new    Run rowlen_change
+          in frame while their counters wrapped wherever             frame length, and a lane in frame then leaves
+          they stood, and the deskew acquired misframed              frame.
+          frames on those marks.
+   PR-3   The restart after a clock loss reset LOS         medium    LOS, its good-pattern flag and zero run take     Run loc_los, over stops of 150 to 2,900 core
+          through the framer's reset.                                the lane reset alone.                            cycles
+   PR-4   The pin placer chose the partition's pins from   high      The floorplan places the pins from a table of    Partition LEF equal to release 1.3's;
+          its netlist, so the changed netlist moved them,            release 1.3's places.                            bfrm_top's frozen pins and check-lef-release
+          and the top's lane ports land under them.                                                                   pass
+   PR-5   The deskew rejects one lane's misplaced mark,    medium    Run rowlen_change also requires every lane to    Control mutant 92 caught on both tops
+          so a single lane kept in frame on a length                 leave frame.
+          change delivered no bad frame.
+   PR-6   Release 1.5's start check and netlist proof      medium    Release 1.5 is rebuilt from a clone of its       make eco starts from the clone, checked
+          held main's bfrm_top to release 1.5, which the             commit, as releases 1.2 to 1.4 are.              against release 1.5's hand-off hashes
+          changes leave by design.
    =====  ===============================================  ========  ===============================================  ==============================================

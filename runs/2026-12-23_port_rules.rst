@@ -180,5 +180,8 @@ the row left ``signoff/pending``.
 
 - The three never-failed checks of section 1, and the longer
   reacquisition bound of ``rowlen_change`` on the deep top.
+- A change of line OOF in the very cycle that ``dfct_lof`` toggles, whose
+  run the change now starts afresh where the count before it carried on,
+  is reached by no run.
 - The ECO flow on release 1.5's clone was run to its start check (``make
   eco`` with no change set), not through a change.
