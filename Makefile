@@ -229,6 +229,7 @@ include scripts/handoff/lef_release.mk
 include eco/eco.mk
 include scripts/unit/b1_unit.mk
 include scripts/unit/lof_unit.mk
+include scripts/unit/lof_timer_unit.mk
 include scripts/unit/depth_check.mk
 include scripts/spares/spares.mk
 include scripts/analysis/clock_trial.mk

@@ -147,7 +147,8 @@ test-check-faults: $(BUILD)/bfrm_lane_pair/scan_stitch.def $(BUILD)/bfrm_lane_pa
 	grep -q "VSS    measured at one level only" $(CHECKS)/ir/top_one_rail.rpt
 	@echo "IR sum check fails on a sum over 3%, an unreadable drop and a missing rail, as it must"
 	$(MAKE) --no-print-directory eco-start-faults b1-unit b1-unit-faults check-spares-faults \
-	  check-layers-faults-small lof-unit lof-unit-faults depth-check-faults
+	  check-layers-faults-small lof-unit lof-unit-faults lof-timer-unit lof-timer-unit-faults \
+	  depth-check-faults
 
 # ----------------------------------------------------------------------------
 # Pictures of the placed top and both routed levels
@@ -245,6 +246,7 @@ signoff: signoff-layouts $(TOP_SIGNOFF_INPUTS)
 	$(MAKE) -k check-spares || status=1; \
 	$(MAKE) -k check-netlist-faults check-timing-faults check-spares-faults || status=1; \
 	$(MAKE) eco-start-faults b1-unit b1-unit-faults lof-unit lof-unit-faults || status=1; \
+	$(MAKE) lof-timer-unit lof-timer-unit-faults || status=1; \
 	$(MAKE) port-rules port-rules-faults || status=1; \
 	$(if $(TOP_ECO),$(MAKE) check-layers check-layers-faults eco-paths || status=1;) \
 	$(if $(TOP_ECO),,$(MAKE) check-macros-release check-macros-release-faults || status=1;) \
