@@ -180,8 +180,13 @@ the row left ``signoff/pending``.
 
 - The three never-failed checks of section 1, and the longer
   reacquisition bound of ``rowlen_change`` on the deep top.
-- A change of line OOF in the very cycle that ``dfct_lof`` toggles, whose
-  run the change now starts afresh where the count before it carried on,
-  is reached by no run.
+- A change of line OOF in the very cycle that ``dfct_lof`` toggles is
+  reached by no run of the top-level testbench. The timer's own unit bench
+  (``make lof-timer-unit``) drives it, with ``LOF_TIME`` written at every
+  point of a run, and fails on an equality compare and on a toggle that
+  keeps the run. At the timer's ports a time of 0 or 1 held across a reset
+  moves ``dfct_lof`` two cycles after the release, not one; the core's
+  ``LOF_TIME`` resets to 3,732,480 with it, so the top's ports never show
+  this, and the unit bench allows that cycle.
 - The ECO flow on release 1.5's clone was run to its start check (``make
   eco`` with no change set), not through a change.

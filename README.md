@@ -101,7 +101,7 @@ to be weak.
 - The bench check draws bit delays and clock phases once a case. The seed regression redraws them but not the lane frequencies, and each simulator draws its own values (design review R-2).
 - The top's views carry no derate on clock-to-output arcs, so a chip run must put the 5% derate on the block's cell (integration notes, section 6.4).
 - One CI run at commit 8be2544 saw the mutant check stop on a missing file, and no run since (design review R-4).
-- The B1 counter's saturation and a one-cycle LOF are reached only by `make b1-unit` and `make lof-unit`, outside sign-off's counts (design review LS-4).
+- The B1 counter's saturation, a one-cycle LOF and a change of line OOF in the cycle that LOF changes are reached only by `make b1-unit`, `make lof-unit` and `make lof-timer-unit`, outside sign-off's counts (design review LS-4).
 - One arm of each deskew lane's gated write position gets no clock edge, so it counts as a missed branch, and the clock gates' power saving rests on the workload's activity (Run record: area and power recovery of the top, sections 6 and 7).
 - A LOF that ends within the 40 hclk bound before a clear can set LOF_SEEN again, and one held in the core when `core_rst_n` falls is dropped (interface, sections 5.6 and 6.1).
 - The SRAM leads are set on the global routes and nothing corrects them on the routed top, on either top.
@@ -130,7 +130,7 @@ synthesis, layout, simulation and equivalence, with its version.
 | `make port-rules` | the runs of the rules mended at the ports on both tops; `make port-rules-faults` sees each fail with its mend taken out |
 | `make eco` | the change set `eco/NAME` (`ECO=NAME`) laid into the top of release `ECO_RELEASE` (1.2, 1.3 or 1.5, each rebuilt from its commit) |
 | `make eco-paths` | slack at a change's endpoints and its leaves' arrival, before and after |
-| `make b1-unit`, `make lof-unit` | unit benches of the B1 counter and of LOF_SEEN |
+| `make b1-unit`, `make lof-unit`, `make lof-timer-unit` | unit benches of the B1 counter, of LOF_SEEN and of the LOF timer |
 | `make check-spares` | spare report of both levels, failing on a spare moved, changed, too far from its logic or used outside the change list |
 | `make check-layers` | a changed top's mask layers against its release's GDS, failing where a base layer differs |
 | `make pictures`, `make gray-report` | layout pictures, and the Gray-bus datasheet |
