@@ -230,9 +230,9 @@ signoff-deep:
 # spares, and each of those checks seen failing on a broken input. A
 # changed top adds the mask layers against the release and the slack at
 # its endpoints; the flow's top adds the partitions' and SRAMs' places
-# against release 1.4. The runs of the rules mended at the ports and both
-# tops' elaboration checks are seen failing. Every step
-# runs; any failure fails.
+# against release 1.4, and its layout is held to release 1.7's hashes.
+# The runs of the rules mended at the ports and both tops' elaboration
+# checks are seen failing. Every step runs; any failure fails.
 # SIGNOFF_FLAGS=--record writes every level's figures to runs/signoff.csv.
 .PHONY: signoff check-ir
 signoff: signoff-layouts $(TOP_SIGNOFF_INPUTS)
@@ -250,6 +250,7 @@ signoff: signoff-layouts $(TOP_SIGNOFF_INPUTS)
 	$(MAKE) port-rules port-rules-faults || status=1; \
 	$(if $(TOP_ECO),$(MAKE) check-layers check-layers-faults eco-paths || status=1;) \
 	$(if $(TOP_ECO),,$(MAKE) check-macros-release check-macros-release-faults || status=1;) \
+	$(if $(TOP_ECO),,$(MAKE) $(RELEASES)/1.7/checked.log || status=1;) \
 	$(MAKE) depth-check-faults || status=1; \
 	exit $$status
 

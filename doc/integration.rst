@@ -342,10 +342,11 @@ A later change of function can be laid into the routed top of a release
 instead of a new layout. ``make eco ECO=NAME`` takes the change set
 ``eco/NAME`` (its change list, settings and any RTL, bench and constraint
 patches, which make applies to a copy of the sources) and lays it into the
-routed top of release ``ECO_RELEASE``, 1.5 by default, or 1.2 or 1.3. Each
-is rebuilt for it from a clone of its commit by its own ``make`` (``make
-release-tops``, which also rebuilds release 1.4), and the change is made on
-that clone's sources and partition. Before the change is applied, this
+routed top of release ``ECO_RELEASE``: release 1.7, by default, is the top
+that the flow lays out from the current sources, and releases 1.2, 1.3 and
+1.5 are rebuilt for it from clones of their commits by their own ``make``
+(``make release-tops``, which also rebuilds release 1.4), and a change on
+one of them is made on that clone's sources and partition. Before the change is applied, this
 start is checked against the release's commit and the hashes of its
 hand-off manifest, and any difference stops the flow. The changed top is
 written to ``build/bfrm_top_NAME`` and has its own sign-off configuration,
@@ -368,7 +369,7 @@ The table gives the make variables that select the change and the top.
    ===============  ===================================  ================================================
    ``ECO``          the change of ``TOP_RESULT``, none   the change set ``eco/NAME``
                     for ``build/bfrm_top``
-   ``ECO_RELEASE``  1.5                                  the release whose routed top is the start
+   ``ECO_RELEASE``  1.7                                  the release whose routed top is the start
    ``TOP_RESULT``   ``build/bfrm_top``, the top that     the top that sign-off, the own checks and the
                     the flow lays out from ``rtl/``      hand-off read, ``build/bfrm_top_NAME`` for a
                                                          change
@@ -535,76 +536,69 @@ allow for each:
 8 Status
 ========
 
-Release 1.6 (commit 0c140f4) adds the deep-deskew top of section 9 and
-leaves ``bfrm_top`` as release 1.5's, byte for byte; what follows for
-``bfrm_top`` holds unchanged. A fresh clone of commit 0c140f4 gave SIGNOFF
-PASS with the release bars on the partition (28 checks), ``bfrm_top`` (31)
-and ``bfrm_top_deep`` (30), every own check passed, and both tops' hand-off
-folders were written. The deep top's timing view misses the view check at
-one port, ``scan_out[16]``'s minimum delay at SS, by 1.19 ps on the
-pessimistic side (Run record: release 1.6, section 3).
+Release 1.7 (commit 0d6b3c4) is the hand-off: both levels laid out again
+with the rules mended at the ports of the Bathindar-FRM specification,
+section 15.6, the partition's pins at release 1.3's places and
+``bfrm_top``'s abstract release 1.4's, byte for byte. ``make handoff``
+builds the views of both tops from those layouts and ``constraints/``, and
+its manifests name the build commit and the spares of both levels, all
+unused.
 
-The hand-off is release 1.5: release 1.3's partition, byte for byte, and
-the top laid out again from the RTL with the latched loss of frame in it
-and the core clock tree of the specification, section 15.5, with release
-1.4's abstract, byte for byte. ``make handoff`` builds the views from that
-top and ``constraints/``, and its manifest names the build commit and the
-spares of both levels, all unused.
-
-A fresh clone of commit 2fb5ca0 was built to GDS and both levels signed
-off with the release bars. It gave SIGNOFF PASS on the partition (28 checks)
-and the top (31 checks) with the same netlists as the sign-off run of
-commit c21009f, every own check passed, and its hand-off passed its checks
-(Run record: release 1.5).
+A fresh clone of commit 0d6b3c4 was built to GDS and all three levels
+signed off with the release bars. It gave SIGNOFF PASS on the partition
+(28 checks), ``bfrm_top`` (31) and ``bfrm_top_deep`` (30) with the same
+netlists as main's sign-off runs of commit 9acdf82, every own check
+passed, and both tops' hand-off passed its checks (Run record: release
+1.7).
 
 The table gives the outcome for each level, from the sign-off reports of
 the release run and the verdict line that the command printed.
 
-.. table:: Release 1.5 sign-off run
+.. table:: Release 1.7 sign-off run
 
-   =================  =========  ============================
-   Figure             Partition  Top
-   =================  =========  ============================
-   Verdict            PASS       PASS
-   Checks passed      28         31
-   Worst setup slack  +48.4 ps   +87.7 ps
-   Worst hold slack   +9.6 ps    +7.9 ps
-   Placed cells       12,001     12,123
-   Spare cells        208        260
-   =================  =========  ============================
+   =================  =========  ============  ==============
+   Figure             Partition  ``bfrm_top``  ``bfrm_top_deep``
+   =================  =========  ============  ==============
+   Verdict            PASS       PASS          PASS
+   Checks passed      28         31            30
+   Worst setup slack  +36.1 ps   +67.4 ps      +25.9 ps
+   Worst hold slack   +10.3 ps   +5.0 ps       +4.5 ps
+   Placed cells       12,067     12,149        12,029
+   Spare cells        208        260           260
+   =================  =========  ============  ==============
 
 The project's own checks that follow sign-off in the same run gave the
 results below, from the run's log.
 
 .. table:: Project checks after sign-off
 
-   ===================================  ==========================================
-   Check                                Result
-   ===================================  ==========================================
-   ``check-scan-shift`` bfrm_lane_pair  PASS
-   ``check-scan-shift`` bfrm_top        PASS
-   ``check-four-state`` bfrm_lane_pair  PASS
-   ``check-four-state`` bfrm_top        PASS
-   ``check-slvt`` bfrm_lane_pair        PASS (0.07% SLVT, limit 25%)
-   ``check-slvt`` bfrm_top              PASS (4.81% SLVT, limit 25%)
-   ``check-flat``                       PASS
-   ``check-gray``                       PASS
-   ``check-clocks``                     PASS (``core_clk`` skew 60.4 ps at SS,
-                                        34.1 ps at FF)
-   ``check-views``                      PASS
-   ``check-ir``                         PASS (limit 3% per rail)
-   ``check-spares``                     PASS on both levels
-   ``check-netlist-faults``             PASS
-   ``check-timing-faults``              PASS (every check failed on its bad input)
-   ``check-spares-faults``              PASS
-   ``eco-start-faults``                 the start check stopped on a missing
-                                        commit and on a changed hash
-   ``b1-unit``, ``lof-unit``            PASS on both simulators
-   ``b1-unit-faults``                   PASS
-   ``lof-unit-faults``                  PASS (four broken copies of the RTL)
-   ``check-macros-release``             PASS (16 macros at release 1.4's places)
-   ``check-macros-release-faults``      PASS (an SRAM moved by 0.432 um fails)
-   ===================================  ==========================================
+   =========================================  ==========================================
+   Check                                      Result
+   =========================================  ==========================================
+   ``check-scan-shift``, three levels         PASS
+   ``check-four-state``, three levels         PASS
+   ``check-slvt``                             PASS (0.18%, 5.93% and 4.01% SLVT, limit
+                                              25%)
+   ``check-flat``                             PASS on both tops
+   ``check-gray``                             PASS on both tops
+   ``check-clocks``                           PASS (``core_clk`` skew 59.4 and 64.0 ps at
+                                              SS, 40.8 and 43.8 ps at FF)
+   ``check-views``                            PASS on both tops
+   ``check-ir``                               PASS (limit 3% per rail)
+   ``check-spares``                           PASS on both levels and both tops
+   ``check-netlist-faults``                   PASS
+   ``check-timing-faults``                    PASS (every check failed on its bad input)
+   ``check-spares-faults``                    PASS
+   ``eco-start-faults``                       the start check stopped on a missing
+                                              commit and on a changed hash
+   ``b1-unit``, ``lof-unit``                  PASS on both simulators
+   ``b1-unit-faults``, ``lof-unit-faults``    PASS
+   ``port-rules``, ``port-rules-faults``      PASS on both tops, and each run failed
+                                              with its mend taken out
+   ``check-macros-release``                   PASS (16 macros at release 1.4's places)
+   ``check-macros-release-faults``            PASS (an SRAM moved by 0.432 um fails)
+   ``depth-check-faults``                     PASS
+   =========================================  ==========================================
 
 9 Deep-deskew top
 =================

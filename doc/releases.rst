@@ -520,3 +520,43 @@ but for the deep top's view of ``scan_out[16]`` at SS (Run record: release
 
 .. image:: images/bfrm_top_deep_final.png
    :width: 100%
+
+8 Release 1.7
+=============
+
+Release 1.7 is commit 0d6b3c4 (Run record: release 1.7). It mends three
+rules of the Bathindar-FRM interface that both tops broke at their ports:
+a ``LOF_TIME`` written below the line-OOF run already counted, a change of
+the row length in effect, and LOS across a clock loss (Bathindar-FRM
+specification, section 15.6). One fault lies in the top's LOF timer and
+two in the partition's lane framer, so the partition and both tops are
+laid out again from the changed RTL with their scripts, settings and
+margins unchanged. The partition's pins stand at release 1.3's places, and
+``bfrm_top``'s abstract is release 1.4's, byte for byte, so both tops drop
+in where releases 1.4 to 1.6 were. The run record of the change gives the
+figures against release 1.6 (Run record: rules mended at the ports).
+
+.. table:: The two tops of release 1.7
+
+   ====================================================  ==============  ==============
+   Figure                                                bfrm_top        bfrm_top_deep
+   ====================================================  ==============  ==============
+   Synthesized cells, placed cells                       8,252,          8,340,
+                                                         12,149          12,029
+   Cell area (um2)                                       1,895.6         1,926.5
+   ``power_mw``, own cells (mW)                          92.625, 5.879   92.794, 6.049
+   Setup, hold at sign-off (ps)                          +67.4, +5.0     +25.9, +4.5
+   ``core_clk`` insertion, skew SS, skew FF (ps)         295.3, 59.4,    280.9, 64.0,
+                                                         40.8            43.8
+   Hold cells at the SRAM inputs                         490             200
+   ====================================================  ==============  ==============
+
+A fresh clone of commit 0d6b3c4 gave SIGNOFF PASS on the partition and
+both tops with the release bars (28, 31 and 30 checks), with the netlists
+and DEFs of main's runs, and every own check passed. Its hand-off passed
+its checks on both tops. The release is rebuilt with the command below.
+
+::
+
+   git checkout 0d6b3c4 && make signoff
+

@@ -21,14 +21,15 @@ ECO_FROZEN   := $(sort $(wildcard rtl/*.sv tb/*.sv constraints/*/*.sdc))
 
 # A start is the routed top of a release, proved to be that release by its
 # commit and the hashes of its hand-off manifest. Releases 1.2, 1.3 and
-# 1.5 are rebuilt from clones of their commits (releases.mk). Releases 1.1
-# and 1.4 were themselves
-# ECOs, so they are rebuilt from their own commits and are no start here.
+# 1.5 are rebuilt from clones of their commits (releases.mk), and release
+# 1.7 is the top that main's flow lays out. Releases 1.1 and 1.4 were
+# themselves ECOs, so they are rebuilt from their own commits and are no
+# start here.
 # Release 1.0 starts only from a checkout of its own commit. The check runs
 # on every call, and the start is copied only when it differs, so that a
 # change is laid out again only when its inputs do.
-ECO_RELEASES   := 1.2 1.3 1.5
-ECO_RELEASE    ?= 1.5
+ECO_RELEASES   := 1.2 1.3 1.5 1.7
+ECO_RELEASE    ?= 1.7
 
 ifeq ($(filter $(ECO_RELEASE),$(ECO_RELEASES)),)
 $(error ECO_RELEASE=$(ECO_RELEASE) names no release that an ECO can start from ($(ECO_RELEASES)))

@@ -72,6 +72,9 @@ runs and is written by ``signoff run --record``.
    9acdf82  partition  sign-off       +36.1     0         +10.3      0         0    3,245       2026-12-23_port_rules.rst
    9acdf82  top        sign-off       +67.4     0         +5.0       0         0    52,259      2026-12-23_port_rules.rst
    9acdf82  deep top   sign-off       +25.9     0         +4.5       0         0    54,645      2026-12-23_port_rules.rst
+   0d6b3c4  partition  release        +36.1     0         +10.3      0         0    3,245       2026-12-23_release_1_7.rst
+   0d6b3c4  top        release        +67.4     0         +5.0       0         0    52,259      2026-12-23_release_1_7.rst
+   0d6b3c4  deep top   release        +25.9     0         +4.5       0         0    54,645      2026-12-23_release_1_7.rst
    =======  =========  =============  ========  ========  =========  ========  ===  ==========  ================================
 
 The first run marked "(none)" was a trial of the layout constraints that

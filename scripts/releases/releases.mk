@@ -7,13 +7,15 @@
 # since its scripts name build/, and proved to be the release by the
 # hashes of its hand-off manifest. The top's sign-off takes release 1.4's
 # routed top from here as the start of its frozen abstract, and an ECO can
-# start from release 1.2, 1.3 or 1.5.
+# start from release 1.2, 1.3 or 1.5, or from release 1.7, which main
+# itself lays out.
 RELEASES := $(BUILD)/releases
 
 RELEASE_COMMIT.1.2 := 8dba27c470ce40468374329e0b110a025af2f5fc
 RELEASE_COMMIT.1.3 := 4df75e410ab0b38efde23c76bff0dc9e42ef5d4f
 RELEASE_COMMIT.1.4 := bedde6ce107e2be4b4869b0f418299e8fce47c15
 RELEASE_COMMIT.1.5 := 2fb5ca0f6eecb3b44e413ab22e77d05a6e4238da
+RELEASE_COMMIT.1.7 := 0d6b3c49d6a13b4ea43fd08b62f9eda5e4744ef7
 
 # Sources that make the release's layout, compared with its commit
 RELEASE_FROZEN.1.0 := rtl constraints flow tools/synth.tcl design.json designs/bfrm_lane_pair.json tb
@@ -29,6 +31,7 @@ RELEASE_TOP.1.2 := bfrm_top
 RELEASE_TOP.1.3 := bfrm_top
 RELEASE_TOP.1.4 := bfrm_top_lof_seen
 RELEASE_TOP.1.5 := bfrm_top
+RELEASE_TOP.1.7 := bfrm_top
 
 release_top_files = build/bfrm_lane_pair/final.gds $(addprefix build/bfrm_top/,final.odb final.def final.v final.spef final.gds)
 RELEASE_GOALS.1.2 = $(call release_top_files,1.2)
@@ -78,6 +81,20 @@ release-tops: $(foreach release,1.2 1.3 1.4 1.5,$(RELEASES)/$(release)/checked.l
 
 frozen-start: $(RELEASES)/$(FROZEN_RELEASE)/checked.log
 
-# Releases whose layout main's own flow gives, held to their hashes in
-# place of a clone; none at present
-RELEASES_HERE :=
+# ----------------------------------------------------------------------------
+# The release that main lays out
+# ----------------------------------------------------------------------------
+
+# Main's flow lays out release 1.7's top from its own sources, which later
+# commits change only in tests and records. Its top is held to the
+# release's hand-off hashes alone.
+RELEASES_HERE := 1.7
+
+$(RELEASES)/1.7/checked.log: $(addprefix $(BUILD)/bfrm_top/,final.odb final.def final.v final.spef final.gds) \
+    $(BUILD)/bfrm_lane_pair/final.def $(BUILD)/bfrm_lane_pair/final.v eco/release_1_7.sha256 \
+    eco/scripts/check_start.py FORCE
+	@mkdir -p $(@D)
+	python3 eco/scripts/check_start.py --commit $(RELEASE_COMMIT.1.7) --hashes eco/release_1_7.sha256 \
+	  --build $(BUILD) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv -f $@.new $@
+	cat $@

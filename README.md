@@ -44,19 +44,23 @@ report, design review row, test or specification section that needs it.
 | 1.4 | bedde6c | `git checkout bedde6c && make signoff` | the latched LOF `STICKY.LOF_SEEN` (section 15.4) on 13 of release 1.3's spares, in M1 to M6 and V1 to V5 |
 | 1.5 | 2fb5ca0 | `git checkout 2fb5ca0 && make signoff` | the latched LOF in the RTL, the top laid out again with the core clock tree of section 15.5 and release 1.4's abstract |
 | 1.6 | 0c140f4 | `git checkout 0c140f4 && make signoff` | the deep-deskew top `bfrm_top_deep` (section 16) beside release 1.5's `bfrm_top`, unchanged |
+| 1.7 | 0d6b3c4 | `git checkout 0d6b3c4 && make signoff` | three rules mended at the ports (section 15.6), the partition and both tops laid out again with their abstracts |
 
 ## Targets and results
 
 The figures come from the sign-off runs with `--record` and the own checks
 of the layouts of commit 9acdf82, with the rules mended at the ports
 ([Run record: rules mended at the ports](runs/2026-12-23_port_rules.rst)).
+Release 1.7's release run at commit 0d6b3c4 laid them out again byte for
+byte and gave SIGNOFF PASS at every level with the release bars ([Run
+record: release 1.7](runs/2026-12-23_release_1_7.rst)).
 
 | Target | Limit | `bfrm_top` | `bfrm_top_deep` |
 |---|---|---|---|
 | Throughput | ≥ 32 bits a core cycle | 32.000 | 32.000 |
 | Testbench | 12 runs pass, < 40 s | 12 pass, and the 3 runs of the port rules | 12 pass, and the 3 runs of the port rules |
 | Testbench draws | every run over 20 draws | 240 of 240, port rules 60 of 60 | 240 of 240 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 (17 by the twelve runs) | 30 of 30, 18 of 20 (17 by the twelve runs) |
 | Coverage | 90% lines and branches | 99.6%, 97.5% | 99.6%, 97.5% |
 | Top size | ≤ 24,600 synthesized | 8,252 synthesized, 12,149 placed | 8,340 synthesized, 12,029 placed |
 | Outline | die ≤ 52,300 / 54,700 um2 | 420.768 x 124.2 um, LEF equal to release 1.4's | 420.768 x 129.87 um, LEF against `bfrm_top`'s in `make compare-lef-deep` |
