@@ -1193,6 +1193,15 @@ that no snapshot reaches ``hclk`` from, and a short LOF is then lost.
 Mutants 103 and 106 remain, and the sign-off command proves control mutant
 96 (the status request stuck at 0 in its launch term) equivalent.
 
+On release 1.7's RTL (section 15.6) the top's draw keeps 103 and 106 as
+survivors of the same kinds on both tops, and the partition's survivors
+are 19, 96, 98, 102 and 109, the same kinds as 19, 97, 99, 102 and 108
+above. The new control mutant 92 of both tops, one lane's frame-change
+mark stuck at 0, is caught by run ``rowlen_change``, which the release
+bars do not count, since they take the twelve runs of the design
+description alone. With those, 17 of 20 control mutants are caught on each
+top.
+
 15 Changes after release 1.0
 ============================
 
